@@ -1,0 +1,979 @@
+=========================
+Culion-CWE specification
+=========================
+
+Function
+========
+
+The combining-weight engine (``cwe``) takes the 16 antenna streams of one
+dish subarray, delays each stream to align it, estimates the 16 x 16 Hermitian
+covariance of the aligned streams, finds the principal eigenvector of that
+covariance by power iteration and combines the aligned streams with the
+conjugate of the eigenvector into one complex output. The output therefore
+follows the stronger of the sources that the subarray sees.
+
+A snapshot of 16 complex 8-bit samples arrives every 8 cycles of the 136 MHz
+sample clock (17 Msps), and one 16-bit complex output leaves every 8 cycles.
+The covariance is accumulated over up to 16,384 passes (8.7 ms), after which
+up to 32 matrix-vector products give the new weights. The weights swap in
+between two outputs. Configuration and results are reached through a 32-bit
+AHB-Lite slave on a 100 MHz fabric clock that is asynchronous to the sample
+clock.
+
+The block is one flat layout in IHP SG13G2 with about 32,000 cells and eight
+RM_IHPSG13_1P_64x64_c2_bm_bist SRAMs. Revision A0 is the base layout with
+spare cells. Revision A1 is a metal-only respin of A0 with two changes, for
+which A0 carries the provisions described in `Provisions for revision A1`_.
+The ports and registers are specified in the Culion-CWE interface document.
+
+Size parameter
+--------------
+
+The parameter ``MAC_COUNT`` sets the number of complex multiply-accumulators
+in the correlator. It is 2, 4 or 6 (default 4), and K = ``MAC_COUNT`` / 2
+snapshots are added into the covariance in every window of 9 frames. The RTL
+supports all three values. The first synthesis fixes the value whose cell
+count lies nearest 32,000, and the default gives two snapshots in every nine.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - module
+     - contents
+     - planned cells
+   * - ``cwe``
+     - top, wiring, scan ports, reset synchronizer
+     - 0
+   * - ``cwe_snap_in``
+     - input register, frame timer, write pointer
+     - 600
+   * - ``cwe_delay_line``
+     - SRAMs ``u_dl0`` to ``u_dl3``, read and write scheduling, lane select,
+       valid and clip histories
+     - 1,700
+   * - ``cwe_capture``
+     - capture and operand registers (K x 256 bits each), window counter,
+       slot counter, accept net
+     - 2,000
+   * - ``cwe_correlator``
+     - ``MAC_COUNT`` complex multipliers, operand crossbar, read-add-write
+       control, SRAMs ``u_cv0`` to ``u_cv3``, largest-diagonal tracking
+     - 11,500
+   * - ``cwe_power_iter``
+     - scaler, two 12 x 12 complex multipliers, 16 accumulators,
+       renormalization, iteration count
+     - 10,500
+   * - ``cwe_combiner``
+     - active and shadow weights, two 8 x 12 complex rotators, sum, shift and
+       saturation, output register
+     - 5,000
+   * - ``cwe_ahb_regs``
+     - AHB-Lite slave, register file, configuration transfer buffer
+     - 1,200
+   * - ``cwe_cdc``
+     - configuration and result handshakes, result register
+     - 800
+   * - ``cwe_ctrl``
+     - integration, iteration and swap sequencing, status counters
+     - 500
+
+The SRAM, the clock gate (sg13g2_slgcp_1), the two-flop synchronizer and the
+reset synchronizer stand behind the wrappers ``cwe_sram_64x64``,
+``cwe_clock_gate``, ``cwe_sync`` and ``cwe_reset_sync``. The SRAM instances
+keep the names ``u_dl0`` to ``u_dl3`` and ``u_cv0`` to ``u_cv3`` inside their
+units, because the floorplan finds them by those names. About 5,400
+flip-flops are expected.
+
+SRAM wrapper
+------------
+
+The wrapper ties the BIST inputs low and ``A_DLY`` and ``A_BM`` high, and
+drives ``A_MEN`` with the enable ANDed with the inverse of ``test_mode``. Its
+read data is registered in 64 flip-flops placed next to the macro pins, with
+no logic between pin and flip-flop, because the access time is 5.15 to
+5.35 ns at the slow corner against a 7.353 ns period. These flip-flops have
+no reset and load every cycle. A read whose address is presented in cycle c
+(and sampled by the macro at the end of cycle c) is in the wrapper's read data
+during cycle c + 2.
+
+Schedules
+=========
+
+Edges
+-----
+
+Edge E0 of a frame is the rising ``clk`` edge that samples an in-phase
+``snap_valid``, or the edge at which that sample would have been for a frame
+without one. E\ *k* is the *k*-th edge after E0. An action at E\ *k* is
+clocked by that edge, so an SRAM access at E\ *k* has its address set up in
+the cycle before it. Frames overlap in the pipeline, and when no frame
+is stretched the E8 to E14 of one frame are the E0 to E6 of the next.
+
+Frame
+-----
+
+Before lock the frame timer is idle. The first ``snap_valid`` sampled after
+the sample domain leaves reset locks the timer, and that edge is E0 of the
+first frame. A locked frame lasts 8 cycles, and the next frame starts at E8
+whether or not ``snap_valid`` is sampled there. A frame whose E0 samples
+``snap_valid`` high is a valid frame.
+
+The input register loads ``snap_data`` and ``snap_clip`` only at a locking or
+in-phase E0 with ``snap_valid`` high, and holds them for the whole frame. Its
+clock gates take their enable from the ``snap_valid`` pin and the timer's
+frame-start flag. ``snap_valid`` itself is registered every cycle. The write
+pointer (6 bits) is the delay-line address of the current frame. It is 0 in
+the first frame after lock and advances by one, modulo 64, at every later
+frame start.
+
+A ``snap_valid`` sampled at edge E\ *p* with *p* from 1 to 7 is a framing
+error. The snapshot is dropped, STATUS.FRAME_ERR is set, and the next frame
+starts at E\ *p+8*, so the timer takes the new phase. A further off-phase
+``snap_valid`` during the stretch moves the next frame start to 8 edges after
+it. No frame is shorter than 8 cycles and no window shorter than 72.
+
+When a stretched frame ends, the whole valid history is cleared before the
+next frame writes its own entry. Every lane with a delay above zero then reads
+an invalid source until the delay line has refilled, and no aligned snapshot
+can mix samples from both sides of the gap.
+
+Delay lines
+-----------
+
+DL\ *b* holds lanes 4\ *b* to 4\ *b* + 3, lane 4\ *b* + *i* in bits
+16\ *i* + 15 to 16\ *i* of the word. Every frame writes its snapshot at the
+write pointer, or zeros if the frame is not valid. Lane *k* reads address
+wp - d[k] modulo 64, so a delay of d[k] = 0 returns the snapshot written in the
+same frame. All reads of a frame use the delays in effect at its E0.
+
+.. list-table:: Delay-line schedule
+   :header-rows: 1
+
+   * - bank
+     - write at address wp
+     - reads of lanes 4b to 4b + 3
+     - read data in the wrapper
+   * - DL0, DL2
+     - E1
+     - E2, E3, E4, E5
+     - after E3, E4, E5, E6
+   * - DL1, DL3
+     - E5
+     - E6, E7, E8, E9
+     - after E7, E8, E9, E10
+
+A bank's five accesses of one frame end before the next frame's first access
+(E9 at the earliest), because no frame is shorter than 8 cycles.
+
+At E1 the valid history entry at wp takes the frame's valid flag, and the clip
+history entry takes the valid flag ANDed with the registered ``snap_clip``.
+Between E1 and E2 each lane looks up both histories at its read address. A
+lane whose source frame is invalid has its 16 bits forced to zero before the
+combiner and the capture register. The aligned snapshot of the frame is valid
+when all 16 sources are valid (``aligned_valid``), and clipped when any source
+is clipped (``aligned_clip``). ``rst_n`` clears both histories.
+
+Combiner
+--------
+
+Rotator A takes lanes 0 to 7 and rotator B lanes 8 to 15, one lane per cycle.
+Lane *j* of a rotator is in the read flip-flops during the cycle after
+E\ *3+j*, so the rotators use the lanes of one frame over E3 to E10. Each
+rotator forms conj(w) x for its lane and accumulates it. The two sums are
+added, shifted right by OUT_SHIFT and saturated to 16 bits, and ``out_valid``,
+``out_i`` and ``out_q`` are loaded at E14. ``out_valid`` is high for exactly
+one cycle for each valid frame and low otherwise, while ``out_i`` and
+``out_q`` hold their last value.
+
+New weights from the power iteration are loaded into the shadow register.
+The active weights take the shadow at the first E3 at or after that load,
+which is the edge at which the rotators start a new output. An output never
+mixes old and new weights.
+
+Capture
+-------
+
+A window is 9 frames, numbered 0 to 8. The first frame after lock is frame 0
+of the first window. The window boundary W is E12 of frame 8.
+
+The capture register holds K slots of 16 lanes, with one clock gate per slot
+and lane. Every frame writes its aligned snapshot, with invalid lanes zeroed,
+into the current slot as the lanes leave the read flip-flops. The current slot
+is slot 0 in frame 0 of a window, and the slot counter in any other frame.
+
+One net, ``accept``, decides whether the slot is filled. It is evaluated in
+the cycle before E11 as ``aligned_valid`` AND (slot counter < K), and it is
+kept through synthesis with ``aligned_clip`` beside it. At E11 an asserted
+``accept`` sets the slot's filled flag and advances the slot counter. A slot
+that is not filled is overwritten by the next frame. Once the counter reaches
+K the lanes are no longer written.
+
+At W the operand register takes every filled slot and zero for every unfilled
+one, on one enable for all K x 256 flip-flops, and the slot counter and filled
+flags restart. In each window the first K valid aligned snapshots are taken.
+The last lane of a snapshot accepted in frame 8 is written at E11, one cycle
+before the copy, and that path has no spare stage.
+
+.. list-table:: Capture schedule of one frame
+   :header-rows: 1
+
+   * - edge
+     - action
+   * - E4 to E7
+     - lanes 0 to 3 and 8 to 11 written into the current slot
+   * - E8 to E11
+     - lanes 4 to 7 and 12 to 15 written into the current slot
+   * - cycle before E11
+     - ``accept`` evaluated
+   * - E11
+     - filled flag set and slot counter advanced when ``accept`` is asserted
+   * - E12 of frame 8 (W)
+     - operand register loaded, slot counter and filled flags cleared
+
+Covariance pass
+---------------
+
+Covariance entry *e* (0 to 135) is the *e*-th element of the upper triangle
+(i <= j) in row-major order. Entry 0 is (0, 0), entry 15 is (0, 15), entry 16
+is (1, 1) and entry 135 is (15, 15). The diagonal (i, i) is entry
+16i - i(i - 1)/2. Entry *e* is stored in bank CV(*e* mod 4) at address
+*e* div 4, with the 32-bit real part in bits 31:0 and the 32-bit imaginary
+part in bits 63:32. Each bank holds 34 entries. Entry (i, j) accumulates
+x\ :sub:`i` conj(x\ :sub:`j`) over the accepted snapshots.
+
+A pass starts at a window boundary W and adds the K operand snapshots copied
+at W into all 136 entries. Pass cycle *t* = 0 is the cycle after W.
+
+.. list-table:: Pass schedule of one bank, address a = 0 to 33
+   :header-rows: 1
+
+   * - pass cycle
+     - action
+   * - 2a
+     - read address presented
+   * - 2a + 2
+     - read data in the wrapper, K products added
+   * - 2a + 3
+     - sum written back to address a
+   * - 69
+     - last write (a = 33)
+   * - 72 or later
+     - next window boundary
+
+Each bank finishes one entry every two cycles, so the four banks need 2K
+complex products per cycle, which are the ``MAC_COUNT`` multipliers. The first
+pass of an integration writes the products without reading. During the last
+pass the correlator records the largest diagonal real part (``max_diag``) and
+its lane (``dlane``, the lowest lane on a tie).
+
+Integration
+-----------
+
+Window boundaries are numbered in order. INT_LEN gives the number of passes L
+(1 to 16,384) and ITER the number of products I (1 to 32), both sampled at the
+start of an integration.
+
+.. list-table:: Integration starting at boundary B
+   :header-rows: 1
+
+   * - boundary
+     - event
+   * - B
+     - integration starts, window B captured, STATUS.BUSY set
+   * - B + p + 1 (p = 0 to L - 1)
+     - pass p on the window captured between B + p and B + p + 1
+   * - B + L
+     - last pass (p = L - 1) starts and tracks ``max_diag``
+   * - B + L + 1
+     - power iteration starts in the next cycle
+   * - B' = B + L + 2 + 2I
+     - next integration may start, STATUS.BUSY cleared
+
+The iteration ends within 144 I + 64 cycles, and 2I + 1 windows last at least
+72(2I + 1) = 144 I + 72 cycles, so it always ends before B'. The correlator
+is idle while the iteration runs, and the two never use a bank in the same
+cycle. At L = 16,384 an integration captures 16,384 windows of 72 cycles,
+8.67 ms.
+
+An integration starts at the next boundary when CTRL.ENABLE is in effect and
+no integration or iteration is in progress. Two events abandon an integration
+that is collecting windows or running passes: a delay set that differs from
+the current one in any lane, and ENABLE going to 0. A pass already running
+completes, no further pass runs, and no iteration or result follows. With
+ENABLE at 1, a new integration starts at the first boundary after the new
+delays took effect. Because W is E4 of frame 0, every frame of that first
+window already uses the new delays. Once the power iteration has started, a
+delay change or ENABLE going to 0 does not change the schedule. The iteration
+completes and its result is posted, and with ENABLE at 0 no new integration
+starts. BUSY is then cleared at B'.
+
+CLIP_COUNT counts the frames of the integration's captured windows whose
+aligned snapshot is valid and clipped, in 18 bits, saturating at 262,143.
+INT_COUNT counts the integrations completed since ``rst_n``, the present one
+included, empty ones and ones whose result was dropped also, in 16 bits with
+wrap-around. Abandoned integrations are not counted.
+
+Power iteration
+---------------
+
+The iteration reads one entry per cycle in row-major order, which visits the
+banks round-robin, into two complex multipliers. The row term
+R\ :sub:`ij` w\ :sub:`j` is added to y\ :sub:`i`, and for i != j the conjugate
+term conj(R\ :sub:`ij`) w\ :sub:`i` is added to y\ :sub:`j`. In row-major
+order y\ :sub:`j` is final when row j ends. One product takes 136 read
+cycles and at most 144 cycles with renormalization.
+
+.. list-table:: Iteration schedule
+   :header-rows: 1
+
+   * - step
+     - action
+   * - start
+     - scale s found from ``max_diag``, start vector formed
+   * - product 1 to I
+     - 136 entries read and accumulated, vector renormalized
+   * - end
+     - weights to the shadow register and the result register, ``pi_done``
+
+If ``max_diag`` is zero the products and the swap are skipped, and the result
+is posted with EMPTY set and the weights in use.
+
+Numbers
+=======
+
+Formats
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - sample
+     - 8-bit I and Q, two's complement
+   * - covariance entry
+     - 32-bit real and imaginary
+   * - scaled entry, weight
+     - 12-bit real and imaginary
+   * - power-iteration accumulator
+     - at least 29-bit real and imaginary
+   * - combiner sum
+     - 25-bit real and imaginary
+   * - output
+     - 16-bit I and Q, saturated
+
+Every right shift in this section is arithmetic, rounding towards minus
+infinity, and every product and sum before a stated shift is exact.
+
+A covariance term has components of magnitude at most 2 x 128\ :sup:`2` =
+2\ :sup:`15`. At K = 3 and L = 16,384 an entry collects 3 x 2\ :sup:`14`
+terms, at most 3 x 2\ :sup:`29`, which is below 2\ :sup:`31`. In the combiner
+a term has components of at most 2 x 2\ :sup:`11` x 2\ :sup:`7` =
+2\ :sup:`19`, and 16 lanes give 2\ :sup:`23`, which fits 25 bits. In a
+matrix-vector product a term has components of at most 2\ :sup:`23` and 16
+terms give 2\ :sup:`27`, which fits 29 bits.
+
+Covariance terms
+----------------
+
+For lanes i and j the real part is x\ :sub:`i,r` x\ :sub:`j,r` +
+x\ :sub:`i,i` x\ :sub:`j,i` and the imaginary part is x\ :sub:`i,i`
+x\ :sub:`j,r` - x\ :sub:`i,r` x\ :sub:`j,i`.
+
+Scale
+-----
+
+The scale s is the smallest s >= 0 for which ``max_diag`` >> s is at most
+2047, so s ranges from 0 to 20. Every entry is shifted right by s in its real
+and imaginary part and taken as 12-bit signed. The result always fits, since
+the covariance is positive semidefinite and no component exceeds ``max_diag``.
+
+Start vector and perturbation
+-----------------------------
+
+The first product starts from the active weights with one bit changed. Bit 8
+of the real part of lane m = n mod 16 is inverted (the 12-bit field is XORed
+with 256), where n is the number of integrations completed since ``rst_n``
+before this one. The change moves the start vector off any eigenvector that
+the weights in use may lie on, such as the uniform vector. If the perturbed
+vector is all zero it is replaced by 1024 + 0j in lane ``dlane`` and zero in
+every other lane.
+
+Renormalization and zero replacement
+------------------------------------
+
+After each product the vector is shifted right by t, the smallest t >= 0 for
+which every real and imaginary component lies in [-2048, 2047]. The hardware
+ORs v XOR sign(v) over all 32 components, finds the leading one h, and takes
+t = max(0, h - 10). A product that is all zero is replaced by 1024 + 0j in
+lane ``dlane`` and zero elsewhere, so the weights can never stay at zero.
+After I products the vector is the new weight vector. After ``rst_n`` every
+active weight is 1024 + 0j.
+
+Output
+------
+
+For each lane the combiner forms conj(w) x exactly, with real part
+w\ :sub:`r` x\ :sub:`r` + w\ :sub:`i` x\ :sub:`i` and imaginary part
+w\ :sub:`r` x\ :sub:`i` - w\ :sub:`i` x\ :sub:`r`. The 16-lane sum is
+shifted right by OUT_SHIFT and saturated to [-32768, 32767] for ``out_i`` and
+``out_q``. OUT_SHIFT is the value in effect at the frame's E0. A saturated
+valid output raises the one-cycle pulse ``out_sat``, which A0 keeps as a
+named net for revision A1 and connects nowhere else.
+
+Latency
+=======
+
+Latency is counted from the edge that samples ``snap_valid`` to the edge that
+presents ``out_valid`` for the output containing that snapshot. It is 14
+cycles at delay 0, and 14 + 8 d[k] for lane k, against a limit of
+17 + 8 d[k]. A stretched frame between input and output adds its extra
+cycles. The edges E0, E1, the read edges and E14 are fixed by the schedule,
+and the split of the combiner between E10 and E14 below is the planned one.
+
+.. list-table:: Latency at delay 0
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - edge
+     - unit
+     - action
+   * - E0
+     - ``cwe_snap_in``
+     - ``snap_valid``, ``snap_data`` and ``snap_clip`` registered
+   * - E1
+     - ``cwe_delay_line``
+     - DL0 and DL2 written, histories written
+   * - E2
+     - ``cwe_delay_line``
+     - first DL0 and DL2 read (lanes 0 and 8)
+   * - E3
+     - ``cwe_delay_line``
+     - lanes 0 and 8 in the read flip-flops, a pending swap takes effect
+   * - E5
+     - ``cwe_delay_line``
+     - DL1 and DL3 written
+   * - E3 to E10
+     - ``cwe_combiner``
+     - lane j of each rotator in the read flip-flops after E3 + j
+   * - E11
+     - ``cwe_combiner``
+     - products of lanes 7 and 15 registered
+   * - E12
+     - ``cwe_combiner``
+     - both rotator sums complete
+   * - E13
+     - ``cwe_combiner``
+     - rotator sums added
+   * - E14
+     - ``cwe_combiner``
+     - shift and saturation, ``out_*`` loaded
+
+The three spare cycles against the limit are not used for extra stages,
+because the covariance schedule fixes E14. A long combiner path must be
+mended by placement.
+
+Configuration and results
+=========================
+
+Configuration handshake
+-----------------------
+
+The configuration (ENABLE, INT_LEN, ITER, OUT_SHIFT and the 16 delays, 120
+bits) crosses from the AHB domain by a four-phase request and acknowledge.
+An AHB write never waits on the sample domain, whose clock may be stopped or
+held in reset.
+
+#. A write of one to CTRL.APPLY copies the registers into the transfer buffer
+   (``hclk`` flip-flops without reset) and raises the request. The request is
+   raised only while the synchronized acknowledge is low.
+#. The sample side sees the synchronized request with its acknowledge low,
+   loads the buffer into its configuration registers in one cycle, raises the
+   acknowledge and sets ``cfg_loaded``.
+#. The AHB side sees the acknowledge and drops the request.
+#. The sample side sees the request low and drops the acknowledge.
+
+STATUS.APPLY_BUSY is 1 from the APPLY write until the handshake is idle
+again (request low and synchronized acknowledge low), and also while a queued
+APPLY or a resend is pending. An APPLY while busy is queued. The registers are
+copied into the buffer when the handshake is idle again, and the copy is sent.
+
+Delays and OUT_SHIFT take effect at the next frame E0 after the load, INT_LEN
+and ITER at the next integration start, and ENABLE at the next window
+boundary. The sample-side reset values are ENABLE 0, L = 16, I = 8,
+OUT_SHIFT 8 and every delay 0, which are the values of the AHB reset.
+
+``cfg_loaded`` is a sample-domain flag, cleared by ``rst_n`` and synchronized
+to ``hclk``. While it reads 0, the handshake is idle and ``hresetn`` is high,
+the AHB side raises the request again without copying the registers, and so
+resends the last applied configuration. After ``rst_n`` alone the sample
+domain therefore returns to the last applied set and never takes register
+writes that were not applied. After ``hresetn`` an APPLY is pending, so the
+reset values of the registers are sent as soon as the handshake is idle.
+
+Result handshake
+----------------
+
+At the end of every integration (iteration done, or EMPTY) the sample side
+posts a result. If its request is low and its synchronized acknowledge is low,
+it loads the result register (the 16 weights, EMPTY, s, ``dlane``,
+CLIP_COUNT and INT_COUNT) and raises the request. Otherwise the result is
+dropped and OVERRUN is set, and the held result stays unchanged. The swap
+never waits for the AHB side.
+
+STATUS.DONE is the synchronized request. The result registers read as zero
+while DONE is 0 and as the held values while DONE is 1, when the data is
+stable. Firmware acknowledges by writing one to STATUS.DONE. The AHB side
+raises its acknowledge, the sample side drops the request when it sees it,
+and the AHB side drops the acknowledge when it sees the request low. A result
+is held unchanged until it is acknowledged.
+
+OVERRUN and FRAME_ERR are sticky flags in the sample domain, each synchronized
+to ``hclk`` for STATUS. The sample domain clears both when the synchronized
+acknowledge rises and on ``rst_n``. BUSY is also synchronized for STATUS. The
+three are informative, and their timing against AHB reads is not exact.
+
+Crossings
+---------
+
+Every bit that crosses between ``clk`` and ``hclk`` passes a ``cwe_sync``
+instance (two flip-flops, reset by the receiving domain's reset), except the
+transfer buffer and the result register. Those are sampled only under a
+synchronized request and are stable from at least two receiving cycles before
+it, so their paths are constrained to one period of the receiving clock. The
+read path from the result register through the AHB read multiplexer to
+``ahb_hrdata`` is constrained to the AHB output budget for the same reason.
+The acknowledge synchronizer on each side resets to 1, so that after its own
+reset a side waits to see the far acknowledge low before it raises a request.
+
+Resets
+======
+
+``rst_n`` resets the sample domain. It is asserted asynchronously and
+released through ``cwe_reset_sync`` (two flip-flops), so the sample domain
+leaves reset at the second rising ``clk`` edge after ``rst_n`` rises. In
+``test_mode`` the synchronizer is bypassed.
+
+``hresetn`` resets the AHB domain. As on every AHB fabric it is asserted
+asynchronously and released synchronously to ``hclk`` by the system. It
+drives the reset of the AHB-domain flip-flops directly, with recovery and
+removal timed against ``hclk`` from the same 4.5 ns budget as the ``ahb_*``
+inputs.
+
+A reset clears a handshake's request, never the data that the handshake
+holds, so a copy in flight cannot tear. No port accepts a transfer while the
+logic behind it is in reset. While ``rst_n`` is low ``snap_valid`` is ignored
+and ``out_valid`` is low. While ``hresetn`` is low AHB transfers have no
+effect, and ``ahb_hreadyout`` and ``ahb_hresp`` keep their constant values.
+
+Minimum length
+--------------
+
+Each reset must last at least 4 ``clk`` cycles and at least 4 ``hclk``
+cycles, which is 40 ns with both clocks running. A handshake crosses in both
+directions, so the side that is not reset has to see the reset side's request
+or acknowledge fall and return its own half to idle before the reset ends.
+That takes two synchronizer stages and the handshake's registered edge, and
+one cycle of margin makes 4 cycles of the far clock. The reset side itself is
+cleared as soon as its reset is asserted, and the same count of its own clock
+is kept so that the rule holds whichever clock is slower. At this length
+every handshake is idle when the reset ends. Both clocks must run during a
+reset for the handshakes to return to idle. A stopped clock freezes its side,
+which resumes where it stopped.
+
+Reset of one domain
+-------------------
+
+.. list-table:: What each reset alone does
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset
+     - domain that is reset
+     - other domain
+   * - ``rst_n``
+     - Frame timer unlocked, write pointer 0, valid and clip histories
+       cleared, ``out_valid``, ``out_i`` and ``out_q`` 0, configuration at
+       its reset values, every active weight 1024 + 0j, integration and
+       iteration stopped, integration count 0, OVERRUN and FRAME_ERR cleared,
+       ``cfg_loaded`` cleared. SRAM contents are kept but no longer valid.
+     - Keeps working. DONE falls within three ``hclk`` cycles and the held
+       result reads as zero from then on. The last applied configuration is
+       resent, with APPLY_BUSY set until it is loaded.
+   * - ``hresetn``
+     - Registers at their reset values, APPLY pending, both handshakes'
+       AHB-side request and acknowledge cleared, DONE 0 until the
+       synchronizer shows the request again.
+     - Keeps running its configuration until the reset configuration
+       arrives. That sets ENABLE to 0, which abandons an integration that is
+       collecting or in passes. A result that is still held reappears as
+       DONE after the reset and must be acknowledged again.
+
+Handshakes in flight
+--------------------
+
+.. list-table:: One-sided reset during a transfer
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - handshake
+     - ``rst_n`` alone
+     - ``hresetn`` alone
+   * - configuration
+     - The sample-side acknowledge and ``cfg_loaded`` clear. If the AHB side
+       still holds the request, the sample side loads the buffer again after
+       the reset. Otherwise the AHB side resends it once idle. The sample
+       domain ends with the last applied configuration.
+     - The request clears. A load that the sample side has already started
+       from the synchronized request may complete or not, and the order is
+       free, because the buffer stays stable. The sample side drops its
+       acknowledge, and the AHB side then sends the reset configuration.
+   * - result
+     - The request clears and the result is withdrawn unacknowledged. Its data
+       stays in the register but reads as zero. An AHB-side acknowledge that
+       was raised is dropped when the AHB side sees the request low.
+     - The acknowledge clears. If the sample side had already seen it, the
+       result is acknowledged and OVERRUN and FRAME_ERR clear. If not, DONE
+       shows the same result again. Either outcome is allowed.
+
+First cycle after reset
+-----------------------
+
+After ``rst_n`` rises the sample domain leaves reset at the second ``clk``
+edge. A ``snap_valid`` in the cycle after that edge is sampled at the third
+edge, is taken, and locks the frame timer. Any ``snap_valid`` sampled at the
+first two edges is ignored. The request synchronizers show the true AHB-side
+levels two cycles after the reset ends.
+
+``hresetn`` rises just after an ``hclk`` edge. A transfer whose address phase
+is in the first ``hclk`` cycle after that, and so is sampled at the first
+edge with ``hresetn`` high, is taken and completes normally. A transfer
+sampled at the edge that released ``hresetn`` is ignored. A read of STATUS in
+the first cycle shows APPLY_BUSY at 1 and DONE at 0, and DONE may take three
+more cycles to show a held result.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is a 2:1 rectangle with its long edge south at 48% utilization. The
+48% is cells and macros over the core area, measured on the placed design
+before timing repair and the clock tree, with scan flip-flops, clock gates and
+spares included. The floorplan therefore sizes the core from the synthesized
+area with every flip-flop costed as its scan version (sg13g2_sdfrbpq_1 at
+63.50 um\ :sup:`2` against 48.99 um\ :sup:`2` for sg13g2_dfrbpq_1) and with
+the spares added, and rounds up to whole rows (3.78 um) and sites (0.48 um).
+
+.. list-table:: Core size at the planning estimate
+   :header-rows: 1
+
+   * - item
+     - area (um\ :sup:`2`)
+   * - synthesized cells, flip-flops unscanned
+     - 544,000
+   * - scan flip-flops, 5,400 x 14.52
+     - 78,400
+   * - spares, 96 groups x 143.34
+     - 13,800
+   * - eight SRAMs, 784.48 x 64.36 each
+     - 403,900
+   * - total
+     - 1,040,100
+   * - core at 48%
+     - 2,166,900
+
+A 2:1 core of 2,166,900 um\ :sup:`2` is about 2,082 x 1,041 um. The figures
+are re-derived from the first synthesis of the full design, and the floorplan
+script takes them from the synthesized netlist. Sizing from the unscanned area
+alone would give about 1,987 x 994 um and a placed utilization near 53%.
+
+SRAM strips
+-----------
+
+Each SRAM is a 784.48 x 64.36 um strip with its signal pins along one long
+edge. The macro uses Metal3 and Metal4 inside although its abstract obstructs
+only Metal1 and Metal2, so the floorplan puts routing blockages for Metal1 to
+Metal4 over every strip. Metal5 runs east to west and TopMetal1 carries only
+the grid, so no signal crosses a strip north to south.
+
+The strips therefore stand in two columns of four, flush with the west and
+east core edges, and the open core between the columns (the spine) carries
+every north-south route and the shared logic. Within a column the strips form
+back-to-back pairs, R0 below MX, so that each strip's pins face an open band.
+Macros are R0 or MX only. A placement keep-out of 5 um surrounds every strip
+edge that faces open core.
+
+.. list-table:: Strip placement (x from the west core edge, y from the south)
+   :header-rows: 1
+
+   * - strip
+     - column
+     - y
+     - orientation
+     - pins face
+   * - ``u_dl0``, ``u_dl2``
+     - west, east
+     - 210.0
+     - R0
+     - south band
+   * - ``u_dl1``, ``u_dl3``
+     - west, east
+     - 274.4
+     - MX
+     - middle band
+   * - ``u_cv0``, ``u_cv2``
+     - west, east
+     - H - 95 - 128.7
+     - R0
+     - middle band
+   * - ``u_cv1``, ``u_cv3``
+     - west, east
+     - H - 95 - 64.4
+     - MX
+     - north band
+
+Sizes
+-----
+
+The spine is the core width less two strips, 2,082 - 2 x 784.48 = 513 um at
+the estimate. It gives 1,068 vertical tracks on each of Metal2 and Metal4 at
+0.48 um, and the operand crossbar, the capture registers and the north-south
+routes of every band use about half of them at the strip rows.
+
+The south band is 210 um high. The east end of the south band reaches the rest
+of the core only through the gap under DL2, which is as high as the band. At
+210 um that gap offers about 500 tracks on each of Metal3 and Metal5 at
+0.42 um, about 900 after the Metal5 straps, for the 225 nets of the output
+register and the AHB front end. The same height keeps the south band near the
+core's average density once the combiner stands in the spine.
+
+The north band is 95 um high (25 rows). It holds the read flip-flops, hold
+buffers and read-add-write adders of CV1 and CV3 and multipliers 1 and 3,
+about 52,000 um\ :sup:`2` at the estimate, or 35% of the band outside the
+spine. The middle band takes the rest of the height, 1,041 - 210 - 95 -
+2 x 128.7 = 479 um, and holds the largest unit.
+
+.. list-table:: Bands and their contents
+   :header-rows: 1
+   :widths: 20 80
+
+   * - region
+     - contents
+   * - south band
+     - input register, DL0 and DL2 pin logic, and at the east end only the
+       output register and the AHB front end
+   * - middle band
+     - CV0 and CV2 pin logic with multipliers 0 and 2 at the top, the power
+       iteration, DL1 and DL3 pin logic at the bottom
+   * - north band
+     - CV1 and CV3 pin logic, multipliers 1 and 3
+   * - spine
+     - capture and operand registers, operand crossbar, combiner (south),
+       register file and transfer registers, clock trunk
+
+The read flip-flops and the SRAM input hold buffers stand in each strip's pin
+band. The floorplan script finds macros and pins by query and places them by
+these rules. The first placement is read for congestion at the mouths of the
+spine and at the east gap under DL2 before anything else changes.
+
+Pins
+----
+
+Every signal pin is on the south edge in the order of the Culion-CWE
+interface document, lane 0 at the west. The snapshot and centre groups (260
+pins) are spread evenly from the west corner to 1,650 um, a pitch of about
+6.3 um, which puts the centre group at the west side of the spine. The output,
+fabric and test groups (135 pins) are spread evenly over the rest of the edge,
+a pitch of about 3.3 um. Pins use Metal2 or Metal4. The north, east and west
+edges carry no signal pins.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk``
+     - 7.3529 ns (136 MHz)
+     - 40 ns
+     - 0.22 ns
+     - 0.05 ns
+   * - ``hclk``
+     - 10 ns (100 MHz)
+     - 40 ns
+     - 0.30 ns
+     - 0.05 ns
+
+The two clocks are asynchronous in both modes. The modes are ``func``
+(``scan_en`` and ``test_mode`` low) and ``shift`` (both high), with clocks
+named ``clk`` and ``hclk`` in each. An on-chip variation of 5% derates every
+path. Setup is checked at the slow corner (1.08 V, 125 C), and hold at the
+slow and fast corners.
+
+The ``clk`` tree starts at the pin in the centre group and runs as a trunk up
+the spine, with branches along each band to the strips' pin bands. Each SRAM's
+clock pin must not arrive later than the clock of its read flip-flops, because
+the read data leaves the macro 5.15 to 5.35 ns after the clock and keeps only
+about 1.3 ns of slack. It should not arrive much earlier either, because the
+SRAM inputs need 1.05 to 1.22 ns of hold at the slow corner (0.41 ns fast),
+which already costs delay cells on about 600 inputs. The target is zero skew
+between the macro clock and its read flip-flops.
+
+The ``hclk`` tree starts at its pin at the east end. It feeds the AHB front
+end there and reaches the register file and transfer registers in the spine
+through the gap under DL2. The capture and operand registers each load 512
+flip-flops on one enable through clock gates, which are placed with their
+flip-flops.
+
+Power grid
+==========
+
+The grid uses Metal1 rails in the rows, TopMetal1 vertical straps over the
+whole core and Metal5 horizontal straps. TopMetal1 straps of each net repeat
+every 100 um and connect down to the rails at every crossing. Metal5 straps
+tie the TopMetal1 straps together and feed the SRAMs. The block has no
+TopMetal2.
+
+Each SRAM has Metal4 supply pins over its height: ``VSS!`` over the full
+height, ``VDD!`` over the 38.8 um next to the signal pins, and
+``VDDARRAY!`` over the 18.9 um at the far edge. ``VDDARRAY!`` joins VDD. In a
+back-to-back pair the two ``VDDARRAY!`` regions meet at the seam, so one
+Metal5 VDD strap on each seam feeds both strips' arrays. Each strip also gets
+at least one Metal5 VDD strap across its ``VDD!`` region and one VSS strap.
+
+The block's supply pins are its TopMetal1 straps. The chip feeds them with
+TopMetal2 straps, and sign-off takes the feed points at the crossings of the
+two at the pitch given in `Integration notes`_. Static IR drop is at most 3%
+of the supply on each rail in total. The drops of the chip grid and the block
+grid add, so the budget is shared. The block is allowed 1.5% from its feed
+points to the cell rails, and the chip 1.5% down to the feed points.
+
+Test
+====
+
+Full scan uses eight chains. No chain mixes ``clk`` and ``hclk``
+flip-flops, so chains 0 to 6 hold the ``clk`` flip-flops with lengths that
+differ by at most one, about 745 each, and chain 7 holds the ``hclk``
+flip-flops, about 280. No chain ends on the first stage of a synchronizer.
+The flow swaps flip-flops for scan flip-flops after the floorplan and stitches
+the chains by location after the first global placement. A full shift of the
+longest chain takes about 30 us at 40 ns.
+
+``scan_en`` drives the scan enables and the test enable (SCE) of every
+``cwe_clock_gate``. ``test_mode`` is static. It bypasses the reset synchronizer
+and holds every SRAM disabled (``A_MEN`` low). In ``shift`` mode ``rst_n`` and
+``hresetn`` are held high.
+
+Spares
+======
+
+Spare cells are at least 2% of the standard-cell area, spares included. Each
+group holds one scan flip-flop and one each of AND2, OR2, NAND2, NOR2,
+inverter, MUX2, XOR2 and AOI21, 143.34 um\ :sup:`2` in all. At the estimate
+2% needs 89 groups, and the flow places 96 (2.2%).
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - where
+     - groups
+     - flip-flop clock
+   * - grid over the open bands
+     - 64
+     - ``clk``
+   * - near the capture control in the spine
+     - 12
+     - ``clk``
+   * - near the combiner and the result register
+     - 12
+     - ``clk``
+   * - near the AHB register file
+     - 8
+     - ``hclk``
+
+Spares are placed after global placement, with ``dont_touch`` and with their
+inputs tied through tie cells, so that a metal change can cut a tie and
+connect a net. Each spare flip-flop is stitched into a chain of its clock.
+The flow writes the spare-cell map.
+
+Provisions for revision A1
+==========================
+
+A1 changes Metal1 and above with their vias only, so A0 carries everything
+that the two changes reuse.
+
+Clip skip
+  In A1 a snapshot whose aligned clip flag is set is skipped in favour of the
+  next clean one in the window. A0 already has the aligned clip flag, the slot
+  counter, the filled flags, the zeroing of unfilled slots and the single
+  ``accept`` net, kept through synthesis. A1 ANDs ``accept`` with the inverse
+  of ``aligned_clip`` using one to three spare gates, which changes which of
+  the 2 x 256 capture flip-flops load in each frame. The per-slot clock-gate
+  enables are not touched. The change waits on the approval of the clip flag's
+  timing by the owner of the down-converter.
+
+Output saturation
+  In A1, STATUS bit 6 (SAT) is a sticky bit, set when a result arrives whose
+  integration saw a saturated output, and cleared by a write of one. A write
+  of one in the cycle that sets it leaves it set. A0 has the saturation pulse
+  ``out_sat``, the result handshake, the STATUS write decode of bit 6 and the
+  reserved bit, which reads zero. A1 uses a spare flip-flop near the combiner
+  to collect ``out_sat`` until a result is loaded, one beside the result
+  register to carry the bit, and one near the AHB slave to hold it, with
+  10 to 15 spare gates.
+
+Metal-only rules
+----------------
+
+* No layer below Metal1 differs from A0, and no cell is added or moved.
+* Each change uses at most 30 spare gates.
+* A spare flip-flop that is used keeps its place in its scan chain.
+* The change is an RTL patch applied to a copy of the A0 RTL, and a script on
+  the A0 routed database. A1 is signed off at the limits of A0, and its
+  netlist is proven equivalent to the patched RTL.
+
+Integration notes
+=================
+
+Pins
+  All signal pins are on the south edge in the order of the Culion-CWE
+  interface document, lane 0 at the west. The snapshot lanes follow the
+  down-converter's order, and the output and AHB pins the demodulator's and
+  the fabric's.
+
+Supplies
+  The supply pins are the block's TopMetal1 straps (VDD and VSS, each every
+  100 um). The chip feeds them from its own TopMetal2 straps at a pitch of
+  100 um, crossing the block's straps, and keeps the drop down to those
+  crossings within 1.5% of the supply. The chip's TopMetal2 over the block
+  must keep 5 um between lines where one is wider than 5 um and they run side
+  by side for over 50 um (TM2.bR). Signals stop at Metal5.
+
+Clocks and resets
+  ``clk`` and ``hclk`` are asynchronous. ``hresetn`` must be released
+  synchronously to ``hclk``, within the 4.5 ns input budget. Each reset must
+  last at least 4 ``clk`` and 4 ``hclk`` cycles with both clocks running.
+  ``rst_n`` may be released at any time. ``test_mode`` is held low in
+  functional use.
+
+SRAM hold
+  The SRAM inputs need up to 1.22 ns of hold at the slow corner. Every SRAM
+  pin is reached only from registers inside the block, which carry their own
+  hold repair, so no port has an SRAM hold requirement.
+
+Hand-off views
+  The Makefile builds the GDS, LEF, Liberty, netlist, SPEF and SDC of each
+  revision. The Liberty view and the SPEF come from the signed-off layout.
+  Figures that rest on the SRAM's abstract or typical-only model are marked as
+  estimates in the run records.
