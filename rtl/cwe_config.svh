@@ -1,0 +1,3 @@
+`ifndef CWE_MAC_COUNT
+`define CWE_MAC_COUNT 4
+`endif
