@@ -28,7 +28,7 @@ findings are covered by the first placement and its record in runs/.
      - high
      - Iteration and swap are skipped when the largest diagonal is zero
        (STATUS.EMPTY). An all-zero start vector or product is replaced.
-     - ``+test=empty_input``
+     - ``+test=lengths``
    * - R2
      - A frame without ``snap_valid`` writes nothing, so a delayed lane reads
        a word 69 frames old. After reset a lane with d = 63 reads words never
@@ -45,7 +45,7 @@ findings are covered by the first placement and its record in runs/.
      - AHB writes never wait. APPLY fills a held transfer buffer
        (APPLY_BUSY), an APPLY while busy is queued, and the configuration is
        sent again after either reset alone.
-     - ``+test=resets``, ``+test=ahb_protocol``
+     - ``+test=resets``, ``+test=ahb``
    * - R4
      - ``rst_n`` falls as the AHB side copies the held result, so the readback
        mixes result and reset values. ``hresetn`` held across an end of
@@ -54,7 +54,7 @@ findings are covered by the first placement and its record in runs/.
      - A reset clears a request, never held data. The result register loads
        only after the previous acknowledge, else OVERRUN. The swap never
        waits.
-     - ``+test=reset_sweep``
+     - ``+test=transfer_resets``
    * - R5
      - A framing error at phase 1 cuts a frame to one cycle. A delay-line bank
        then needs 9 accesses in 8 cycles and a pass gets a 65-cycle window.
@@ -76,7 +76,7 @@ findings are covered by the first placement and its record in runs/.
      - One ``accept`` net, decided when the last lane is in, fills the slot
        and advances the counter. It is kept through synthesis, and A1 gates it
        with one to three spare gates.
-     - ``+test=review_cases`` on the A1 patched RTL, A1 ECO record in runs/
+     - the A1 patched bench and the A1 ECO record in runs/ (not built yet)
    * - R8
      - A delay change applied at the next integration start waits up to
        8.7 ms, so a lane changed from d = 40 to 10 comes out 337 cycles after
@@ -84,7 +84,7 @@ findings are covered by the first placement and its record in runs/.
      - medium
      - Delays and OUT_SHIFT take effect at the next frame start, and a delay
        change abandons the integration in progress.
-     - ``+test=delays``, ``+test=schedule``
+     - ``+test=delays``
    * - R9
      - DL2 and DL3 close the east end of the south band off from the core
        except for a 150 um gap, and about 694 nets needed more tracks than the
@@ -118,14 +118,14 @@ findings are covered by the first placement and its record in runs/.
      - The start vector has one bit inverted in a lane that changes with every
        integration, and a zero vector is replaced by a unit vector in the
        lane of the largest diagonal.
-     - ``+test=review_cases``, ``+test=workload``
+     - ``+test=lengths``, ``+test=workload``
    * - S2
      - Nothing acknowledges a result, so the plan does not say when a held
        result is released or when OVERRUN applies.
      - medium
      - A write of one to STATUS.DONE acknowledges, and the result is held
        until then. A write in the cycle that DONE sets is ignored.
-     - ``+test=ahb_protocol``, ``+test=review_cases``
+     - ``+test=ahb``
    * - S3
      - An AHB transfer in the first ``hclk`` cycle after ``hresetn`` rises
        meets AHB flip-flops still held by a reset synchronizer and is lost
@@ -142,14 +142,14 @@ findings are covered by the first placement and its record in runs/.
      - The AHB side resends the transfer buffer, which holds the last applied
        set. A queued APPLY copies the registers only when the handshake is
        idle.
-     - ``+test=resets``, ``+test=review_cases``
+     - ``+test=resets``
    * - S5
      - An off-phase ``snap_valid`` stretches a frame, and lanes with different
        delays then pair samples from both sides of the gap while the valid
        history still marks them valid.
      - medium
      - The valid history is cleared when a stretched frame ends.
-     - ``+test=framing``, ``+test=review_cases``
+     - ``+test=framing``
 
 The readers also checked these points with numbers and found no fault. Five
 delay-line accesses fit in a frame. A pass ends its last write at cycle 69 of
