@@ -112,7 +112,6 @@ module cwe_ahb_regs (
       int_len <= 14'd15;
       iter <= 5'd7;
       out_shift <= 4'd8;
-      delay <= '0;
     end else begin
       if (write_ctrl) begin
         ctrl_enable <= ahb_hwdata[0];
@@ -126,8 +125,16 @@ module cwe_ahb_regs (
       if (write_out_shift) begin
         out_shift <= ahb_hwdata[3:0];
       end
-      if (write_delay) begin
-        delay[6 * lane +: 6] <= ahb_hwdata[5:0];
+    end
+  end
+
+  // one register a lane, so that no write has a variable index
+  for (genvar k = 0; k < 16; k++) begin : g_delay
+    always_ff @(posedge hclk or negedge hresetn) begin
+      if (!hresetn) begin
+        delay[6 * k +: 6] <= '0;
+      end else if (write_delay & (lane == 4'(k))) begin
+        delay[6 * k +: 6] <= ahb_hwdata[5:0];
       end
     end
   end
