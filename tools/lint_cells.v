@@ -1,0 +1,7 @@
+module sg13g2_slgcp_1 (
+  input GATE,
+  input SCE,
+  input CLK,
+  output GCLK
+);
+endmodule

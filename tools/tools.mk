@@ -1,0 +1,40 @@
+# commands of the synthesis, layout, simulation and equivalence tools, for the Makefile and flow/flow.mk
+
+THREADS ?= 4
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# versions, which go into the stamps of the stages that they run
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -n 1) / $(shell laypnr -version 2>&1 | head -n 1) / \
+	$(shell poppy --version 2>&1 | head -n 1) / $(shell eqcheck --version 2>&1 | head -n 1)
+
+# the router runs one Tcl script and exits; flow/flow.mk calls it
+ROUTER := laypnr -no_splash -threads $(THREADS) -exit
+
+# $(call lint_rtl,REPORT); lint reads no Liberty, so the kit's clock gate is declared in lint_cells.v
+LINT_MODELS := tools/lint_cells.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+lint_rtl = gatesyn lint --rules chip --top $(TOP) -I rtl --empty-blackboxes $(addprefix --ours ,$(LINT_MODELS)) \
+	$(RTL_FILES) > $(1) 2>&1 || { cat $(1); exit 1; }
+
+# $(call synthesize,OUT_DIR,DEFINES), DEFINES as name=value,name=value or -
+synthesize = gatesyn tools/synth.tcl $(1) $(2) $(RTL_FILES) > $(1)/synth.log 2>&1 || { tail -n 40 $(1)/synth.log; exit 1; }
+
+# $(call simulate,LOG,PLUSARGS,SEED)
+simulate = poppy sim --top $(BENCH_TOP) -I rtl -I tb $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	--seed $(3) $(2) > $(1) 2>&1; status=$$?; tail -n 1 $(1) | grep -qx 'BENCH PASS' && [ $$status -eq 0 ] || { tail -n 20 $(1); exit 1; }
+
+# $(call reference,FILE): the RTL as the equivalence check reads it, without the scan outputs
+reference = gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) -I rtl --remove-port scan_out \
+	--findings $(1).findings -o $(1) $(RTL_FILES) > $(1).log 2>&1 || { cat $(1).log; exit 1; }
+
+# $(call equivalence,WORK_DIR,REFERENCE,NETLIST,HINTS_DIR)
+equivalence = EQCHECK_THREADS=$(THREADS) tclsh tools/equiv.tcl $(1) $(2) $(3) $(4)
+
+# $(call flow_checks,DESIGN,SDC,MODE,LOG)
+flow_checks = CHECK_DESIGN=$(1) CHECK_SDC=$(2) CHECK_MODE=$(3) CHECK_ASYNC_INPUTS=rst_n \
+	laypnr -no_splash -threads $(THREADS) -exit tools/flow_checks.tcl > $(4) 2>&1; status=$$?; grep -E "^(FAULT|flow checks)" $(4); [ $$status -eq 0 ]
