@@ -1,0 +1,113 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all rtl lint bench synth ref floorplan place picture ci ci-signoff ci-flow equiv early check-floorplan signoff views clean FORCE
+
+all: synth
+
+# design description
+DESIGN_JSON := import json; d = json.load(open("design.json"))
+TOP := $(shell python3 -c '$(DESIGN_JSON); print(d["top"])')
+RTL_FILES := $(shell python3 -c '$(DESIGN_JSON); print(" ".join(d["files"]))')
+RTL_INCLUDES := $(wildcard rtl/*.svh)
+BENCH_TOP := $(shell python3 -c '$(DESIGN_JSON); print(d["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c '$(DESIGN_JSON); print(" ".join(d["bench"]["files"]))')
+BENCH_RUNS := $(shell python3 -c '$(DESIGN_JSON); print(" ".join(run.replace(" ", ",") for run in d["bench"]["plusargs"]))')
+CLK_PERIOD := $(shell python3 -c '$(DESIGN_JSON); print(d["clocks"][0]["period_ns"])')
+SDC_FILES := $(wildcard constraints/*.sdc)
+FUNC_SDC := constraints/cwe_func.sdc
+SHIFT_SDC := constraints/cwe_shift.sdc
+SIGNOFF_CONFIG := signoff/cwe.toml
+
+include tools/tools.mk
+
+# A stage reruns when the content of its inputs or its settings change, not when a file is only touched:
+# its stamp holds their hashes and is rewritten only when they differ.
+define stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+FORCE:
+
+# lint
+lint rtl: build/rtl/lint.txt
+$(eval $(call stamp,build/rtl/inputs.sha256,$(RTL_FILES) $(RTL_INCLUDES) tools/lint_cells.v,$(TOOL_VERSIONS)))
+build/rtl/lint.txt: build/rtl/inputs.sha256
+	$(call lint_rtl,$@.tmp)
+	mv $@.tmp $@
+
+# testbench runs
+bench: build/bench/passed
+$(eval $(call stamp,build/bench/inputs.sha256,$(RTL_FILES) $(RTL_INCLUDES) $(BENCH_FILES),$(BENCH_RUNS) $(TOOL_VERSIONS)))
+build/bench/passed: build/bench/inputs.sha256
+	rm -f $@
+	for run in $(BENCH_RUNS); do \
+	  plusargs="$${run//,/ } +period_ns=$(CLK_PERIOD)"; \
+	  name=$$(echo "$$run" | tr -c 'A-Za-z0-9_\n' _); \
+	  echo "bench $$plusargs"; \
+	  $(call simulate,build/bench/$$name.log,$$plusargs,1) || exit 1; \
+	done
+	touch $@
+
+# synthesis
+SYNTH_DIR ?= build/synth
+SYNTH_DEFINES := $(if $(MAC_COUNT),CWE_MAC_COUNT=$(MAC_COUNT),-)
+SYNTH_NETLIST := $(SYNTH_DIR)/cwe_synth.v
+synth: $(SYNTH_NETLIST)
+$(eval $(call stamp,$(SYNTH_DIR)/inputs.sha256,$(RTL_FILES) $(RTL_INCLUDES) $(SDC_FILES) tools/synth.tcl,$(SYNTH_DEFINES) $(TOOL_VERSIONS)))
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(call synthesize,$(SYNTH_DIR),$(SYNTH_DEFINES))
+
+# layout stages, which name the placed design (PLACED_DESIGN, PLACED_NETLIST, LEGAL_PLACEMENT)
+include flow/flow.mk
+
+# the flow through placement, held to the constraints, macro rules and supply connections
+ci-flow: build/ci/flow_checks.passed
+$(eval $(call stamp,build/ci/inputs.sha256,$(PLACED_DESIGN) $(SDC_FILES) tools/flow_checks.tcl,$(LEGAL_PLACEMENT) $(TOOL_VERSIONS)))
+build/ci/flow_checks.passed: build/ci/inputs.sha256
+	rm -f $@
+	CHECK_LEGAL=$(LEGAL_PLACEMENT) $(call flow_checks,$(PLACED_DESIGN),$(FUNC_SDC),func,build/ci/flow_checks_func.log)
+	CHECK_LEGAL=$(LEGAL_PLACEMENT) $(call flow_checks,$(PLACED_DESIGN),$(SHIFT_SDC),shift,build/ci/flow_checks_shift.log)
+	touch $@
+
+# equivalence of the placed netlist with the RTL
+ref: build/ref/cwe_ref.v
+$(eval $(call stamp,build/ref/inputs.sha256,$(RTL_FILES) $(RTL_INCLUDES),$(TOOL_VERSIONS)))
+build/ref/cwe_ref.v: build/ref/inputs.sha256
+	$(call reference,$@)
+
+equiv: build/equiv/passed
+$(eval $(call stamp,build/equiv/inputs.sha256,build/ref/cwe_ref.v $(PLACED_NETLIST) tools/equiv.tcl,$(TOOL_VERSIONS)))
+build/equiv/passed: build/equiv/inputs.sha256 $(SYNTH_NETLIST)
+	rm -f $@
+	$(call equivalence,build/equiv/work,build/ref/cwe_ref.v,$(PLACED_NETLIST),$(SYNTH_DIR)/stages)
+	touch $@
+
+# constraints and taps of the placed design, by the sign-off command
+early: $(PLACED_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DESIGN) --out build/signoff-early
+
+# continuous integration
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci
+
+CI_STEPS := ci-signoff ci-flow equiv early check-floorplan
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# hand-off views and the full sign-off run
+views: $(VIEW_FILES)
+	@test -n "$(VIEW_FILES)" || { echo "views: the layout flow names no hand-off views (VIEW_FILES)"; exit 1; }
+
+signoff: views $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf build/rtl build/bench build/synth build/ref build/equiv build/ci build/signoff-ci build/signoff-early $(PNR_DIR)

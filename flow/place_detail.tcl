@@ -1,0 +1,53 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] spare_map.tcl]
+
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_db $out/6_scan_stitch.odb
+read_sdc $sdc_file
+set_timing_derate -early [expr {1.0 - $ocv_derate}]
+set_timing_derate -late [expr {1.0 + $ocv_derate}]
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal4
+
+# legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# utilization before repair and the clock tree
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+puts "place_detail: cells [format %.0f $cell_area] um2, SRAMs [format %.0f $macro_area] um2, core [format %.0f $core_area] um2"
+puts "place_detail: utilization [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]%"
+report_design_area
+
+# timing at the slow corner
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+foreach clock {clk hclk} {
+    report_checks -path_delay max -path_group $clock -fields {slew cap fanout} -digits 3
+    report_checks -path_delay max -path_group $clock -format end -group_path_count 5
+    report_checks -path_delay min -path_group $clock -format end -group_path_count 5
+}
+report_checks -path_delay max -path_group asynchronous -format end -group_path_count 3
+
+write_spare_map $out/spares.csv
+write_db $out/7_place_detail.odb
+write_def $out/7_place_detail.def
+write_verilog $out/7_place_detail.v

@@ -1,0 +1,198 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_db $out/5_spares.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# clock domain of each scan flop, traced back through buffers and clock gates to its port
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set next [$inst findITerm CLK]
+        if {$next eq "NULL"} {
+            set next [$inst findITerm A]
+        }
+        if {$next eq "NULL"} {
+            return ""
+        }
+        set iterm $next
+    }
+    return ""
+}
+
+set flops [dict create clk {} hclk {}]
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} {
+        continue
+    }
+    set port [clock_port [$inst findITerm CLK]]
+    if {![dict exists $flops $port]} {
+        error "scan_stitch: [$inst getName] is clocked from '$port', not from clk or hclk"
+    }
+    lassign [$inst getLocation] x y
+    dict lappend flops $port [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+set clk_count [llength [dict get $flops clk]]
+set hclk_count [llength [dict get $flops hclk]]
+puts "scan_stitch: $clk_count clk and $hclk_count hclk scan flops"
+
+# chains per domain, the split that keeps lengths closest
+set best {}
+for {set hclk_chains 1} {$hclk_chains < $scan_chain_count} {incr hclk_chains} {
+    set clk_chains [expr {$scan_chain_count - $hclk_chains}]
+    set longest [expr {max(ceil(double($clk_count) / $clk_chains), ceil(double($hclk_count) / $hclk_chains))}]
+    set shortest [expr {min(floor(double($clk_count) / $clk_chains), floor(double($hclk_count) / $hclk_chains))}]
+    set spread [expr {$longest - $shortest}]
+    if {$best eq "" || $spread < [lindex $best 0]} {
+        set best [list $spread $clk_chains $hclk_chains]
+    }
+}
+lassign $best spread clk_chains hclk_chains
+
+# order by location: vertical slices, then a serpentine over rows of flops in each slice
+proc slice_chains {entries chains} {
+    set entries [lsort -real -index 1 $entries]
+    set count [llength $entries]
+    set result {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set first [expr {$chain * $count / $chains}]
+        set last [expr {($chain + 1) * $count / $chains - 1}]
+        set slice [lsort -real -index 2 [lrange $entries $first $last]]
+        set ordered {}
+        set band 0
+        set row {}
+        set row_top ""
+        foreach entry $slice {
+            set y [lindex $entry 2]
+            if {$row_top ne "" && $y > $row_top + 20.0} {
+                set row [lsort -real -index 1 $row]
+                if {$band % 2} {
+                    set row [lreverse $row]
+                }
+                set ordered [concat $ordered $row]
+                set row {}
+                set row_top ""
+                incr band
+            }
+            if {$row_top eq ""} {
+                set row_top $y
+            }
+            lappend row $entry
+        }
+        set row [lsort -real -index 1 $row]
+        if {$band % 2} {
+            set row [lreverse $row]
+        }
+        lappend result [lreverse [concat $ordered $row]]
+    }
+    return $result
+}
+
+# a chain never ends on a synchronizer, so such a tail trades places with the nearest other flop
+proc safe_tail {chain} {
+    global scan_sync_patterns
+    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+        set name [[lindex $chain $index 0] getName]
+        set synchronizer 0
+        foreach pattern $scan_sync_patterns {
+            if {[string match $pattern $name]} {
+                set synchronizer 1
+            }
+        }
+        if {!$synchronizer} {
+            break
+        }
+    }
+    if {$index < 0} {
+        error "scan_stitch: a chain holds only synchronizer flops"
+    }
+    set tail [lindex $chain $index]
+    return [concat [lreplace $chain $index $index] [list $tail]]
+}
+
+set chains {}
+foreach chain [slice_chains [dict get $flops clk] $clk_chains] {
+    lappend chains [list clk [safe_tail $chain]]
+}
+foreach chain [slice_chains [dict get $flops hclk] $hclk_chains] {
+    lappend chains [list hclk [safe_tail $chain]]
+}
+
+proc output_net {inst} {
+    set q [$inst findITerm Q]
+    set net [$q getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [$inst getBlock] [$inst getName]_scan_q]
+        $q connect $net
+    }
+    return $net
+}
+
+# stitch
+set map [open $out/scan_chains.csv w]
+puts $map "chain,position,instance,clock"
+set index 0
+foreach chain $chains {
+    lassign $chain clock members
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$index\]"]
+        $scan_in connect $net
+    }
+    set position 0
+    foreach member $members {
+        set inst [lindex $member 0]
+        [$inst findITerm SCD] connect $net
+        set net [output_net $inst]
+        puts $map "$index,$position,[$inst getName],$clock"
+        incr position
+    }
+
+    # the scan output was tied low until now
+    set tied [$scan_out getNet]
+    if {$tied ne "NULL"} {
+        $scan_out disconnect
+        if {[llength [$tied getBTerms]] == 0} {
+            set loads 0
+            foreach iterm [$tied getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads == 0} {
+                foreach iterm [$tied getITerms] {
+                    odb::dbInst_destroy [$iterm getInst]
+                }
+                odb::dbNet_destroy $tied
+            }
+        }
+    }
+    $scan_out connect $net
+    puts "scan_stitch: chain $index on $clock, [llength $members] flops, ends at [[lindex $members end 0] getName]"
+    incr index
+}
+close $map
+
+write_db $out/6_scan_stitch.odb

@@ -1,0 +1,93 @@
+# kit views
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_cell RM_IHPSG13_1P_64x64_c2_bm_bist
+set sram_lef $kit/sg13g2_sram/lef/$sram_cell.lef
+set slow_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib]
+set site CoreSite
+set ocv_derate 0.05
+
+# stage inputs and outputs
+set netlist $::env(PNR_NETLIST)
+set sdc_file $::env(PNR_SDC)
+set out $::env(PNR_OUT)
+set top cwe
+
+# floorplan
+set target_utilization 0.48
+set utilization_tolerance 0.01
+set spare_fraction 0.022
+set die_margin_y 7.56
+set die_margin_x 15.36
+set south_band_fraction 0.200
+set north_band_fraction 0.0905
+set macro_keepout 5.0
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# macro slots: column, pair position, orientation
+set macro_slots {
+    dl0 {west south_low R0}
+    dl1 {west south_high MX}
+    dl2 {east south_low R0}
+    dl3 {east south_high MX}
+    cv0 {west north_low R0}
+    cv1 {west north_high MX}
+    cv2 {east north_low R0}
+    cv3 {east north_high MX}
+}
+
+# tracks and layers
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layer_min Metal2
+set signal_layer_max Metal5
+
+# pins, west to east on the south edge
+set pin_layer Metal2
+set pin_size {0.20 0.80}
+set snapshot_end_fraction 0.786
+set centre_pin_pitch 4.8
+set pin_group_gap 9.6
+set pin_groups {
+    lanes_low {snap_data[0:127]}
+    centre {snap_valid snap_clip clk rst_n}
+    lanes_high {snap_data[128:255]}
+    tail {
+        out_valid out_i[0:15] out_q[0:15]
+        hclk hresetn ahb_hsel ahb_haddr[0:7] ahb_htrans[0:1] ahb_hwrite ahb_hsize[0:2] ahb_hready
+        ahb_hwdata[0:31] ahb_hrdata[0:31] ahb_hreadyout ahb_hresp
+        scan_en test_mode scan_in[0:7] scan_out[0:7]
+    }
+}
+
+# power grid
+set rail_width 0.44
+set strap_tm1_width 2.2
+set strap_tm1_pitch 75.6
+set sram_m5_width 2.0
+set sram_m5_pitch 16.0
+set sram_m5_spacing 6.0
+set sram_m5_offset 3.0
+
+# scan
+set scan_chain_count 8
+set scan_sync_patterns {*_sync.*}
+
+# spares
+set spare_flop sg13g2_sdfrbp_1
+set spare_gates {sg13g2_and2_1 sg13g2_or2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_a21oi_1}
+set spare_dense_units {u_capture u_ctrl u_combiner u_ahb_regs}
+set spare_hclk_units {u_ahb_regs u_cdc}
+
+# placement
+set place_density 0.60
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

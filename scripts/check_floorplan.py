@@ -1,0 +1,487 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF of cwe to the floorplan and scan rules of flow/settings.tcl.
+
+Exit status 0 when every rule holds, 1 when one misses, 2 when an input cannot be read.
+"""
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+ORIENT_NAMES = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+GRID_LAYERS = {"Metal5", "TopMetal1"}
+
+
+class Unreadable(Exception):
+    pass
+
+
+def tcl_words(text):
+    """Split a Tcl list into words, keeping braced groups whole."""
+    words = []
+    index = 0
+    while index < len(text):
+        char = text[index]
+        if char.isspace():
+            index += 1
+        elif char == "{":
+            depth = 1
+            start = index + 1
+            index += 1
+            while depth:
+                if index >= len(text):
+                    raise Unreadable("unbalanced braces in settings")
+                depth += {"{": 1, "}": -1}.get(text[index], 0)
+                index += 1
+            words.append(text[start:index - 1])
+        else:
+            start = index
+            while index < len(text) and not text[index].isspace():
+                index += 1
+            words.append(text[start:index])
+    return words
+
+
+def read_settings(path):
+    """Read the plain 'set name value' lines of the flow settings."""
+    settings = {}
+    with open(path) as handle:
+        lines = [line.rstrip("\\\n") for line in handle]
+    statement = ""
+    for line in lines:
+        statement += line + "\n"
+        if statement.count("{") != statement.count("}"):
+            continue
+        words = tcl_words(statement.split("#")[0] if statement.lstrip().startswith("#") else statement)
+        statement = ""
+        if len(words) >= 3 and words[0] == "set":
+            settings[words[1]] = words[2] if len(words) == 3 else " ".join(words[2:])
+    return settings
+
+
+def expand_path(value, settings):
+    value = value.replace("$::env(PDK_ROOT)", os.environ.get("PDK_ROOT", "$PDK_ROOT"))
+    for _ in range(4):
+        value = re.sub(r"\$\{?(\w+)\}?", lambda match: settings.get(match.group(1), match.group(0)), value)
+        value = value.replace("$::env(PDK_ROOT)", os.environ.get("PDK_ROOT", "$PDK_ROOT"))
+    return value
+
+
+def read_lef_macros(paths):
+    """Size and pin directions of every macro in the LEF files."""
+    macros = {}
+    for path in paths:
+        if not os.path.isfile(path):
+            raise Unreadable(f"no LEF {path}")
+        name = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    macros[name] = {"size": None, "pins": {}}
+                elif name and words[0] == "SIZE":
+                    macros[name]["size"] = (float(words[1]), float(words[3]))
+                elif name and words[0] == "PIN":
+                    pin = words[1]
+                elif name and pin and words[0] == "DIRECTION":
+                    macros[name]["pins"][pin] = words[1]
+                elif name and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    if not macros:
+        raise Unreadable("no macros in the LEF files")
+    return macros
+
+
+def def_name(text):
+    return text.replace("\\", "")
+
+
+def read_def(path):
+    """Die, rows, components, pins, net connections and layers of a DEF."""
+    if not os.path.isfile(path):
+        raise Unreadable(f"no DEF {path}")
+    with open(path) as handle:
+        text = handle.read()
+    design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": set(), "text": text}
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not units or not die:
+        raise Unreadable("DEF lacks UNITS or DIEAREA")
+    scale = float(units.group(1))
+    design["scale"] = scale
+    design["die"] = tuple(int(value) / scale for value in die.groups())
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count, _, step, _ = (int(value) for value in match.groups())
+        design["rows"].append((x / scale, y / scale, (x + count * step) / scale, step / scale))
+    sections = {}
+    for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+        match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.M | re.S)
+        if not match:
+            raise Unreadable(f"DEF lacks its {name} section")
+        sections[name] = match.group(1)
+    for entry in sections["COMPONENTS"].split(";"):
+        words = entry.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        component = {"master": words[2], "status": None, "x": None, "y": None, "orient": None}
+        placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        if placed:
+            component.update(status=placed.group(1), x=int(placed.group(2)) / scale,
+                             y=int(placed.group(3)) / scale, orient=placed.group(4))
+        design["components"][def_name(words[1])] = component
+    for entry in sections["PINS"].split(";"):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        use = re.search(r"\+ USE (\w+)", entry)
+        layers = re.findall(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        pin = {"use": use.group(1) if use else "SIGNAL", "layers": [layer[0] for layer in layers], "box": None}
+        if placed and layers:
+            x, y = int(placed.group(2)), int(placed.group(3))
+            xs = [x + int(layer[1]) for layer in layers] + [x + int(layer[3]) for layer in layers]
+            ys = [y + int(layer[2]) for layer in layers] + [y + int(layer[4]) for layer in layers]
+            pin["box"] = (min(xs) / scale, min(ys) / scale, max(xs) / scale, max(ys) / scale)
+            pin["x"] = x / scale
+        design["pins"][def_name(words[1])] = pin
+    for entry in sections["NETS"].split(";\n"):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        terminals = [(def_name(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])]
+        wire_layers = set(re.findall(r"(?:ROUTED|NEW) (\w+)", entry))
+        design["nets"][def_name(words[1])] = {"terminals": terminals, "layers": wire_layers}
+    for match in re.finditer(r"(?:ROUTED|NEW) (\w+) (\d+) \+ SHAPE (\w+)", sections["SPECIALNETS"]):
+        layer, width, shape = match.group(1), int(match.group(2)), match.group(3)
+        if width > 0:
+            design["special_layers"].add((layer, shape))
+    return design
+
+
+def bus_names(pattern):
+    match = re.fullmatch(r"(.*)\[(\d+):(\d+)\]", pattern)
+    if not match:
+        return [pattern]
+    base, first, last = match.group(1), int(match.group(2)), int(match.group(3))
+    step = 1 if last >= first else -1
+    return [f"{base}[{bit}]" for bit in range(first, last + step, step)]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--chains", help="chain map written by the stitch stage")
+    parser.add_argument("--spares", help="spare map written by the spare stage")
+    args = parser.parse_args()
+
+    misses = []
+
+    def miss(text):
+        misses.append(text)
+        print(f"check_floorplan: MISS {text}")
+
+    def note(text):
+        print(f"check_floorplan: {text}")
+
+    try:
+        settings = read_settings(args.settings)
+        needed = ["target_utilization", "utilization_tolerance", "macro_keepout", "macro_slots", "pin_groups",
+                  "signal_layer_min", "signal_layer_max", "scan_chain_count", "scan_sync_patterns", "sram_cell",
+                  "cell_lef", "sram_lef", "south_band_fraction", "north_band_fraction", "snapshot_end_fraction",
+                  "spare_flop", "spare_gates"]
+        absent = [name for name in needed if name not in settings]
+        if absent:
+            raise Unreadable(f"settings lack {', '.join(absent)}")
+        lef = read_lef_macros([expand_path(settings["cell_lef"], settings), expand_path(settings["sram_lef"], settings)])
+        design = read_def(args.def_path)
+        for path in (args.chains, args.spares):
+            if path and not os.path.isfile(path):
+                raise Unreadable(f"no file {path}")
+    except (OSError, ValueError, Unreadable) as error:
+        print(f"check_floorplan: cannot read the inputs: {error}")
+        return 2
+
+    components = design["components"]
+    unknown = sorted({component["master"] for component in components.values()} - set(lef))
+    if unknown:
+        print(f"check_floorplan: cannot read the inputs: masters without LEF: {' '.join(unknown)}")
+        return 2
+    if not design["rows"]:
+        print("check_floorplan: cannot read the inputs: DEF has no rows")
+        return 2
+
+    # outline
+    die_llx, die_lly, die_urx, die_ury = design["die"]
+    core_llx = min(row[0] for row in design["rows"])
+    core_lly = min(row[1] for row in design["rows"])
+    core_urx = max(row[2] for row in design["rows"])
+    row_ys = sorted({row[1] for row in design["rows"]})
+    row_height = min(upper - lower for lower, upper in zip(row_ys, row_ys[1:]))
+    site_width = design["rows"][0][3]
+    core_ury = max(row[1] for row in design["rows"]) + row_height
+    core_width, core_height = core_urx - core_llx, core_ury - core_lly
+    core_area = core_width * core_height
+    note(f"die {die_urx - die_llx:.2f} x {die_ury - die_lly:.2f} um, core {core_width:.2f} x {core_height:.2f} um")
+    if abs(core_width / core_height - 2.0) > 0.001:
+        miss(f"core is {core_width / core_height:.4f}:1, not 2:1")
+    if abs((die_urx - die_llx) / (die_ury - die_lly) - 2.0) > 0.001:
+        miss(f"die is {(die_urx - die_llx) / (die_ury - die_lly):.4f}:1, not 2:1")
+
+    # utilization
+    unplaced = [name for name, component in components.items() if component["status"] is None]
+    if unplaced:
+        miss(f"{len(unplaced)} instances are not placed, first {unplaced[0]}")
+    sram = settings["sram_cell"]
+    cell_area = sum(lef[c["master"]]["size"][0] * lef[c["master"]]["size"][1]
+                    for c in components.values() if c["master"] != sram)
+    macro_area = sum(lef[c["master"]]["size"][0] * lef[c["master"]]["size"][1]
+                     for c in components.values() if c["master"] == sram)
+    utilization = (cell_area + macro_area) / core_area
+    target = float(settings["target_utilization"])
+    tolerance = float(settings["utilization_tolerance"])
+    note(f"utilization {100 * utilization:.2f}% (cells {cell_area:.0f} um2, SRAMs {macro_area:.0f} um2)")
+    if abs(utilization - target) > tolerance:
+        miss(f"utilization {100 * utilization:.2f}% is not within {100 * tolerance:.1f} points of {100 * target:.0f}%")
+
+    # macros
+    slots = dict(zip(tcl_words(settings["macro_slots"])[0::2], (tcl_words(value) for value in tcl_words(settings["macro_slots"])[1::2])))
+    macro_width, macro_height = lef[sram]["size"]
+    keepout = float(settings["macro_keepout"])
+    macros = {}
+    for name, component in components.items():
+        if component["master"] != sram:
+            continue
+        match = re.search(r"u_(dl|cv)([0-3])\.", name)
+        if not match:
+            miss(f"SRAM {name} has no role")
+            continue
+        macros[match.group(1) + match.group(2)] = (name, component)
+    if sorted(macros) != sorted(slots):
+        miss(f"SRAM roles {sorted(macros)} differ from the slots {sorted(slots)}")
+    south_band = float(settings["south_band_fraction"]) * core_height
+    north_band = float(settings["north_band_fraction"]) * core_height
+    for role, (name, component) in sorted(macros.items()):
+        column, position, orient = slots[role]
+        actual = ORIENT_NAMES.get(component["orient"], component["orient"])
+        if actual not in ("R0", "MX"):
+            miss(f"{role} is {actual}, only R0 and MX are allowed")
+        if actual != orient:
+            miss(f"{role} is {actual}, its slot wants {orient}")
+        if component["status"] not in ("FIXED", "FIRM"):
+            miss(f"{role} is {component['status']}, not fixed")
+        x, y = component["x"], component["y"]
+        if column == "west" and abs(x - core_llx) > 0.001:
+            miss(f"{role} at x {x:.2f} is not flush with the west core edge {core_llx:.2f}")
+        if column == "east" and not 0 <= core_urx - (x + macro_width) < site_width:
+            miss(f"{role} ends at x {x + macro_width:.2f}, not flush with the east core edge {core_urx:.2f}")
+        if abs(round((x - core_llx) / site_width) * site_width - (x - core_llx)) > 0.001:
+            miss(f"{role} x {x:.2f} is off the site grid")
+        if abs(round((y - core_lly) / row_height) * row_height - (y - core_lly)) > 0.001:
+            miss(f"{role} y {y:.2f} is off the row grid")
+        if position == "south_low" and abs(y - core_lly - south_band) > 2 * row_height:
+            miss(f"{role} leaves a south band of {y - core_lly:.1f} um, the plan wants {south_band:.1f}")
+        if position == "north_high" and abs(core_ury - y - macro_height - north_band) > 2 * row_height:
+            miss(f"{role} leaves a north band of {core_ury - y - macro_height:.1f} um, the plan wants {north_band:.1f}")
+    pairs = {"dl0": "dl1", "dl2": "dl3", "cv0": "cv1", "cv2": "cv3"}
+    for low, high in pairs.items():
+        if low in macros and high in macros:
+            below, above = macros[low][1], macros[high][1]
+            gap = above["y"] - (below["y"] + macro_height)
+            if below["x"] != above["x"] or not 0 <= gap < row_height:
+                miss(f"{low} and {high} are not a back-to-back pair (gap {gap:.2f} um)")
+
+    # pins of every strip face an open band
+    boxes = [(c["x"], c["y"], c["x"] + macro_width, c["y"] + macro_height, role)
+             for role, (_, c) in macros.items()]
+    for x1, y1, x2, y2, role in boxes:
+        facing_south = ORIENT_NAMES.get(macros[role][1]["orient"]) == "R0"
+        band = (y1 - 2 * keepout, y1) if facing_south else (y2, y2 + 2 * keepout)
+        for ox1, oy1, ox2, oy2, other in boxes:
+            if other != role and ox1 < x2 and ox2 > x1 and oy1 < band[1] and oy2 > band[0]:
+                miss(f"pins of {role} face {other}")
+
+    # keep-outs
+    intrusions = 0
+    for name, component in components.items():
+        if component["master"] == sram or component["x"] is None:
+            continue
+        width, height = lef[component["master"]]["size"]
+        for x1, y1, x2, y2, role in boxes:
+            if (component["x"] < x2 + keepout - 0.001 and component["x"] + width > x1 - keepout + 0.001
+                    and component["y"] < y2 + keepout - 0.001 and component["y"] + height > y1 - keepout + 0.001):
+                intrusions += 1
+                if intrusions <= 5:
+                    miss(f"{name} lies within {keepout} um of {role}")
+    if intrusions > 5:
+        miss(f"{intrusions} cells in all lie within the keep-outs")
+
+    # pins
+    order = []
+    for group, patterns in zip(tcl_words(settings["pin_groups"])[0::2], tcl_words(settings["pin_groups"])[1::2]):
+        for pattern in tcl_words(patterns):
+            order.extend((group, name) for name in bus_names(pattern))
+    signal_pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    listed = {name for _, name in order}
+    for name in sorted(set(signal_pins) - listed):
+        miss(f"pin {name} is not in the pin order")
+    for name in sorted(listed - set(signal_pins)):
+        miss(f"pin {name} of the pin order is not in the DEF")
+    previous = None
+    for group, name in order:
+        pin = signal_pins.get(name)
+        if not pin:
+            continue
+        if pin["box"] is None:
+            miss(f"pin {name} is not placed")
+            continue
+        if abs(pin["box"][1] - die_lly) > 0.001:
+            miss(f"pin {name} is not on the south edge (lowest y {pin['box'][1]:.2f})")
+        for layer in pin["layers"]:
+            if layer not in SIGNAL_LAYERS:
+                miss(f"pin {name} is on {layer}")
+        if previous and pin["x"] <= previous[1]:
+            miss(f"pin {name} at x {pin['x']:.2f} is not east of {previous[0]} at {previous[1]:.2f}")
+        previous = (name, pin["x"])
+    snapshot_end = float(settings["snapshot_end_fraction"]) * (die_urx - die_llx)
+    lanes = [signal_pins[name]["x"] for group, name in order if group.startswith("lanes") and name in signal_pins and signal_pins[name]["box"]]
+    tail = [signal_pins[name]["x"] for group, name in order if group == "tail" and name in signal_pins and signal_pins[name]["box"]]
+    if lanes and (min(lanes) > core_llx + site_width or max(lanes) > snapshot_end + 10.0):
+        miss(f"snapshot pins span {min(lanes):.1f} to {max(lanes):.1f} um, not the west corner to {snapshot_end:.1f} um")
+    if tail and lanes and min(tail) <= max(lanes):
+        miss("output, fabric and test pins do not follow the snapshot pins")
+
+    # layers
+    if settings["signal_layer_max"] != "Metal5" or settings["signal_layer_min"] not in SIGNAL_LAYERS:
+        miss(f"signal layers are {settings['signal_layer_min']} to {settings['signal_layer_max']}")
+    for name, net in design["nets"].items():
+        above = net["layers"] - set(SIGNAL_LAYERS) - {layer for layer in net["layers"] if layer.startswith("Via")}
+        if above:
+            miss(f"net {name} is routed on {' '.join(sorted(above))}")
+    for layer, shape in sorted(design["special_layers"]):
+        if shape == "FOLLOWPIN" and layer == "Metal1":
+            continue
+        if layer not in GRID_LAYERS:
+            miss(f"grid has {shape.lower()} shapes on {layer}")
+    if re.search(r"\bTop(Metal2|Via2)\b", design["text"]):
+        miss("the DEF holds TopMetal2 or TopVia2")
+
+    # scan chains, traced through the nets
+    pin_direction = {}
+    for name, component in components.items():
+        pin_direction[name] = lef[component["master"]]["pins"]
+    terminal_net = {}
+    for net_name, net in design["nets"].items():
+        for terminal in net["terminals"]:
+            terminal_net[terminal] = net_name
+
+    def driver(net_name):
+        for inst, pin in design["nets"][net_name]["terminals"]:
+            if inst != "PIN" and pin_direction.get(inst, {}).get(pin) == "OUTPUT":
+                return inst
+        return None
+
+    def clock_of(inst):
+        net_name = terminal_net.get((inst, "CLK"))
+        for _ in range(64):
+            if net_name is None:
+                return None
+            for terminal_inst, pin in design["nets"][net_name]["terminals"]:
+                if terminal_inst == "PIN" and pin in ("clk", "hclk"):
+                    return pin
+            source = driver(net_name)
+            if source is None:
+                return None
+            net_name = terminal_net.get((source, "CLK")) or terminal_net.get((source, "A"))
+        return None
+
+    scan_flops = {name for name, component in components.items() if "SCD" in lef[component["master"]]["pins"]}
+    chain_count = int(settings["scan_chain_count"])
+    sync_patterns = tcl_words(settings["scan_sync_patterns"])
+    chains = []
+    seen = set()
+    for index in range(chain_count):
+        start = terminal_net.get(("PIN", f"scan_in[{index}]"))
+        members = []
+        net_name = start
+        while net_name is not None:
+            loads = [inst for inst, pin in design["nets"][net_name]["terminals"] if pin == "SCD" and inst in scan_flops]
+            if ("PIN", f"scan_out[{index}]") in design["nets"][net_name]["terminals"] and not loads:
+                break
+            if len(loads) != 1 or loads[0] in seen:
+                members = None
+                break
+            seen.add(loads[0])
+            members.append(loads[0])
+            net_name = terminal_net.get((loads[0], "Q"))
+        if not members:
+            miss(f"scan chain {index} does not run from scan_in[{index}] to scan_out[{index}]")
+            continue
+        domains = {clock_of(member) for member in members}
+        chains.append((index, members, domains))
+        note(f"chain {index}: {len(members)} flops on {' '.join(sorted(str(d) for d in domains))}, ends at {members[-1]}")
+        if len(domains) != 1 or None in domains:
+            miss(f"scan chain {index} mixes clocks or has an unclocked flop: {sorted(str(d) for d in domains)}")
+        if any(fnmatch.fnmatchcase(members[-1], pattern) for pattern in sync_patterns):
+            miss(f"scan chain {index} ends on synchronizer flop {members[-1]}")
+    missing = scan_flops - seen
+    if missing:
+        miss(f"{len(missing)} scan flops are in no chain, first {sorted(missing)[0]}")
+    by_domain = {}
+    for index, members, domains in chains:
+        if len(domains) == 1:
+            by_domain.setdefault(next(iter(domains)), []).append(len(members))
+    for domain, lengths in by_domain.items():
+        if max(lengths) - min(lengths) > 1:
+            miss(f"{domain} chains are not balanced: {sorted(lengths)}")
+    if len(by_domain) == 2 and len(chains) == chain_count:
+        counts = {domain: sum(lengths) for domain, lengths in by_domain.items()}
+        best = min(max(-(-counts["clk"] // (chain_count - h)), -(-counts["hclk"] // h))
+                   - min(counts["clk"] // (chain_count - h), counts["hclk"] // h) for h in range(1, chain_count))
+        lengths = [len(members) for _, members, _ in chains]
+        if max(lengths) - min(lengths) > best:
+            miss(f"chain lengths {sorted(lengths)} spread more than the best split of the domains ({best})")
+
+    if args.chains:
+        with open(args.chains) as handle:
+            rows = [line.split(",") for line in handle.read().splitlines()[1:] if line]
+        mapped = {}
+        for row in rows:
+            mapped.setdefault(int(row[0]), []).append(def_name(row[2]))
+        for index, members, _ in chains:
+            if mapped.get(index) != members:
+                miss(f"chain map differs from the DEF in chain {index}")
+
+    # spares
+    spare_masters = set(tcl_words(settings["spare_gates"])) | {settings["spare_flop"]}
+    spare_area = sum(lef[c["master"]]["size"][0] * lef[c["master"]]["size"][1]
+                     for name, c in components.items() if name.startswith("spare_") and c["master"] in spare_masters)
+    note(f"spares {spare_area:.0f} um2, {100 * spare_area / cell_area:.2f}% of cell area")
+    if spare_area < 0.02 * cell_area:
+        miss(f"spares are {100 * spare_area / cell_area:.2f}% of cell area, under 2%")
+    spare_flops = {name for name in components if name.startswith("spare_") and components[name]["master"] == settings["spare_flop"]}
+    if not spare_flops or spare_flops - seen:
+        miss(f"{len(spare_flops - seen)} of {len(spare_flops)} spare flops are in no chain")
+    if args.spares:
+        with open(args.spares) as handle:
+            mapped = {def_name(line.split(",")[1]) for line in handle.read().splitlines()[1:] if line}
+        spares_in_def = {name for name in components if name.startswith("spare_")}
+        if mapped != spares_in_def:
+            miss(f"spare map lists {len(mapped)} cells, the DEF holds {len(spares_in_def)}")
+
+    if misses:
+        print(f"check_floorplan: FAIL, {len(misses)} misses")
+        return 1
+    print("check_floorplan: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
