@@ -1,3 +1,3 @@
 `ifndef CWE_MAC_COUNT
-`define CWE_MAC_COUNT 4
+`define CWE_MAC_COUNT 2
 `endif
