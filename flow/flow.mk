@@ -53,6 +53,12 @@ $(PNR_DIR)/7_place_detail.odb: $(PNR_DIR)/7_place_detail.inputs
 $(PLACED_DESIGN) $(PLACED_NETLIST): $(PNR_DIR)/7_place_detail.odb
 	@test -f $@
 
+# electrical and setup repair of the placed design, clocks ideal
+repair: $(PNR_DIR)/8_repair_place.odb
+$(eval $(call stamp,$(PNR_DIR)/8_repair_place.inputs,flow/repair_place.tcl flow/spare_map.tcl flow/settings.tcl $(PNR_DIR)/7_place_detail.odb $(SDC_FILES),$(TOOL_VERSIONS)))
+$(PNR_DIR)/8_repair_place.odb: $(PNR_DIR)/8_repair_place.inputs
+	$(call pnr_stage,flow/repair_place.tcl,$@)
+
 # layout picture
 .PHONY: picture
 picture: $(PNR_DIR)/layout.png

@@ -90,4 +90,7 @@ set spare_hclk_units {u_ahb_regs u_cdc}
 
 # placement
 set place_density 0.60
+set repair_slew_margin 20
+set repair_cap_margin 20
+set repair_setup_margin 0.05
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
