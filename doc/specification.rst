@@ -33,7 +33,8 @@ The parameter ``MAC_COUNT`` sets the number of complex multiply-accumulators
 in the correlator. It is 2, 4 or 6 (default 4), and K = ``MAC_COUNT`` / 2
 snapshots are added into the covariance in every window of 9 frames. The RTL
 supports all three values. The first synthesis fixes the value whose cell
-count lies nearest 32,000, and the default gives two snapshots in every nine.
+count lies nearest 32,000. That is MAC_COUNT 2 (38,130 cells, run r01), so the
+default adds one snapshot in every nine.
 
 Units
 =====
@@ -670,37 +671,36 @@ area with every flip-flop costed as its scan version (sg13g2_sdfrbpq_1 at
 63.50 um\ :sup:`2` against 48.99 um\ :sup:`2` for sg13g2_dfrbpq_1) and with
 the spares added, and rounds up to whole rows (3.78 um) and sites (0.48 um).
 
-.. list-table:: Core size at the planning estimate
+.. list-table:: Core size from the synthesized netlist at MAC_COUNT 2 (run r03)
    :header-rows: 1
 
    * - item
      - area (um\ :sup:`2`)
-   * - synthesized cells, flip-flops unscanned
-     - 544,000
-   * - scan flip-flops, 5,400 x 14.52
-     - 78,400
-   * - spares, 96 groups x 143.34
-     - 13,800
+   * - synthesized cells, 5,697 flip-flops costed as scan flip-flops
+     - 667,817
+   * - spares, 99 groups x 148.8
+     - 14,729
    * - eight SRAMs, 784.48 x 64.36 each
-     - 403,900
+     - 403,913
    * - total
-     - 1,040,100
+     - 1,086,459
    * - core at 48%
-     - 2,166,900
+     - 2,263,457
 
-A 2:1 core of 2,166,900 um\ :sup:`2` is about 2,082 x 1,041 um. The figures
-are re-derived from the first synthesis of the full design, and the floorplan
-script takes them from the synthesized netlist. Sizing from the unscanned area
-alone would give about 1,987 x 994 um and a placed utilization near 53%.
+Rounded to whole rows in steps of four, the core is 280 rows, 2,116.8 x
+1,058.4 um, and the placed design measured 48.58% (run r03). The floorplan
+script derives these figures from the netlist at every run. Sizing from the
+unscanned area alone would give a core about 4% smaller and a placed
+utilization near 52%.
 
 SRAM strips
 -----------
 
 Each SRAM is a 784.48 x 64.36 um strip with its signal pins along one long
-edge. The macro uses Metal3 and Metal4 inside although its abstract obstructs
-only Metal1 and Metal2, so the floorplan puts routing blockages for Metal1 to
-Metal4 over every strip. Metal5 runs east to west and TopMetal1 carries only
-the grid, so no signal crosses a strip north to south.
+edge. Its abstract obstructs Metal1 and Metal3 over the whole strip and
+Metal2 and Metal4 over most of it, leaving only narrow Metal4 gaps between the
+macro's supply pins. Metal5 runs east to west and TopMetal1 carries only the
+grid, so the floorplan counts on no signal crossing a strip north to south.
 
 The strips therefore stand in two columns of four, flush with the west and
 east core edges, and the open core between the columns (the spine) carries
@@ -741,23 +741,23 @@ edge that faces open core.
 Sizes
 -----
 
-The spine is the core width less two strips, 2,082 - 2 x 784.48 = 513 um at
-the estimate. It gives 1,068 vertical tracks on each of Metal2 and Metal4 at
+The spine is the core width less two strips, 2,116.8 - 2 x 784.48 = 547.5
+um. It gives about 1,140 vertical tracks on each of Metal2 and Metal4 at
 0.48 um, and the operand crossbar, the capture registers and the north-south
 routes of every band use about half of them at the strip rows.
 
-The south band is 210 um high. The east end of the south band reaches the rest
+The south band is 211.7 um high (20% of the core height). The east end of the south band reaches the rest
 of the core only through the gap under DL2, which is as high as the band. At
 210 um that gap offers about 500 tracks on each of Metal3 and Metal5 at
 0.42 um, about 900 after the Metal5 straps, for the 225 nets of the output
 register and the AHB front end. The same height keeps the south band near the
 core's average density once the combiner stands in the spine.
 
-The north band is 95 um high (25 rows). It holds the read flip-flops, hold
+The north band is 98.2 um high (9% of the core height, 26 rows). It holds the read flip-flops, hold
 buffers and read-add-write adders of CV1 and CV3 and multipliers 1 and 3,
 about 52,000 um\ :sup:`2` at the estimate, or 35% of the band outside the
-spine. The middle band takes the rest of the height, 1,041 - 210 - 95 -
-2 x 128.7 = 479 um, and holds the largest unit.
+spine. The middle band takes the rest of the height, 1,058.4 - 211.7 - 98.2 -
+2 x 128.7 = 491 um, and holds the largest unit.
 
 .. list-table:: Bands and their contents
    :header-rows: 1
@@ -839,11 +839,15 @@ flip-flops.
 Power grid
 ==========
 
-The grid uses Metal1 rails in the rows, TopMetal1 vertical straps over the
-whole core and Metal5 horizontal straps. TopMetal1 straps of each net repeat
-every 100 um and connect down to the rails at every crossing. Metal5 straps
-tie the TopMetal1 straps together and feed the SRAMs. The block has no
-TopMetal2.
+The grid uses Metal1 rails in the rows and TopMetal1 vertical straps over the
+whole core, 2.2 um wide. The straps of VDD and VSS alternate, each net
+repeating every 75.6 um, and connect down to the rails at every crossing
+through stacked vias. Metal5 carries horizontal straps over the SRAMs only.
+Metal5 straps over the whole core were tried and refused by the grid
+generator, which cannot stack the rail vias through a Metal5 strap layer of
+the same grid, so the standard-cell rows take their supply straight from
+TopMetal1 and Metal5 stays free for signals outside the strips. The block has
+no TopMetal2.
 
 Each SRAM has Metal4 supply pins over its height: ``VSS!`` over the full
 height, ``VDD!`` over the 38.8 um next to the signal pins, and
@@ -864,8 +868,8 @@ Test
 
 Full scan uses eight chains. No chain mixes ``clk`` and ``hclk``
 flip-flops, so chains 0 to 6 hold the ``clk`` flip-flops with lengths that
-differ by at most one, about 745 each, and chain 7 holds the ``hclk``
-flip-flops, about 280. No chain ends on the first stage of a synchronizer.
+differ by at most one (789 and 790 in run r03), and chain 7 holds the
+``hclk`` flip-flops (270). No chain ends on the first stage of a synchronizer.
 The flow swaps flip-flops for scan flip-flops after the floorplan and stitches
 the chains by location after the first global placement. A full shift of the
 longest chain takes about 30 us at 40 ns.
@@ -954,7 +958,7 @@ Pins
 
 Supplies
   The supply pins are the block's TopMetal1 straps (VDD and VSS, each every
-  100 um). The chip feeds them from its own TopMetal2 straps at a pitch of
+  75.6 um). The chip feeds them from its own TopMetal2 straps at a pitch of
   100 um, crossing the block's straps, and keeps the drop down to those
   crossings within 1.5% of the supply. The chip's TopMetal2 over the block
   must keep 5 um between lines where one is wider than 5 um and they run side
