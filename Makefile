@@ -88,9 +88,26 @@ build/equiv/passed: build/equiv/inputs.sha256 $(SYNTH_NETLIST)
 early: $(PLACED_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DESIGN) --out build/signoff-early
 
+# control outputs in four states after reset, on the RTL and the synthesized netlist
+.PHONY: xprop scan-shift
+XPROP_NETLIST ?= $(SYNTH_NETLIST)
+xprop: $(XPROP_NETLIST)
+	@mkdir -p build/verif/xprop
+	$(call four_state,build/verif/xprop/rtl.log,xprop_tb,-I rtl $(RTL_FILES) tests/xprop_tb.sv,XPROP PASS)
+	$(call four_state,build/verif/xprop/netlist.log,xprop_tb,$(XPROP_NETLIST) tests/xprop_tb.sv,XPROP PASS)
+
+# a shift through every chain of the stitched netlist, each of the length that the chain list gives
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.csv
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	@mkdir -p build/verif/scan_shift
+	awk -F, 'NR > 1 {n[$$1]++} END {for (c = 0; c < 8; c++) printf "+length%d=%d\n", c, n[c]}' $(SCAN_CHAINS) \
+	  > build/verif/scan_shift/lengths.f
+	$(call four_state,build/verif/scan_shift/shift.log,scan_shift_tb,$(SCAN_NETLIST) tests/scan_shift_tb.sv -f build/verif/scan_shift/lengths.f,SCAN SHIFT PASS)
+
 # continuous integration
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff-ci
 
 CI_STEPS := ci-signoff ci-flow equiv early check-floorplan
 ci:

@@ -63,7 +63,8 @@
       "+test=framing +seed=5",
       "+test=lengths +seed=6",
       "+test=saturation +seed=7",
-      "+test=ahb +seed=8"
+      "+test=ahb +seed=8",
+      "+test=test_mode +seed=9"
     ],
     "defines": [
       "FUNCTIONAL"

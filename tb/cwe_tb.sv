@@ -158,6 +158,8 @@ module cwe_tb;
   int source_delay[16];
   longint offphase_edge = -1;
   longint frames_sent = 0;
+  bit pattern_on = 0;
+  snapshot_t pattern = '0;
 
   function automatic int clamp8(int value);
     if (value > 127)
@@ -173,6 +175,8 @@ module cwe_tb;
 
   function automatic snapshot_t make_snapshot(longint frame);
     snapshot_t x = '0;
+    if (pattern_on)
+      return pattern;
     for (int k = 0; k < lane_count; k++) begin
       longint n = frame + source_delay[k];
       real re = 0.0;
@@ -1247,6 +1251,23 @@ module cwe_tb;
     wait_result("iteration 32");
     wait_result("iteration 32, second");
     check_convergence("after an empty integration");
+
+    // INT_LEN and ITER written during an integration apply from the next start
+    cfg = make_config(1, 6, 2, 7, delays);
+    apply_config(cfg);
+    while (!(model.state == COLLECT && model.int_len == 6 && model.boundary_count == model.start_boundary + 2))
+      wait_edges(8);
+    cfg = make_config(1, 2, 3, 7, delays);
+    apply_config(cfg);
+    wait_result("INT_LEN shortened during an integration");
+    wait_result("shortened INT_LEN from the next start");
+    while (!(model.state == COLLECT && model.int_len == 2 && model.boundary_count == model.start_boundary + 1))
+      wait_edges(8);
+    cfg = make_config(1, 9, 1, 7, delays);
+    apply_config(cfg);
+    wait_result("INT_LEN lengthened during an integration");
+    wait_result("lengthened INT_LEN from the next start");
+
     cfg = make_config(1, 16384, 1, 7, delays);
     apply_config(cfg);
     wait_edges(2000);
@@ -1278,7 +1299,46 @@ module cwe_tb;
     wait_result("orthogonal sources");
     wait_result("orthogonal sources, second");
     check_convergence("orthogonal sources");
+
+    // one snapshot a window, chosen so that a start vector and then a product come out all zero
+    alternate = 0;
+    orthogonal = 0;
+    pattern_on = 1;
+    pattern = vanishing_pattern(0);
+    foreach (delays[k])
+      delays[k] = 0;
+    cfg = make_config(1, 1, 1, 8, delays);
+    set_source_delays(cfg);
+    apply_config(cfg);
+    sample_reset_pulse();
+    after_sample_reset();
+    wait_apply_idle();
+    for (int n = 0; n < 18; n++) begin
+      int count_before = model.results_total;
+      while (model.results_total == count_before)
+        wait_edges(4);
+      pattern = vanishing_pattern(n + 1);
+      check_result($sformatf("vanishing weights, integration %0d", n));
+      if (n == 16 && model.held.weights !== lane_vector(0))
+        fail("model: the all-zero start vector is not replaced by lane 0");
+      if (n == 17 && model.held.weights !== lane_vector(1))
+        fail("model: the all-zero product is not replaced by lane 1");
+    end
+    pattern_on = 0;
   endtask
+
+  // Integration n after rst_n sees this snapshot alone. The first gives weights 256 and -256 in
+  // lanes 0 and 1, the next leave 256 in lane 0, the perturbation of lane 0 at n = 16 clears it,
+  // and at n = 17 the snapshot is orthogonal to the start vector 1024 (lane 0) + 256 (lane 1).
+  function automatic snapshot_t vanishing_pattern(int n);
+    snapshot_t x = '0;
+    x[7:0] = 8'd1;
+    if (n == 0)
+      x[23:16] = -8'sd1;
+    if (n == 17)
+      x[23:16] = -8'sd4;
+    return x;
+  endfunction
 
   task automatic test_saturation();
     cwe_cfg_t cfg;
@@ -1413,6 +1473,146 @@ module cwe_tb;
     if (data[S_BUSY])
       fail("BUSY set with integrations disabled");
     check_result("disabled");
+
+    // The sample side needs six clk edges after the request rises to load, acknowledge and see the
+    // request fall, so with clk stopped at most five edges after the APPLY the transfer stays busy.
+    for (int trial = 0; trial < 36; trial++) begin
+      longint first;
+      int edges = 3 + trial % 3;
+      wait_edges(random_range(1, 9));
+      first = model.cycle;
+      model.expect_config(cfg, first, first + 48);
+      ahb_write(A_CTRL, {30'd0, 1'b1, cfg.enable});
+      repeat (edges) @(posedge clk);
+      clk_run = 0;
+      repeat (12) @(posedge hclk);
+      ahb_read(A_STATUS, data);
+      if (!data[S_APPLY_BUSY])
+        fail($sformatf("APPLY_BUSY clear with clk stopped %0d edges after the APPLY", edges));
+      clk_run = 1;
+      wait_apply_idle();
+    end
+  endtask
+
+  // test mode as a tester drives it
+
+  task automatic test_test_mode();
+    cwe_cfg_t cfg;
+    int delays[16];
+    logic [31:0] values[$];
+    logic [31:0] data;
+    logic [31:0] frozen;
+    longint limit;
+    longint lock_edge;
+    int outputs;
+    int dlane;
+
+    // zero snapshots leave zero in the read registers of every covariance bank
+    foreach (delays[k])
+      delays[k] = 0;
+    strong_amp = 0.0;
+    weak_amp = 0.0;
+    noise_amp = 0;
+    cfg = make_config(1, 2, 1, 8, delays);
+    set_source_delays(cfg);
+    apply_config(cfg);
+    source_on = 1;
+    wait_result("zero snapshots");
+    if (!model.held.empty)
+      fail("model: zero snapshots give a result that is not empty");
+    cfg.enable = 0;
+    apply_config(cfg);
+    while (model.state != IDLE)
+      wait_edges(8);
+    wait_edges(200);
+
+    // the delay lines last read a snapshot that is not zero
+    random_steering();
+    strong_amp = 44.0;
+    weak_amp = 22.0;
+    noise_amp = 5;
+    wait_edges(40);
+    checking = 0;
+    @(negedge clk);
+    test_mode = 1;
+
+    // disabled delay lines repeat their last read, whatever arrives
+    outputs = 0;
+    repeat (8 * 15) begin
+      @(negedge clk);
+      if (out_valid === 1'b1) begin
+        outputs++;
+        if (outputs == 3)
+          frozen = {out_q, out_i};
+        else if (outputs > 3 && {out_q, out_i} !== frozen)
+          fail($sformatf("test mode: output %h follows the input, expected %h from the held read data", {out_q, out_i}, frozen));
+      end
+    end
+    if (outputs < 14)
+      fail($sformatf("test mode: %0d outputs in 15 frames", outputs));
+
+    // disabled covariance banks read zero, so the one product is zero and gives lane dlane
+    cfg = make_config(1, 1, 1, 8, delays);
+    apply_config(cfg);
+    limit = model.cycle + 2000;
+    data = 0;
+    while (!data[S_DONE] && model.cycle < limit)
+      ahb_read(A_STATUS, data);
+    if (!data[S_DONE])
+      fail("test mode: no result");
+    read_result(values);
+    dlane = int'(values[17][11:8]);
+    if (values[0][S_EMPTY])
+      fail("test mode: result empty");
+    for (int k = 0; k < lane_count; k++)
+      if (values[1 + k] !== (k == dlane ? 32'h0000_0400 : 32'd0))
+        fail($sformatf("test mode: WEIGHT%0d reads %h with DLANE %0d, so a covariance bank was read", k, values[1 + k], dlane));
+    ahb_write(A_STATUS, 32'd1);
+    cfg.enable = 0;
+    apply_config(cfg);
+    wait_edges(300);
+
+    // with the synchronizer bypassed, rst_n clears the outputs at once and the first edge after
+    // its release takes snap_valid
+    source_on = 0;
+    @(negedge clk);
+    if ({out_q, out_i} === 32'd0)
+      fail("test mode: outputs zero before rst_n, so its effect cannot be seen");
+    rst_n = 0;
+    #1;
+    if (out_valid !== 1'b0 || out_i !== 16'd0 || out_q !== 16'd0)
+      fail("test mode: rst_n does not clear the outputs at once");
+    repeat (4) @(posedge hclk);
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    lock_edge = model.cycle + 2;
+    offphase_edge = lock_edge;
+    @(negedge clk);
+    rst_n = 1;
+    repeat (40) begin
+      @(negedge clk);
+      if (out_valid !== (model.cycle == lock_edge + 14))
+        fail($sformatf("test mode: out_valid %b %0d edges after the first edge that follows rst_n", out_valid,
+                       model.cycle - lock_edge));
+    end
+
+    // back to functional mode through both resets
+    @(negedge clk);
+    test_mode = 0;
+    fork
+      sample_reset_pulse_body();
+      fabric_reset_pulse_body();
+    join
+    after_fabric_reset(model.cycle);
+    checking = 1;
+    wait_apply_idle();
+    cfg = random_config(1, 2, 4, 12);
+    set_source_delays(cfg);
+    apply_config(cfg);
+    source_on = 1;
+    wait_result("after test mode");
+    wait_result("after test mode, second");
+    check_convergence("after test mode");
   endtask
 
   // run control
@@ -1449,6 +1649,7 @@ module cwe_tb;
       "lengths": test_lengths();
       "saturation": test_saturation();
       "ahb": test_ahb();
+      "test_mode": test_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_edges(40);
