@@ -38,3 +38,10 @@ equivalence = EQCHECK_THREADS=$(THREADS) tclsh tools/equiv.tcl $(1) $(2) $(3) $(
 # $(call flow_checks,DESIGN,SDC,MODE,LOG)
 flow_checks = CHECK_DESIGN=$(1) CHECK_SDC=$(2) CHECK_MODE=$(3) CHECK_ASYNC_INPUTS=rst_n \
 	laypnr -no_splash -threads $(THREADS) -exit tools/flow_checks.tcl > $(4) 2>&1; status=$$?; grep -E "^(FAULT|flow checks)" $(4); [ $$status -eq 0 ]
+
+# $(call four_state,LOG,TOP,FILES,PASS_LINE): a short run of an own bench in four states from X, cells without timing
+four_state = poppy sim --top $(2) -DFUNCTIONAL -nospecify $(SIM_MODELS) $(3) --seed 1 > $(1) 2>&1; status=$$?; \
+	tail -n 1 $(1) | grep -qx '$(4)' && [ $$status -eq 0 ] || { tail -n 20 $(1); exit 1; }
+
+# options of the router beyond OpenROAD's commands, which the layout stages source (PNR_ROUTER_OPTIONS)
+ROUTER_OPTIONS := tools/router_options.tcl
