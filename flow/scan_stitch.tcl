@@ -108,23 +108,43 @@ proc slice_chains {entries chains} {
     return $result
 }
 
-# a chain never ends on a synchronizer, so such a tail trades places with the nearest other flop
+# a flop whose reset pin is driven by logic rather than a tie cell
+proc has_reset {inst} {
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL"} {
+        return 0
+    }
+    set net [$reset getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return [expr {$net ne "NULL"}]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match *tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# A chain never ends on a synchronizer, and it ends on a flop with a reset, so that scan_out is known
+# as soon as the reset is asserted. Such a tail trades places with the nearest flop that qualifies.
 proc safe_tail {chain} {
     global scan_sync_patterns
     for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-        set name [[lindex $chain $index 0] getName]
+        set inst [lindex $chain $index 0]
+        set name [$inst getName]
         set synchronizer 0
         foreach pattern $scan_sync_patterns {
             if {[string match $pattern $name]} {
                 set synchronizer 1
             }
         }
-        if {!$synchronizer} {
+        if {!$synchronizer && [has_reset $inst]} {
             break
         }
     }
     if {$index < 0} {
-        error "scan_stitch: a chain holds only synchronizer flops"
+        error "scan_stitch: a chain holds no flop with a reset outside the synchronizers"
     }
     set tail [lindex $chain $index]
     return [concat [lreplace $chain $index $index] [list $tail]]
