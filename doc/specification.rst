@@ -265,8 +265,11 @@ at W into all 136 entries. Pass cycle *t* = 0 is the cycle after W.
    * - 72 or later
      - next window boundary
 
-Each bank finishes one entry every two cycles, so the four banks need 2K
-complex products per cycle, which are the ``MAC_COUNT`` multipliers. The first
+The table gives the schedule of CV0 and CV1. CV2 and CV3 run one cycle
+later (read at 2a + 1, write at 2a + 4, last write at cycle 70), so one set of
+product registers serves both pairs of banks in turn. Each bank finishes one
+entry every two cycles, so the four banks need 2K complex products per cycle,
+which are the ``MAC_COUNT`` multipliers. The first
 pass of an integration writes the products without reading. During the last
 pass the correlator records the largest diagonal real part (``max_diag``) and
 its lane (``dlane``, the lowest lane on a tie).
