@@ -88,6 +88,19 @@ build/equiv/passed: build/equiv/inputs.sha256 $(SYNTH_NETLIST)
 early: $(PLACED_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DESIGN) --out build/signoff-early
 
+# the testbench at the other correlator widths, which synthesis also accepts
+.PHONY: bench-widths
+bench-widths: $(RTL_FILES) $(BENCH_FILES)
+	@mkdir -p build/bench/widths
+	for width in 4 6; do \
+	  for run in $(BENCH_RUNS); do \
+	    plusargs="-DCWE_MAC_COUNT=$$width $${run//,/ } +period_ns=$(CLK_PERIOD)"; \
+	    name=mac$${width}_$$(echo "$$run" | tr -c 'A-Za-z0-9_\n' _); \
+	    echo "bench MAC_COUNT=$$width $$run"; \
+	    $(call simulate,build/bench/widths/$$name.log,$$plusargs,1) || exit 1; \
+	  done; \
+	done
+
 # control outputs in four states after reset, on the RTL and the synthesized netlist
 .PHONY: xprop scan-shift
 XPROP_NETLIST ?= $(SYNTH_NETLIST)

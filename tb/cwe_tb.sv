@@ -1319,9 +1319,10 @@ module cwe_tb;
         wait_edges(4);
       pattern = vanishing_pattern(n + 1);
       check_result($sformatf("vanishing weights, integration %0d", n));
-      if (n == 16 && model.held.weights !== lane_vector(0))
+      // the pattern gives one snapshot a window only at K = 1; wider correlators still check every result
+      if (MAC_COUNT == 2 && n == 16 && model.held.weights !== lane_vector(0))
         fail("model: the all-zero start vector is not replaced by lane 0");
-      if (n == 17 && model.held.weights !== lane_vector(1))
+      if (MAC_COUNT == 2 && n == 17 && model.held.weights !== lane_vector(1))
         fail("model: the all-zero product is not replaced by lane 1");
     end
     pattern_on = 0;
