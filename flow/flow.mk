@@ -4,7 +4,9 @@ PNR_DIR ?= build/pnr
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= $(FUNC_SDC)
 PNR ?= $(ROUTER)
-PNR_ENV = PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_OUT=$(PNR_DIR)
+PNR_SHIFT_SDC ?= $(SHIFT_SDC)
+PNR_ENV = PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SHIFT_SDC=$(PNR_SHIFT_SDC) PNR_OUT=$(PNR_DIR) \
+	PNR_ROUTER_OPTIONS=$(ROUTER_OPTIONS)
 
 PLACED_DESIGN := $(PNR_DIR)/7_place_detail.def
 PLACED_NETLIST := $(PNR_DIR)/7_place_detail.v
@@ -59,14 +61,52 @@ $(eval $(call stamp,$(PNR_DIR)/8_repair_place.inputs,flow/repair_place.tcl flow/
 $(PNR_DIR)/8_repair_place.odb: $(PNR_DIR)/8_repair_place.inputs
 	$(call pnr_stage,flow/repair_place.tcl,$@)
 
-# layout picture
+# clock trees, then setup and hold repair at both corners and in both modes
+cts: $(PNR_DIR)/9_cts.odb
+$(eval $(call stamp,$(PNR_DIR)/9_cts.inputs,flow/cts.tcl flow/timing.tcl flow/settings.tcl $(ROUTER_OPTIONS) $(PNR_DIR)/8_repair_place.odb $(SDC_FILES),$(TOOL_VERSIONS)))
+$(PNR_DIR)/9_cts.odb: $(PNR_DIR)/9_cts.inputs
+	$(call pnr_stage,flow/cts.tcl,$@)
+
+# global route, repair on its wires, antennas
+$(eval $(call stamp,$(PNR_DIR)/10_global_route.inputs,flow/global_route.tcl flow/timing.tcl flow/settings.tcl $(PNR_DIR)/9_cts.odb $(SDC_FILES),$(TOOL_VERSIONS)))
+$(PNR_DIR)/10_global_route.odb: $(PNR_DIR)/10_global_route.inputs
+	$(call pnr_stage,flow/global_route.tcl,$@)
+
+# fill and detailed route
+route: $(PNR_DIR)/final.def
+$(eval $(call stamp,$(PNR_DIR)/11_route.inputs,flow/route.tcl flow/timing.tcl flow/spare_map.tcl flow/settings.tcl $(ROUTER_OPTIONS) $(PNR_DIR)/10_global_route.odb $(SDC_FILES),$(TOOL_VERSIONS)))
+$(PNR_DIR)/11_route.odb: $(PNR_DIR)/11_route.inputs
+	$(call pnr_stage,flow/route.tcl,$@)
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/11_route.odb
+	@test -f $@
+
+# GDS of the routed block with the kit's cell and SRAM layouts
+KLAYOUT_VERSION := $(shell klayout -v 2>&1 | head -n 1)
+$(eval $(call stamp,$(PNR_DIR)/final_gds.inputs,flow/gds.py $(PNR_DIR)/final.def,$(KLAYOUT_VERSION)))
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final_gds.inputs
+	klayout -b -r flow/gds.py -rd def_file=$(PNR_DIR)/final.def -rd gds_file=$@ > $(PNR_DIR)/final_gds.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/final_gds.log; exit 1; }
+
+.PHONY: cts route layout check-sram-clocks
+layout: $(PNR_DIR)/final.gds $(PNR_DIR)/layout_routed.png
+
+# layout pictures, placed and routed
 .PHONY: picture
 picture: $(PNR_DIR)/layout.png
 $(PNR_DIR)/layout.png: $(PLACED_DESIGN) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(PNR_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 \
 	  openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
+$(PNR_DIR)/layout_routed.png: $(PNR_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(PNR_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 \
+	  openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture_routed.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture_routed.log; exit 1; }
 
 # floorplan and scan targets of the placed design
 check-floorplan: $(PLACED_DESIGN)
 	python3 scripts/check_floorplan.py --def $(PLACED_DESIGN) --settings flow/settings.tcl \
 	  --chains $(PNR_DIR)/scan_chains.csv --spares $(PNR_DIR)/spares.csv
+
+# sram clocks against their read flip-flops, on the parasitics of the last sign-off timing run
+SIGNOFF_PARASITICS ?= build/signoff-timing/parasitics
+check-sram-clocks: $(PNR_DIR)/final.odb
+	CHECK_DB=$(PNR_DIR)/final.odb CHECK_SPEF_DIR=$(SIGNOFF_PARASITICS) $(PNR_ENV) $(PNR) scripts/check_sram_clocks.tcl \
+	  > $(PNR_DIR)/check_sram_clocks.log 2>&1; status=$$?; grep "^check_sram_clocks\|LATE" $(PNR_DIR)/check_sram_clocks.log; [ $$status -eq 0 ]

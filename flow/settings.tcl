@@ -7,7 +7,14 @@ set sram_lef $kit/sg13g2_sram/lef/$sram_cell.lef
 set slow_libs [list \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib]
+set fast_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib]
 set site CoreSite
+
+# Estimates from the clock tree on take the layer values that the kit's open flow correlated with extraction,
+# because the technology LEF's own values read the routed paths up to 1.5 ns too fast at the slow corner.
+set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set ocv_derate 0.05
 
 # stage inputs and outputs
@@ -94,3 +101,19 @@ set repair_slew_margin 20
 set repair_cap_margin 20
 set repair_setup_margin 0.05
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# clock tree and timing repair behind it
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set cts_setup_margin 0.05
+set cts_hold_margin 0.1
+set sram_clock_lead 0.05
+set sram_clock_reach 150
+set sram_clock_buffer sg13g2_buf_8
+
+# routing
+set route_threads 8
+set route_time_limit 5400
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
