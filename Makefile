@@ -61,6 +61,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 # layout stages, which name the placed design (PLACED_DESIGN, PLACED_NETLIST, LEGAL_PLACEMENT)
 include flow/flow.mk
+include flow/views.mk
 
 # the flow through placement, held to the constraints, macro rules and supply connections
 ci-flow: build/ci/flow_checks.passed
