@@ -121,7 +121,7 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 # continuous integration
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
 
 CI_STEPS := ci-signoff ci-flow equiv early check-floorplan
 ci:
@@ -137,8 +137,17 @@ ci:
 views: $(VIEW_FILES)
 	@test -n "$(VIEW_FILES)" || { echo "views: the layout flow names no hand-off views (VIEW_FILES)"; exit 1; }
 
-signoff: views $(SYNTH_NETLIST)
-	signoff run $(SIGNOFF_CONFIG)
+# the whole sign-off: every check of the sign-off command, then the project's own checks
+SIGNOFF_OUT := build/signoff/cwe
+SIGNOFF_FLAGS ?=
+signoff: layout views
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory xprop XPROP_NETLIST=$(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory xprop XPROP_NETLIST=$(PNR_DIR)/final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PNR_DIR)/final.v
+	$(MAKE) --no-print-directory check-sram-clocks SIGNOFF_PARASITICS=$(SIGNOFF_OUT)/parasitics
+	$(MAKE) --no-print-directory bench-widths
 
 clean:
 	rm -rf build/rtl build/bench build/synth build/ref build/equiv build/ci build/signoff-ci build/signoff-early $(PNR_DIR)
