@@ -110,3 +110,9 @@ SIGNOFF_PARASITICS ?= build/signoff-timing/parasitics
 check-sram-clocks: $(PNR_DIR)/final.odb
 	CHECK_DB=$(PNR_DIR)/final.odb CHECK_SPEF_DIR=$(SIGNOFF_PARASITICS) $(PNR_ENV) $(PNR) scripts/check_sram_clocks.tcl \
 	  > $(PNR_DIR)/check_sram_clocks.log 2>&1; status=$$?; grep "^check_sram_clocks\|LATE" $(PNR_DIR)/check_sram_clocks.log; [ $$status -eq 0 ]
+
+# small copies of the pictures for the run records in runs/img
+.PHONY: small-pictures
+small-pictures: $(PNR_DIR)/layout.png $(PNR_DIR)/layout_routed.png
+	convert $(PNR_DIR)/layout.png -resize 560x -colors 8 -strip $(PNR_DIR)/layout_small.png
+	convert $(PNR_DIR)/layout_routed.png -resize 560x -colors 8 -strip $(PNR_DIR)/layout_routed_small.png

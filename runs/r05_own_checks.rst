@@ -16,6 +16,10 @@ purpose. The broken inputs were made in the build folder and are not kept.
      - the placed DEF with pin ``snap_data[5]`` moved to the north edge, and a DEF path that does not
        exist
      - ``MISS pin snap_data[5] is not on the south edge``, exit 1; the missing DEF exits 2
+   * - spare spread in ``scripts/check_floorplan.py``
+     - placed DEF of r03: every open tile of a 6 x 3 grid holds a spare group
+     - the placed DEF with the two spare flip-flops of the south-west tile moved 1,500 um east
+     - ``MISS no spare group in the open tile at (15, 8) to (368, 360) um``, exit 1
    * - layout gate of CI (``make ci-flow``)
      - placed DEF of r03 in both modes: no fault
      - a constraint naming a port that does not exist, an output with its delay removed, a rotated and

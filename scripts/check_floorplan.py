@@ -466,6 +466,21 @@ def main():
     note(f"spares {spare_area:.0f} um2, {100 * spare_area / cell_area:.2f}% of cell area")
     if spare_area < 0.02 * cell_area:
         miss(f"spares are {100 * spare_area / cell_area:.2f}% of cell area, under 2%")
+    # spread: every tile of a 6 x 3 grid whose open area is a third or more holds a spare group
+    columns, rows = 6, 3
+    tile_width, tile_height = core_width / columns, core_height / rows
+    for column in range(columns):
+        for row in range(rows):
+            tx1, ty1 = core_llx + column * tile_width, core_lly + row * tile_height
+            tx2, ty2 = tx1 + tile_width, ty1 + tile_height
+            covered = sum(max(0.0, min(tx2, x2) - max(tx1, x1)) * max(0.0, min(ty2, y2) - max(ty1, y1))
+                          for x1, y1, x2, y2, _ in boxes)
+            if covered > 2.0 / 3.0 * tile_width * tile_height:
+                continue
+            groups = [name for name, c in components.items() if name.startswith("spare_")
+                      and c["master"] == settings["spare_flop"] and tx1 <= c["x"] < tx2 and ty1 <= c["y"] < ty2]
+            if not groups:
+                miss(f"no spare group in the open tile at ({tx1:.0f}, {ty1:.0f}) to ({tx2:.0f}, {ty2:.0f}) um")
     spare_flops = {name for name in components if name.startswith("spare_") and components[name]["master"] == settings["spare_flop"]}
     if not spare_flops or spare_flops - seen:
         miss(f"{len(spare_flops - seen)} of {len(spare_flops)} spare flops are in no chain")
