@@ -704,6 +704,8 @@ edge. Its abstract obstructs Metal1 and Metal3 over the whole strip and
 Metal2 and Metal4 over most of it, leaving only narrow Metal4 gaps between the
 macro's supply pins. Metal5 runs east to west and TopMetal1 carries only the
 grid, so the floorplan counts on no signal crossing a strip north to south.
+The router does use the Metal2 and Metal4 gaps over the strips, which DRC and
+LVS accept (run r07).
 
 The strips therefore stand in two columns of four, flush with the west and
 east core edges, and the open core between the columns (the spine) carries
@@ -780,8 +782,11 @@ spine. The middle band takes the rest of the height, 1,058.4 - 211.7 - 98.2 -
      - capture and operand registers, operand crossbar, combiner (south),
        register file and transfer registers, clock trunk
 
-The read flip-flops and the SRAM input hold buffers stand in each strip's pin
-band. The floorplan script finds macros and pins by query and places them by
+The read flip-flops and the SRAM input hold buffers belong in each strip's pin
+band. The placer put the read flip-flops of CV2 and CV3 in the spine, about
+800 um from their pins, with buffers in the read data (run r06). The read path
+still meets setup by more than 0.5 ns, but the placement does not yet hold
+these flip-flops at the pins. The floorplan script finds macros and pins by query and places them by
 these rules. The first placement is read for congestion at the mouths of the
 spine and at the east gap under DL2 before anything else changes.
 
@@ -824,14 +829,21 @@ named ``clk`` and ``hclk`` in each. An on-chip variation of 5% derates every
 path. Setup is checked at the slow corner (1.08 V, 125 C), and hold at the
 slow and fast corners.
 
-The ``clk`` tree starts at the pin in the centre group and runs as a trunk up
-the spine, with branches along each band to the strips' pin bands. Each SRAM's
+The ``clk`` tree starts at the pin in the centre group. The plan is a trunk up
+the spine, with branches along each band to the strips' pin bands. The layout
+uses the tree builder's own tree instead: its first level stands at the foot
+of the spine and its second level splits into the west and east columns in
+the south band. A trunk with five taps up the spine was tried and spread the
+registers over 1.0 ns against 0.28 ns for the builder's tree, because its taps
+and gated branches were not balanced against each other (run r06). Each SRAM's
 clock pin must not arrive later than the clock of its read flip-flops, because
 the read data leaves the macro 5.15 to 5.35 ns after the clock and keeps only
 about 1.3 ns of slack. It should not arrive much earlier either, because the
 SRAM inputs need 1.05 to 1.22 ns of hold at the slow corner (0.41 ns fast),
 which already costs delay cells on about 600 inputs. The target is zero skew
-between the macro clock and its read flip-flops.
+between the macro clock and its read flip-flops. In the layout every SRAM
+clock leads its earliest read flip-flop by 0.11 to 0.27 ns at the slow corner
+and 0.05 to 0.09 ns at the fast corner (run r06).
 
 The ``hclk`` tree starts at its pin at the east end. It feeds the AHB front
 end there and reaches the register file and transfer registers in the spine
