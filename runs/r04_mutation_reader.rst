@@ -29,3 +29,27 @@ The unit test then read back 0x15 in both readings, and the next mutation run pa
 Six survivors were listed (two of them only in test mode), and each needs a better test. The equivalence
 check had proved the synthesized netlist equal to the RTL before this change, so synthesis read the
 part-select correctly, and the difference was confined to that one front end.
+
+At MAC_COUNT 2 the draw left seven survivors (5, 9, 90, 91, 99, 100 and 105). Commit 97a8497 added a
+test for each one that a test can reach: a ``test_mode`` run (SRAMs held disabled give a unit weight in the
+largest-diagonal lane, and the reset bypass clears the outputs at once), INT_LEN changed in
+mid-integration in ``lengths``, and APPLY with ``clk`` stopped in ``ahb``. The caught share rose from 28
+of 30 and 15 of 20 to 29 of 30 and 18 of 20. Three survivors are left, because no input shows them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - why no test reaches it
+   * - 9
+     - the test enable of the shadow clock gate of weight 13 stuck at 1
+     - the shadow register is read only at the swap after a load, and its input does not change between
+       the load and the swap
+   * - 90
+     - the filled flags never reset
+     - stale flags reach only the first operand copy after rst_n, which no pass uses
+   * - 91
+     - ``scaled_read`` stuck at 1 in the power iteration
+     - where the tag would be 0 the pipeline holds entry (0, 0), and only the row sum is loaded, which the
+       next product loads again
