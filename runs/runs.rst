@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slack is at the slow corner (1.08 V, 125 C)
+Each row is one run of the flow that decided something. The pictures in ``img/`` are the small copies
+that ``make small-pictures`` makes of the flow's placed and routed pictures. Slack is at the slow corner (1.08 V, 125 C)
 with 5% OCV and the clock uncertainties of the specification. Until the clock tree is built, clocks are
 ideal and wires are estimated from placement. Overflow is the global router's, and DRC counts are the
 router's checker or the kit's deck as noted in the record.
@@ -45,3 +46,37 @@ router's checker or the kit's deck as noted in the record.
      - congested (211 gcells)
      - not run
      - 725,223 (after repair)
+   * - `r06 <r06_clock_tree_route.rst>`_ L1
+     - 421d6c7 with the LEF's layer values
+     - routed, GDS
+     - -0.100 (TNS -0.156) / met
+     - -0.156
+     - +0.085
+     - 0
+     - 0 (router)
+     - 759,584
+   * - `r06 <r06_clock_tree_route.rst>`_ L3
+     - 421d6c7
+     - routed, GDS
+     - +0.541 (slow corner, all clocks)
+     - 0
+     - +0.071
+     - 0
+     - 0 (router)
+     - 762,313
+   * - `r07 <r07_signoff.rst>`_
+     - baa2e94, layout L3
+     - whole sign-off, SIGNOFF PASS
+     - +0.541 (slow corner, all clocks)
+     - 0
+     - +0.071
+     - 0
+     - 0 (kit deck, 862 rules), LVS clean
+     - 762,313
+
+Records without a layout: `r04 <r04_mutation_reader.rst>`_ (the RTL reader of the mutation check lost
+the delay writes, and the survivors' tests) and `r05 <r05_own_checks.rst>`_ (each of the project's own
+checks seen to fail).
+
+``signoff.csv`` holds the main figures of r07, written by the sign-off command's ``--record``
+(``make signoff SIGNOFF_FLAGS=--record``), which later runs are compared with.
