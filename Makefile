@@ -1,4 +1,8 @@
 SHELL := /bin/bash
+
+# the kit and the open flow's platform data, where the machine keeps them
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 .DELETE_ON_ERROR:
 .PHONY: all rtl lint bench synth ref floorplan place picture ci ci-signoff ci-flow equiv early check-floorplan signoff views clean FORCE
 
