@@ -82,3 +82,9 @@ whole ``make signoff`` took 51 minutes, most of it the DRC deck (49 minutes).
 Not applicable, by the command's own reasons: ``frozen`` (nothing is frozen in A0), ``rebuilt`` (no
 committed view is compared), ``levels`` (the block is flat), ``faults`` (no planted fault is listed) and
 ``record`` (the figures were written, not compared, in this run).
+
+The same ``make signoff SIGNOFF_FLAGS="--record -j 6"`` was then run from a fresh clone of commit baa2e94
+with an empty build folder. It rebuilt synthesis, the whole layout and the views, and ended with
+``SIGNOFF PASS cwe: 28 passed`` and every own check passing in 58 minutes. Its ``lock`` check was not
+applicable there, because that clone had no locked copy beside it. The figures it recorded are identical
+to those of ``runs/signoff.csv``, so the layout is rebuilt exactly from the committed files.

@@ -35,7 +35,8 @@ Later commits change only documents, run records and the project's own checks.
 ## Status
 
 A0 is signed off: `make signoff` on commit baa2e94 gave SIGNOFF PASS at the block's only level, `cwe`,
-and every own check passed (record r07). `signoff/pending` is therefore empty and not present.
+and every own check passed (record r07). A fresh clone of that commit, built from an empty folder, gave
+the same verdict and identical recorded figures. `signoff/pending` is therefore empty and not present.
 
 Closed: the specification, the RTL of every unit (frozen at commit b515711), the reference model and the
 testbench (nine runs, 100% of lines and 99.7% of branches, 29 of 30 and 18 of 20 mutants caught), the
