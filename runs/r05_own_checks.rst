@@ -37,6 +37,11 @@ purpose. The broken inputs were made in the build folder and are not kept.
      - placed and routed netlists: all eight chains shift at exactly their length, 160 of 160 bits
      - a netlist copy in which chain 3 skips one flip-flop, and a missing chain list
      - chain 3 matched 81 of 160 bits, exit 2; the missing list stops make
+   * - feed points of sign-off (``make power-sources``)
+     - ``scripts/power_sources.py`` on the routed DEF of r06 gives exactly the 308 VDD and 280 VSS points
+       of ``signoff/cwe.toml``
+     - the same script with a chip strap pitch of 90 um, and a DEF path that does not exist
+     - the compared blocks differ, exit 1; the missing DEF exits 1 with ``cannot read``
 
 The four-state check also found a fault in the flow. On the first routed netlist ``scan_out`` read
 ``x0xx00xx`` during reset and for about 12 cycles after it, because several chains ended on data

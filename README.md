@@ -65,7 +65,8 @@ SPEF for each corner, netlist, one SDC for each mode) in `build/views/`. `make s
 result, runs the sign-off command and then the project's own checks: the floorplan and scan check, the
 four-state check that no control output is unknown after reset (`make xprop`), the shift through every
 scan chain of the routed netlist (`make scan-shift`), the SRAM clocks against their read flip-flops
-(`make check-sram-clocks`) and the testbench at the other correlator widths (`make bench-widths`).
+(`make check-sram-clocks`), the sign-off feed points against the routed straps (`make power-sources`)
+and the testbench at the other correlator widths (`make bench-widths`).
 
 The project needs the installed IHP SG13G2 kit (`$PDK_ROOT`), the `signoff` command, which is the
 project's sign-off, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst`
