@@ -108,11 +108,14 @@ bench-widths: $(RTL_FILES) $(BENCH_FILES)
 
 # control outputs in four states after reset, on the RTL and the synthesized netlist
 .PHONY: xprop scan-shift
-XPROP_NETLIST ?= $(SYNTH_NETLIST)
-xprop: $(XPROP_NETLIST)
+XPROP_NETLISTS ?= $(SYNTH_NETLIST)
+xprop: $(XPROP_NETLISTS)
 	@mkdir -p build/verif/xprop
 	$(call four_state,build/verif/xprop/rtl.log,xprop_tb,-I rtl $(RTL_FILES) tests/xprop_tb.sv,XPROP PASS)
-	$(call four_state,build/verif/xprop/netlist.log,xprop_tb,$(XPROP_NETLIST) tests/xprop_tb.sv,XPROP PASS)
+	for netlist in $(XPROP_NETLISTS); do \
+	  log=build/verif/xprop/$$(basename $$netlist .v).log; \
+	  $(call four_state,$$log,xprop_tb,$$netlist tests/xprop_tb.sv,XPROP PASS) || exit 1; \
+	done
 
 # a shift through every chain of the stitched netlist, each of the length that the chain list gives
 SCAN_NETLIST ?= $(PLACED_NETLIST)
@@ -147,10 +150,10 @@ SIGNOFF_FLAGS ?=
 signoff: layout views
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory xprop XPROP_NETLIST=$(SYNTH_NETLIST)
-	$(MAKE) --no-print-directory xprop XPROP_NETLIST=$(PNR_DIR)/final.v
+	$(MAKE) --no-print-directory xprop XPROP_NETLISTS="$(SYNTH_NETLIST) $(PNR_DIR)/final.v"
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PNR_DIR)/final.v
 	$(MAKE) --no-print-directory check-sram-clocks SIGNOFF_PARASITICS=$(SIGNOFF_OUT)/parasitics
+	$(MAKE) --no-print-directory power-sources
 	$(MAKE) --no-print-directory bench-widths
 
 clean:
