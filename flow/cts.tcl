@@ -12,9 +12,18 @@ source $rc_file
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 estimate_parasitics -placement
 
-# clock trees
-# Leaf clusters stop at 8 sinks, because the Liberty fanout limit of 8 binds the clock tree too.
+# clk trunk up the spine
+build_clock_trunk
+detailed_placement
+report_clock_trunk
+
+# clock trees below the taps and on hclk
+# The trunk cells are dont_touch, so the builder keeps them. Leaf clusters stop at 8 sinks, because the
+# Liberty fanout limit of 8 binds the clock tree too.
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$cts_options
+estimate_parasitics -placement
+balance_clock_taps
+detailed_placement
 estimate_parasitics -placement
 
 # port budgets follow the tree

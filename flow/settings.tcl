@@ -102,6 +102,15 @@ set repair_cap_margin 20
 set repair_setup_margin 0.05
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# clock trunk, taps and the trees below them
+set clock_trunk_buffer sg13g2_buf_16
+set clock_root_rise 10.0
+set clock_tap_span 300.0
+set clock_row_gap 20.0
+set clock_tap_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+set clock_tap_delay_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set clock_tap_sample 300
+
 # clock tree and timing repair behind it
 set cts_cluster_size 8
 set cts_max_skew 0.15

@@ -157,7 +157,7 @@ proc clock_feeds {x y reach margin slow_limit fast_limit exclude} {
     set dbu [$block getDefUnits]
     set feeds {}
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || $net eq $exclude
+        if {[$net getSigType] ne "CLOCK" || $net eq $exclude || [$net isDoNotTouch]
             || [llength [$net getITerms]] - 1 >= $cts_cluster_size} {
             continue
         }
@@ -180,10 +180,10 @@ proc clock_feeds {x y reach margin slow_limit fast_limit exclude} {
 
 # An SRAM clock that leads its earliest read flip-flop by less than the margin at the slow corner, or trails
 # it at the fast one, is fed from another net of the tree, driven by a buffer within reach of the SRAM clock
-# pin. The latest of them that still leads is taken, because each step earlier costs hold delay on every SRAM
-# input. Where no net within reach leads, the pin gets a buffer of its own, fed from twice the reach, so that
-# the long wire does not slow the edge at the pin. The margin applies to the slow corner alone, where the read
-# data is timed.
+# pin. The latest of them that still leads is taken. An earlier SRAM clock would give the read data and the
+# hold of the SRAM inputs more room, but takes it from the setup of those inputs. Where no net within reach
+# leads, the pin gets a buffer of its own, fed from twice the reach, so that the long wire does not slow the
+# edge at the pin. The margin applies to the slow corner alone, where the read data is timed.
 proc feed_sram_clocks {margin reach estimate} {
     global sram_clock_buffer
     set block [ord::get_db_block]
@@ -240,3 +240,280 @@ proc feed_sram_clocks {margin reach estimate} {
     }
     return $moved
 }
+
+# y of the clk taps: one in each band between the SRAM rows and in each row of strips, and more in a band
+# that is taller than the tap span. Strips closer than the row gap form one row.
+proc clock_tap_heights {} {
+    global clock_tap_span clock_row_gap
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set core [$block getCoreArea]
+    set edges [list [expr {[$core yMin] / double($dbu)}]]
+    set rows {}
+    foreach inst [sram_instances] {
+        set box [$inst getBBox]
+        dict set rows [$box yMin] [$box yMax]
+    }
+    set low ""
+    foreach y_min [lsort -integer [dict keys $rows]] {
+        set y_max [dict get $rows $y_min]
+        if {$low ne "" && $y_min <= $high + $clock_row_gap * $dbu} {
+            set high [expr {max($high, $y_max)}]
+            continue
+        }
+        if {$low ne ""} {
+            lappend edges [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]
+        }
+        set low $y_min
+        set high $y_max
+    }
+    lappend edges [expr {$low / double($dbu)}] [expr {$high / double($dbu)}] [expr {[$core yMax] / double($dbu)}]
+    set heights {}
+    foreach bottom [lrange $edges 0 end-1] top [lrange $edges 1 end] {
+        set parts [expr {max(1, int(ceil(($top - $bottom) / $clock_tap_span)))}]
+        for {set part 0} {$part < $parts} {incr part} {
+            lappend heights [expr {$bottom + ($part + 0.5) * ($top - $bottom) / $parts}]
+        }
+    }
+    return $heights
+}
+
+proc place_clock_buffer {name master x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# A root buffer at the clk pin drives one trunk net straight up the spine to a tap buffer in each band, and
+# every sink of clk moves to the nearest tap in y. The trunk is kept dont_touch, so the tree builder leaves it.
+proc build_clock_trunk {} {
+    global clock_trunk_buffer clock_root_rise
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set port [$block findBTerm clk]
+    set clk_net [$port getNet]
+    set sinks [$clk_net getITerms]
+    set pin [$port getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+    set core_y [[$block getCoreArea] yMin]
+
+    set root [place_clock_buffer clk_trunk_root $clock_trunk_buffer $x [expr {$core_y + $clock_root_rise * $dbu}]]
+    set trunk [odb::dbNet_create $block clk_trunk]
+    $trunk setSigType CLOCK
+    [$root findITerm X] connect $trunk
+
+    set taps {}
+    foreach y [clock_tap_heights] {
+        set name clk_tap_[expr {round($y)}]
+        set tap [place_clock_buffer ${name}_buffer $clock_trunk_buffer $x [expr {$y * $dbu}]]
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$tap findITerm A] connect $trunk
+        [$tap findITerm X] connect $net
+        lappend taps [expr {$y * $dbu}] $net
+    }
+
+    foreach sink $sinks {
+        set box [$sink getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set nearest ""
+        foreach {tap_y net} $taps {
+            if {$nearest eq "" || abs($tap_y - $y) < $gap} {
+                set gap [expr {abs($tap_y - $y)}]
+                set nearest $net
+            }
+        }
+        $sink disconnect
+        $sink connect $nearest
+    }
+    [$root findITerm A] connect $clk_net
+
+    set_dont_touch [get_cells clk_trunk_root]
+    set_dont_touch [get_nets clk_trunk]
+    foreach {tap_y net} $taps {
+        set_dont_touch [get_cells [$net getName]_buffer]
+    }
+}
+
+proc report_clock_trunk {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    foreach load [[$block findNet clk_trunk] getITerms] {
+        set inst [$load getInst]
+        if {[$load isOutputSignal]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set net [[$inst findITerm X] getNet]
+        puts [format "clock trunk tap %s at (%.1f, %.1f) drives %d sinks" [$net getName] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {[llength [$net getITerms]] - 1}]]
+    }
+}
+
+# clock pins of the flip-flops below a net of the clock tree, through buffers, inverters and clock gates
+proc tree_flop_clocks {net} {
+    set pins {}
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+            continue
+        }
+        set inst [$load getInst]
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set output $iterm
+            }
+        }
+        if {$output ne ""} {
+            set pins [concat $pins [tree_flop_clocks [$output getNet]]]
+        } elseif {[[$load getMTerm] getName] eq "CLK" && [$inst findITerm Q] ne "NULL"} {
+            lappend pins [$inst getName]/CLK
+        }
+    }
+    return $pins
+}
+
+# median slow-corner clock arrival at the flip-flops below a tap, from an even sample of them
+proc tap_latency {pins} {
+    global clock_tap_sample
+    set step [expr {max(1, [llength $pins] / $clock_tap_sample)}]
+    set arrivals {}
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+        lappend arrivals [clock_arrival [lindex $pins $index] func_slow]
+    }
+    set arrivals [lsort -real $arrivals]
+    lindex $arrivals [expr {[llength $arrivals] / 2}]
+}
+
+proc tap_nets {} {
+    set nets {}
+    foreach load [[[ord::get_db_block] findNet clk_trunk] getITerms] {
+        if {![$load isOutputSignal]} {
+            lappend nets [[[$load getInst] findITerm X] getNet]
+        }
+    }
+    return $nets
+}
+
+# one delay buffer between the trunk side of a tap and the tap buffer
+# The net takes a name of its own, because a net and a cell of one name appear twice in the SPEF name map.
+proc insert_tap_delay {tap name master} {
+    set block [ord::get_db_block]
+    lassign [$tap getLocation] x y
+    set input [$tap findITerm A]
+    set feed [$input getNet]
+    set buffer [place_clock_buffer $name $master $x $y]
+    set stage [odb::dbNet_create $block ${name}_clock]
+    $stage setSigType CLOCK
+    set held [$feed isDoNotTouch]
+    unset_dont_touch [get_cells [$tap getName]]
+    if {$held} {
+        unset_dont_touch [get_nets [$feed getName]]
+    }
+    $input disconnect
+    $input connect $stage
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $stage
+    set_dont_touch [get_cells [$tap getName]]
+    if {$held} {
+        set_dont_touch [get_nets [$feed getName]]
+    }
+    return $buffer
+}
+
+proc remove_tap_delay {tap buffer} {
+    set input [$tap findITerm A]
+    set stage [$input getNet]
+    set feed [[$buffer findITerm A] getNet]
+    set held [$feed isDoNotTouch]
+    unset_dont_touch [get_cells [$tap getName]]
+    if {$held} {
+        unset_dont_touch [get_nets [$feed getName]]
+    }
+    $input disconnect
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $stage
+    $input connect $feed
+    set_dont_touch [get_cells [$tap getName]]
+    if {$held} {
+        set_dont_touch [get_nets [$feed getName]]
+    }
+}
+
+proc size_tap {tap master} {
+    unset_dont_touch [get_cells [$tap getName]]
+    $tap swapMaster [[ord::get_db] findMaster $master]
+    set_dont_touch [get_cells [$tap getName]]
+}
+
+# The tree builder does not balance the trees of different taps against each other, so the early taps are
+# delayed by hand. Each round tries every tap cell size and one more buffer of every delay cell between the
+# trunk and the tap buffer, and keeps the change that brings the tap's median flop arrival nearest the
+# latest tap's, as long as that is nearer than before. The median is used, not the extremes, because each
+# tap's spread is the builder's and no tap delay narrows it.
+proc balance_clock_taps {} {
+    global clock_tap_delay_cells clock_tap_cells
+    set latencies {}
+    set pins {}
+    foreach net [tap_nets] {
+        dict set pins $net [tree_flop_clocks $net]
+        dict set latencies $net [tap_latency [dict get $pins $net]]
+    }
+    set target [tcl::mathfunc::max {*}[dict values $latencies]]
+    foreach net [tap_nets] {
+        set tap [[$net getFirstOutput] getInst]
+        set count 0
+        puts [format "clock tap %s: median flop arrival %.3f ns" [$net getName] [dict get $latencies $net]]
+        while {1} {
+            set error [expr {abs($target - [dict get $latencies $net])}]
+            set best ""
+            set size [[$tap getMaster] getName]
+            foreach master $clock_tap_cells {
+                if {$master eq $size} {
+                    continue
+                }
+                size_tap $tap $master
+                estimate_parasitics -placement
+                set latency [tap_latency [dict get $pins $net]]
+                size_tap $tap $size
+                puts [format "clock tap %s: try %s, %.3f ns" [$net getName] $master $latency]
+                if {abs($target - $latency) < $error} {
+                    set error [expr {abs($target - $latency)}]
+                    set best [list size $master]
+                    set best_latency $latency
+                }
+            }
+            foreach master $clock_tap_delay_cells {
+                set buffer [insert_tap_delay $tap [$net getName]_delay_$count $master]
+                estimate_parasitics -placement
+                set latency [tap_latency [dict get $pins $net]]
+                remove_tap_delay $tap $buffer
+                puts [format "clock tap %s: try a delay %s, %.3f ns" [$net getName] $master $latency]
+                if {abs($target - $latency) < $error} {
+                    set error [expr {abs($target - $latency)}]
+                    set best [list delay $master]
+                    set best_latency $latency
+                }
+            }
+            if {$best eq ""} {
+                break
+            }
+            lassign $best change master
+            if {$change eq "size"} {
+                size_tap $tap $master
+            } else {
+                set buffer [insert_tap_delay $tap [$net getName]_delay_$count $master]
+                set_dont_touch [get_cells [$buffer getName]]
+                incr count
+            }
+            dict set latencies $net $best_latency
+        }
+        estimate_parasitics -placement
+        puts [format "clock tap %s: %s, %d delay buffers, median flop arrival %.3f ns against %.3f ns" \
+            [$net getName] [[$tap getMaster] getName] $count [tap_latency [dict get $pins $net]] $target]
+    }
+}
+
