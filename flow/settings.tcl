@@ -96,6 +96,7 @@ set spare_dense_units {u_capture u_ctrl u_combiner u_ahb_regs}
 set spare_hclk_units {u_ahb_regs u_cdc}
 
 # placement
+set read_flop_band 20.0
 set place_density 0.60
 set repair_slew_margin 20
 set repair_cap_margin 20

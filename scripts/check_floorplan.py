@@ -323,6 +323,28 @@ def main():
     if intrusions > 5:
         miss(f"{intrusions} cells in all lie within the keep-outs")
 
+    # read flip-flops in the band in front of their strip's pins
+    band_depth = float(settings["read_flop_band"])
+    for role, (name, component) in sorted(macros.items()):
+        x1, y1 = component["x"], component["y"]
+        x2, y2 = x1 + macro_width, y1 + macro_height
+        if ORIENT_NAMES.get(component["orient"]) == "R0":
+            band = (y1 - keepout - band_depth, y1 - keepout)
+        else:
+            band = (y2 + keepout, y2 + keepout + band_depth)
+        wrapper = name.rsplit(".", 1)[0]
+        flops = {other: c for other, c in components.items()
+                 if re.fullmatch(re.escape(wrapper) + r"\.rdata\[\d+\]\$_DFF_P_", other)}
+        if len(flops) != 64:
+            miss(f"{role} has {len(flops)} read flip-flops, expected 64")
+        outside = [other for other, c in flops.items()
+                   if c["x"] is None or not (x1 <= c["x"] and c["x"] + lef[c["master"]]["size"][0] <= x2
+                                             and band[0] <= c["y"] and c["y"] + lef[c["master"]]["size"][1] <= band[1])]
+        if outside:
+            miss(f"{len(outside)} read flip-flops of {role} lie outside its pin band, first {outside[0]}")
+        else:
+            note(f"{role} read flip-flops within y {band[0]:.1f} to {band[1]:.1f} um")
+
     # pins
     order = []
     for group, patterns in zip(tcl_words(settings["pin_groups"])[0::2], tcl_words(settings["pin_groups"])[1::2]):
