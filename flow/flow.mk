@@ -74,10 +74,15 @@ $(PNR_DIR)/10_global_route.odb: $(PNR_DIR)/10_global_route.inputs
 
 # fill and detailed route
 route: $(PNR_DIR)/final.def
-$(eval $(call stamp,$(PNR_DIR)/11_route.inputs,flow/route.tcl flow/timing.tcl flow/spare_map.tcl flow/settings.tcl $(ROUTER_OPTIONS) $(PNR_DIR)/10_global_route.odb $(SDC_FILES),$(TOOL_VERSIONS)))
+$(eval $(call stamp,$(PNR_DIR)/11_route.inputs,flow/route.tcl flow/timing.tcl flow/settings.tcl $(ROUTER_OPTIONS) $(PNR_DIR)/10_global_route.odb $(SDC_FILES),$(TOOL_VERSIONS)))
 $(PNR_DIR)/11_route.odb: $(PNR_DIR)/11_route.inputs
 	$(call pnr_stage,flow/route.tcl,$@)
-$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/11_route.odb
+
+# repair on the extracted layout, changed nets routed again, fill
+$(eval $(call stamp,$(PNR_DIR)/12_eco.inputs,flow/eco.tcl flow/timing.tcl flow/spare_map.tcl flow/settings.tcl $(ROUTER_OPTIONS) $(PNR_DIR)/11_route.odb $(SDC_FILES),$(TOOL_VERSIONS)))
+$(PNR_DIR)/12_eco.odb: $(PNR_DIR)/12_eco.inputs
+	$(call pnr_stage,flow/eco.tcl,$@)
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/12_eco.odb
 	@test -f $@
 
 # GDS of the routed block with the kit's cell and SRAM layouts

@@ -23,7 +23,7 @@ report_worst_slack -min
 report_tns
 
 # repair on the global routes
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_limits
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 

@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $::env(PNR_ROUTER_OPTIONS)
 source [file join [file dirname [info script]] timing.tcl]
-source [file join [file dirname [info script]] spare_map.tcl]
 
 foreach lib [concat $slow_libs $fast_libs] {
     read_liberty $lib
@@ -27,11 +26,7 @@ detailed_route -output_drc $out/11_route_drc.rpt \
     -verbose 1 {*}$route_options
 check_antennas -report_file $out/11_antenna.rpt
 
-write_spare_map $out/spares.csv
 write_db $out/11_route.odb
-write_db $out/final.odb
-write_def $out/final.def
-write_verilog $out/final.v
 
 estimate_parasitics -global_routing
 report_design_area

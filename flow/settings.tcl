@@ -127,3 +127,9 @@ set route_time_limit 5400
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# repair of the routed layout
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set eco_rounds 3
+set eco_setup_margin 0.7
+set eco_hold_margin 0.05

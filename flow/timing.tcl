@@ -517,3 +517,15 @@ proc balance_clock_taps {} {
     }
 }
 
+# Slew and capacitance repair with the case analysis on the static test inputs lifted. Under case analysis the
+# timer gives their nets no slew, while sign-off still judges it, so a long scan_en or test_mode net would
+# go unrepaired. The constraints are read again afterwards.
+proc repair_limits {} {
+    global repair_slew_margin repair_cap_margin
+    foreach mode {func shift} {
+        set_mode $mode
+        unset_case_analysis [get_ports {scan_en test_mode}]
+    }
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    read_constraints
+}

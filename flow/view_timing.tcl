@@ -15,7 +15,6 @@ read_db $out/final.odb
 
 # parasitics
 # The kit's rules hold a single model, so every corner gets the same wires and differs in its cells alone.
-set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $views/${top}_$corner.spef
