@@ -105,6 +105,10 @@ $(PNR_DIR)/layout_routed.png: $(PNR_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(PNR_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 \
 	  openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture_routed.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture_routed.log; exit 1; }
 
+$(PNR_DIR)/layout_clocks.png: $(PNR_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(PNR_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 PICTURE_CLOCKS=1 \
+	  openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture_clocks.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture_clocks.log; exit 1; }
+
 # floorplan and scan targets of the placed design
 check-floorplan: $(PLACED_DESIGN)
 	python3 scripts/check_floorplan.py --def $(PLACED_DESIGN) --settings flow/settings.tcl \
@@ -118,9 +122,10 @@ check-sram-clocks: $(PNR_DIR)/final.odb
 
 # small copies of the pictures for the run records in runs/img
 .PHONY: small-pictures
-small-pictures: $(PNR_DIR)/layout.png $(PNR_DIR)/layout_routed.png
+small-pictures: $(PNR_DIR)/layout.png $(PNR_DIR)/layout_routed.png $(PNR_DIR)/layout_clocks.png
 	convert $(PNR_DIR)/layout.png -resize 560x -colors 8 -strip $(PNR_DIR)/layout_small.png
 	convert $(PNR_DIR)/layout_routed.png -resize 560x -colors 8 -strip $(PNR_DIR)/layout_routed_small.png
+	convert $(PNR_DIR)/layout_clocks.png -resize 560x -colors 8 -strip $(PNR_DIR)/layout_clocks_small.png
 
 # the sign-off feed points in signoff/cwe.toml against the straps of the routed DEF
 .PHONY: power-sources
