@@ -126,27 +126,95 @@ proc has_reset {inst} {
     return 1
 }
 
-# A chain never ends on a synchronizer, and it ends on a flop with a reset, so that scan_out is known
-# as soon as the reset is asserted. Such a tail trades places with the nearest flop that qualifies.
-proc safe_tail {chain} {
-    global scan_sync_patterns
-    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-        set inst [lindex $chain $index 0]
-        set name [$inst getName]
-        set synchronizer 0
-        foreach pattern $scan_sync_patterns {
-            if {[string match $pattern $name]} {
-                set synchronizer 1
+proc gated_clock {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 1
+    }
+    set driver [$net getFirstOutput]
+    expr {$driver ne "NULL" && [string match *slgcp* [[[$driver getInst] getMaster] getName]]}
+}
+
+# Whether every flop that feeds a flop's data, through logic alone, has a reset and an ungated clock, and no
+# SRAM output reaches it. The search gives up, and the flop does not qualify, past the budget of cells.
+proc reset_fed {inst budget} {
+    set seen [dict create [$inst getName] 1]
+    set queue [list [$inst findITerm D]]
+    while {[llength $queue]} {
+        set input [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set net [$input getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set cell [$iterm getInst]
+            if {[dict exists $seen [$cell getName]]} {
+                continue
+            }
+            dict set seen [$cell getName] 1
+            if {[dict size $seen] > $budget} {
+                return 0
+            }
+            set master [[$cell getMaster] getName]
+            if {[$cell findITerm CLK] ne "NULL" && [$cell findITerm Q] ne "NULL"} {
+                if {![has_reset $cell] || [gated_clock $cell]} {
+                    return 0
+                }
+            } elseif {[string match RM_* $master] || [string match *slgcp* $master]} {
+                return 0
+            } else {
+                foreach pin [$cell getITerms] {
+                    if {[$pin isInputSignal]} {
+                        lappend queue $pin
+                    }
+                }
             }
         }
-        if {!$synchronizer && [has_reset $inst]} {
+    }
+    return 1
+}
+
+# A chain never ends on a synchronizer. It ends on a flop with a reset, so that scan_out is known from the
+# reset on, and the tail should stay known in functional operation too. A reset flop that loads data from
+# registers without a reset every cycle turns unknown again in a four-state simulation once the reset ends.
+# The tail is therefore the nearest flop fed by reset flops alone, or, in a chain without one, the nearest
+# reset flop that loads only under an enable (named $_DFFE_ by synthesis), which keeps its reset value
+# until its first load. The tail trades places with that flop.
+proc safe_tail {chain} {
+    global scan_sync_patterns scan_tail_budget
+    foreach rule {fed enabled} {
+        for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+            set inst [lindex $chain $index 0]
+            set name [$inst getName]
+            set synchronizer 0
+            foreach pattern $scan_sync_patterns {
+                if {[string match $pattern $name]} {
+                    set synchronizer 1
+                }
+            }
+            if {$synchronizer || ![has_reset $inst]} {
+                continue
+            }
+            if {$rule eq "fed" && [reset_fed $inst $scan_tail_budget]} {
+                break
+            }
+            if {$rule eq "enabled" && [string match {*$_DFFE_*} $name]} {
+                break
+            }
+        }
+        if {$index >= 0} {
             break
         }
     }
     if {$index < 0} {
-        error "scan_stitch: a chain holds no flop with a reset outside the synchronizers"
+        error "scan_stitch: a chain holds no reset flop outside the synchronizers that can end it"
     }
     set tail [lindex $chain $index]
+    puts "scan_stitch: tail [$inst getName] ($rule)"
     return [concat [lreplace $chain $index $index] [list $tail]]
 }
 

@@ -88,6 +88,7 @@ set sram_m5_offset 3.0
 # scan
 set scan_chain_count 8
 set scan_sync_patterns {*_sync.*}
+set scan_tail_budget 500
 
 # spares
 set spare_flop sg13g2_sdfrbp_1
