@@ -452,7 +452,8 @@ proc size_tap {tap master} {
 # The tree builder does not balance the trees of different taps against each other, so the early taps are
 # delayed by hand. Each round tries every tap cell size and one more buffer of every delay cell between the
 # trunk and the tap buffer, and keeps the change that brings the tap's median flop arrival nearest the
-# latest tap's, as long as that is nearer than before. The median is used, not the extremes, because each
+# latest tap's without passing it, as long as that is nearer than before. A tap that passed the latest would
+# widen the spread that the balance is meant to narrow. The median is used, not the extremes, because each
 # tap's spread is the builder's and no tap delay narrows it.
 proc balance_clock_taps {} {
     global clock_tap_delay_cells clock_tap_cells
@@ -480,7 +481,7 @@ proc balance_clock_taps {} {
                 set latency [tap_latency [dict get $pins $net]]
                 size_tap $tap $size
                 puts [format "clock tap %s: try %s, %.3f ns" [$net getName] $master $latency]
-                if {abs($target - $latency) < $error} {
+                if {$latency <= $target && $target - $latency < $error} {
                     set error [expr {abs($target - $latency)}]
                     set best [list size $master]
                     set best_latency $latency
@@ -492,7 +493,7 @@ proc balance_clock_taps {} {
                 set latency [tap_latency [dict get $pins $net]]
                 remove_tap_delay $tap $buffer
                 puts [format "clock tap %s: try a delay %s, %.3f ns" [$net getName] $master $latency]
-                if {abs($target - $latency) < $error} {
+                if {$latency <= $target && $target - $latency < $error} {
                     set error [expr {abs($target - $latency)}]
                     set best [list delay $master]
                     set best_latency $latency
