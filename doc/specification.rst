@@ -783,11 +783,11 @@ spine. The middle band takes the rest of the height, 1,058.4 - 211.7 - 98.2 -
        register file and transfer registers, clock trunk
 
 The read flip-flops and the SRAM input hold buffers belong in each strip's pin
-band. The placer put the read flip-flops of CV2 and CV3 in the spine, about
-800 um from their pins, with buffers in the read data (run r06). The read path
-still meets setup by more than 0.5 ns, but the placement does not yet hold
-these flip-flops at the pins. The floorplan script finds macros and pins by query and places them by
-these rules. The first placement is read for congestion at the mouths of the
+band. Global placement holds each SRAM's 64 read flip-flops in a region 20 um
+deep along its pin edge, outside the 5 um keep-out, and the floorplan check
+fails where one of them lies outside it. The hold buffers come from the timing
+repair and are not held there. The floorplan script finds macros and pins by
+query and places them by these rules. The first placement is read for congestion at the mouths of the
 spine and at the east gap under DL2 before anything else changes.
 
 Pins
@@ -829,21 +829,36 @@ named ``clk`` and ``hclk`` in each. An on-chip variation of 5% derates every
 path. Setup is checked at the slow corner (1.08 V, 125 C), and hold at the
 slow and fast corners.
 
-The ``clk`` tree starts at the pin in the centre group. The plan is a trunk up
-the spine, with branches along each band to the strips' pin bands. The layout
-uses the tree builder's own tree instead: its first level stands at the foot
-of the spine and its second level splits into the west and east columns in
-the south band. A trunk with five taps up the spine was tried and spread the
-registers over 1.0 ns against 0.28 ns for the builder's tree, because its taps
-and gated branches were not balanced against each other (run r06). Each SRAM's
-clock pin must not arrive later than the clock of its read flip-flops, because
-the read data leaves the macro 5.15 to 5.35 ns after the clock and keeps only
-about 1.3 ns of slack. It should not arrive much earlier either, because the
-SRAM inputs need 1.05 to 1.22 ns of hold at the slow corner (0.41 ns fast),
-which already costs delay cells on about 600 inputs. The target is zero skew
-between the macro clock and its read flip-flops. In the layout every SRAM
-clock leads its earliest read flip-flop by 0.11 to 0.27 ns at the slow corner
-and 0.05 to 0.09 ns at the fast corner (run r06).
+The ``clk`` tree starts at the pin in the centre group, where a root buffer
+drives one trunk net straight up the spine. The trunk feeds a tap buffer in
+the south band, in each row of strips and in the north band, and two in the
+middle band, because a band taller than 300 um gets one tap for every 300 um.
+Every ``clk`` sink is connected to the tap nearest to it in y, and the tree
+builder builds the tree below each tap, with the gated branches balanced
+within it. The root, the trunk net and the taps are ``dont_touch``, so the
+builder keeps them.
+
+The builder does not balance the taps against each other, so the flow does
+that once the trees stand. A tap buffer can be made smaller, and buffers can be
+put between the trunk and the tap, until the median ``clk`` arrival at the
+tap's flip-flops lies as near as these steps allow to that of the latest tap,
+without passing it. The steps are coarse at the slow corner: a smaller tap
+buffer moves a median by 7 to 66 ps and a delay buffer by about 90 ps. In run
+r08 the tap medians lie within 43 ps of each other, against 48 ps before
+balancing.
+
+Each SRAM's clock pin must not arrive later than the clock of its read
+flip-flops, because the read data leaves the macro 5.15 to 5.35 ns after the
+clock, and the read path keeps 1.09 ns of slack at least (run r08). The SRAM
+inputs need 1.05 to 1.22 ns of hold at the slow corner (0.41 ns at the fast
+corner). An earlier SRAM clock gives both the read path and that hold more
+room, and takes it from the setup of the SRAM inputs, which keep 1.81 ns of
+slack at least in run r08. The flow moves an
+SRAM clock pin that leads its earliest read flip-flop by less than 50 ps at the
+slow corner, or trails it at the fast corner, to the latest net of the tree
+within 150 um that leads enough. In run r08 every SRAM clock leads its earliest
+read flip-flop by 0.10 to 0.20 ns at the slow corner and 0.04 to 0.08 ns at
+the fast corner.
 
 The ``hclk`` tree starts at its pin at the east end. It feeds the AHB front
 end there and reaches the register file and transfer registers in the spine
@@ -883,8 +898,13 @@ Test
 
 Full scan uses eight chains. No chain mixes ``clk`` and ``hclk``
 flip-flops, so chains 0 to 6 hold the ``clk`` flip-flops with lengths that
-differ by at most one (789 and 790 in run r03), and chain 7 holds the
+differ by at most one (790 each in run r08), and chain 7 holds the
 ``hclk`` flip-flops (270). No chain ends on the first stage of a synchronizer.
+Each chain ends on a flip-flop with a reset, so that ``scan_out`` is known
+from the reset on. It is the chain's nearest flip-flop whose data comes from
+flip-flops with a reset alone, or, in a chain without one, the nearest one that
+loads only under an enable, because a reset flip-flop that loads unreset data
+every cycle turns unknown in a four-state simulation once the reset ends.
 The flow swaps flip-flops for scan flip-flops after the floorplan and stitches
 the chains by location after the first global placement. A full shift of the
 longest chain takes about 30 us at 40 ns.

@@ -74,9 +74,19 @@ router's checker or the kit's deck as noted in the record.
      - 0 (kit deck, 862 rules), LVS clean
      - 762,313
 
+   * - `r08 <r08_clock_trunk.rst>`_
+     - bc024bb
+     - whole sign-off, SIGNOFF PASS
+     - +0.609 (slow corner, all clocks)
+     - 0
+     - +0.092
+     - 0
+     - 0 (kit deck, 862 rules), LVS clean
+     - 764,828
+
 Records without a layout: `r04 <r04_mutation_reader.rst>`_ (the RTL reader of the mutation check lost
 the delay writes, and the survivors' tests) and `r05 <r05_own_checks.rst>`_ (each of the project's own
 checks seen to fail).
 
-``signoff.csv`` holds the main figures of r07, written by the sign-off command's ``--record``
+``signoff.csv`` holds the main figures of r08, written by the sign-off command's ``--record``
 (``make signoff SIGNOFF_FLAGS=--record``), which later runs are compared with.

@@ -1,16 +1,16 @@
 name,figure,value
 cwe,bench_out_interval_cycles,8
 cwe,bench_out_latency_cycles,14
-cwe,cell_area_um2,762313
+cwe,cell_area_um2,764828
 cwe,core_area_um2,2.24042e+06
 cwe,die_area_um2,2.30541e+06
 cwe,excepted_endpoints,2854
 cwe,exceptions,10
-cwe,hold_slack_ns,0.070703
+cwe,hold_slack_ns,0.09209
 cwe,max_delays_ns,57.3529
 cwe,period_ns,7.3529
-cwe,power_mw,64.6861
-cwe,setup_slack_ns,0.541083
+cwe,power_mw,64.6477
+cwe,setup_slack_ns,0.608558
 cwe,synth_cells,38122
-cwe,timed_endpoints,26341
-cwe,wire_length_um,3.51857e+06
+cwe,timed_endpoints,26343
+cwe,wire_length_um,3.75159e+06
