@@ -229,6 +229,12 @@ Wire grew by 0.23 m, part of it the read data that now runs from the pin bands t
 delay-line logic. The worst setup path runs from the correlator's control to a write-data flip-flop of
 CV3, through cells of drive 1 on long wires.
 
+The same ``make signoff`` (with ``-j 6`` and no ``--record``) was then run from a fresh clone of commit
+7ad600f with an empty build folder and an empty HOME. It rebuilt synthesis, the layout and the views,
+and ended with ``SIGNOFF PASS cwe: 29 passed`` in 56 minutes, its ``record`` check passing all 17 items
+against ``runs/signoff.csv`` and every own check passing. Its routed DEF and netlist are identical to
+those of this run. ``lock`` was not applicable there, because that clone had no locked copy beside it.
+
 Not checked, or checked only in part, as the command's notes say: the equivalence and gate-level checks
 hold ``scan_en`` at 0 (the shift is checked by ``make scan-shift``); 231 of 19,391 compare points of the
 rtl check, in the combiner's rotator terms, rest on 20,000 random cycles; power leaves out glitches; the

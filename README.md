@@ -34,7 +34,9 @@ The figures come from the sign-off run of commit bc024bb (record r08) unless the
 ## Status
 
 A0 is signed off: `make signoff` on commit bc024bb gave SIGNOFF PASS at the block's only level, `cwe`,
-and every own check passed (record r08). `signoff/pending` is therefore empty and not present.
+and every own check passed (record r08). A fresh clone of the record's commit, built from an empty
+folder, gave the same verdict, an identical routed layout and figures that pass the record check.
+`signoff/pending` is therefore empty and not present.
 
 Closed: the specification, the RTL of every unit (frozen at commit b515711), the reference model and the
 testbench (nine runs, 100% of lines and 99.7% of branches, 29 of 30 and 18 of 20 mutants caught), the
