@@ -397,6 +397,21 @@ proc tap_nets {} {
     return $nets
 }
 
+# Runs a script with a tap buffer and the net that feeds it free of dont_touch, which the edits of the
+# balance need, and holds both again afterwards.
+proc edit_tap {tap feed script} {
+    set held [$feed isDoNotTouch]
+    unset_dont_touch [get_cells [$tap getName]]
+    if {$held} {
+        unset_dont_touch [get_nets [$feed getName]]
+    }
+    uplevel 1 $script
+    set_dont_touch [get_cells [$tap getName]]
+    if {$held} {
+        set_dont_touch [get_nets [$feed getName]]
+    }
+}
+
 # one delay buffer between the trunk side of a tap and the tap buffer
 # The net takes a name of its own, because a net and a cell of one name appear twice in the SPEF name map.
 proc insert_tap_delay {tap name master} {
@@ -407,18 +422,11 @@ proc insert_tap_delay {tap name master} {
     set buffer [place_clock_buffer $name $master $x $y]
     set stage [odb::dbNet_create $block ${name}_clock]
     $stage setSigType CLOCK
-    set held [$feed isDoNotTouch]
-    unset_dont_touch [get_cells [$tap getName]]
-    if {$held} {
-        unset_dont_touch [get_nets [$feed getName]]
-    }
-    $input disconnect
-    $input connect $stage
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm X] connect $stage
-    set_dont_touch [get_cells [$tap getName]]
-    if {$held} {
-        set_dont_touch [get_nets [$feed getName]]
+    edit_tap $tap $feed {
+        $input disconnect
+        $input connect $stage
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm X] connect $stage
     }
     return $buffer
 }
@@ -427,19 +435,12 @@ proc remove_tap_delay {tap buffer} {
     set input [$tap findITerm A]
     set stage [$input getNet]
     set feed [[$buffer findITerm A] getNet]
-    set held [$feed isDoNotTouch]
-    unset_dont_touch [get_cells [$tap getName]]
-    if {$held} {
-        unset_dont_touch [get_nets [$feed getName]]
-    }
-    $input disconnect
-    [$buffer findITerm A] disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $stage
-    $input connect $feed
-    set_dont_touch [get_cells [$tap getName]]
-    if {$held} {
-        set_dont_touch [get_nets [$feed getName]]
+    edit_tap $tap $feed {
+        $input disconnect
+        [$buffer findITerm A] disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $stage
+        $input connect $feed
     }
 }
 
@@ -447,6 +448,16 @@ proc size_tap {tap master} {
     unset_dont_touch [get_cells [$tap getName]]
     $tap swapMaster [[ord::get_db] findMaster $master]
     set_dont_touch [get_cells [$tap getName]]
+}
+
+# one change to a tap, a cell size or one more delay buffer ahead of it, and the command that undoes it
+proc change_tap {tap name change master} {
+    if {$change eq "size"} {
+        set size [[$tap getMaster] getName]
+        size_tap $tap $master
+        return [list size_tap $tap $size]
+    }
+    return [list remove_tap_delay $tap [insert_tap_delay $tap $name $master]]
 }
 
 # The tree builder does not balance the trees of different taps against each other, so the early taps are
@@ -457,6 +468,8 @@ proc size_tap {tap master} {
 # tap's spread is the builder's and no tap delay narrows it.
 proc balance_clock_taps {} {
     global clock_tap_delay_cells clock_tap_cells
+    set changes [concat [lmap master $clock_tap_cells {list size $master}] \
+        [lmap master $clock_tap_delay_cells {list delay $master}]]
     set latencies {}
     set pins {}
     foreach net [tap_nets] {
@@ -469,33 +482,22 @@ proc balance_clock_taps {} {
         set count 0
         puts [format "clock tap %s: median flop arrival %.3f ns" [$net getName] [dict get $latencies $net]]
         while {1} {
-            set error [expr {abs($target - [dict get $latencies $net])}]
+            set error [expr {$target - [dict get $latencies $net]}]
             set best ""
-            set size [[$tap getMaster] getName]
-            foreach master $clock_tap_cells {
-                if {$master eq $size} {
+            foreach candidate $changes {
+                lassign $candidate change master
+                if {$change eq "size" && $master eq [[$tap getMaster] getName]} {
                     continue
                 }
-                size_tap $tap $master
+                set undo [change_tap $tap [$net getName]_delay_$count $change $master]
                 estimate_parasitics -placement
                 set latency [tap_latency [dict get $pins $net]]
-                size_tap $tap $size
-                puts [format "clock tap %s: try %s, %.3f ns" [$net getName] $master $latency]
+                {*}$undo
+                puts [format "clock tap %s: try %s%s, %.3f ns" [$net getName] \
+                    [expr {$change eq "delay" ? "a delay " : ""}] $master $latency]
                 if {$latency <= $target && $target - $latency < $error} {
-                    set error [expr {abs($target - $latency)}]
-                    set best [list size $master]
-                    set best_latency $latency
-                }
-            }
-            foreach master $clock_tap_delay_cells {
-                set buffer [insert_tap_delay $tap [$net getName]_delay_$count $master]
-                estimate_parasitics -placement
-                set latency [tap_latency [dict get $pins $net]]
-                remove_tap_delay $tap $buffer
-                puts [format "clock tap %s: try a delay %s, %.3f ns" [$net getName] $master $latency]
-                if {$latency <= $target && $target - $latency < $error} {
-                    set error [expr {abs($target - $latency)}]
-                    set best [list delay $master]
+                    set error [expr {$target - $latency}]
+                    set best $candidate
                     set best_latency $latency
                 }
             }
@@ -503,11 +505,9 @@ proc balance_clock_taps {} {
                 break
             }
             lassign $best change master
-            if {$change eq "size"} {
-                size_tap $tap $master
-            } else {
-                set buffer [insert_tap_delay $tap [$net getName]_delay_$count $master]
-                set_dont_touch [get_cells [$buffer getName]]
+            change_tap $tap [$net getName]_delay_$count $change $master
+            if {$change eq "delay"} {
+                set_dont_touch [get_cells [$net getName]_delay_$count]
                 incr count
             }
             dict set latencies $net $best_latency

@@ -15,6 +15,8 @@ The specification, the interface and the review table are in `doc/`, the run rec
 ## Targets and results
 
 The figures come from the sign-off run of commit bc024bb (record r08) unless the row names another run.
+Later commits change documents and restructure the tap balance of the clock-tree stage without changing
+the layout: stages 9 to 12 rebuilt from the same placement give an identical routed DEF and netlist.
 
 | target | limit | measured | run |
 |---|---|---|---|
