@@ -25,7 +25,7 @@ lint_rtl = gatesyn lint --rules chip --top $(TOP) -I rtl --empty-blackboxes $(ad
 synthesize = gatesyn tools/synth.tcl $(1) $(2) $(RTL_FILES) > $(1)/synth.log 2>&1 || { tail -n 40 $(1)/synth.log; exit 1; }
 
 # $(call simulate,LOG,PLUSARGS,SEED)
-simulate = poppy sim --top $(BENCH_TOP) -I rtl -I tb $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+simulate = poppy sim --top $(BENCH_TOP) -I rtl -I tb $(BENCH_DEFINES) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
 	--seed $(3) $(2) > $(1) 2>&1; status=$$?; tail -n 1 $(1) | grep -qx 'BENCH PASS' && [ $$status -eq 0 ] || { tail -n 20 $(1); exit 1; }
 
 # $(call reference,FILE): the RTL as the equivalence check reads it, without the scan outputs
