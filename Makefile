@@ -8,14 +8,16 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 all: synth
 
-# design description
-DESIGN_JSON := import json; d = json.load(open("design.json"))
+# design description; revision A1 names its own (eco/cwe_a1.json)
+DESIGN_FILE ?= design.json
+DESIGN_JSON := import json; d = json.load(open("$(DESIGN_FILE)"))
 TOP := $(shell python3 -c '$(DESIGN_JSON); print(d["top"])')
 RTL_FILES := $(shell python3 -c '$(DESIGN_JSON); print(" ".join(d["files"]))')
 RTL_INCLUDES := $(wildcard rtl/*.svh)
 BENCH_TOP := $(shell python3 -c '$(DESIGN_JSON); print(d["bench"]["top"])')
 BENCH_FILES := $(shell python3 -c '$(DESIGN_JSON); print(" ".join(d["bench"]["files"]))')
 BENCH_RUNS := $(shell python3 -c '$(DESIGN_JSON); print(" ".join(run.replace(" ", ",") for run in d["bench"]["plusargs"]))')
+BENCH_DEFINES := $(shell python3 -c '$(DESIGN_JSON); print(" ".join("-D" + name for name in d["bench"].get("defines", [])))')
 CLK_PERIOD := $(shell python3 -c '$(DESIGN_JSON); print(d["clocks"][0]["period_ns"])')
 SDC_FILES := $(wildcard constraints/*.sdc)
 FUNC_SDC := constraints/cwe_func.sdc
@@ -35,22 +37,24 @@ endef
 FORCE:
 
 # lint
-lint rtl: build/rtl/lint.txt
-$(eval $(call stamp,build/rtl/inputs.sha256,$(RTL_FILES) $(RTL_INCLUDES) tools/lint_cells.v,$(TOOL_VERSIONS)))
-build/rtl/lint.txt: build/rtl/inputs.sha256
+LINT_DIR ?= build/rtl
+lint rtl: $(LINT_DIR)/lint.txt
+$(eval $(call stamp,$(LINT_DIR)/inputs.sha256,$(RTL_FILES) $(RTL_INCLUDES) tools/lint_cells.v,$(TOOL_VERSIONS)))
+$(LINT_DIR)/lint.txt: $(LINT_DIR)/inputs.sha256
 	$(call lint_rtl,$@.tmp)
 	mv $@.tmp $@
 
 # testbench runs
-bench: build/bench/passed
-$(eval $(call stamp,build/bench/inputs.sha256,$(RTL_FILES) $(RTL_INCLUDES) $(BENCH_FILES),$(BENCH_RUNS) $(TOOL_VERSIONS)))
-build/bench/passed: build/bench/inputs.sha256
+BENCH_DIR ?= build/bench
+bench: $(BENCH_DIR)/passed
+$(eval $(call stamp,$(BENCH_DIR)/inputs.sha256,$(RTL_FILES) $(RTL_INCLUDES) $(BENCH_FILES),$(BENCH_RUNS) $(BENCH_DEFINES) $(TOOL_VERSIONS)))
+$(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 	rm -f $@
 	for run in $(BENCH_RUNS); do \
 	  plusargs="$${run//,/ } +period_ns=$(CLK_PERIOD)"; \
 	  name=$$(echo "$$run" | tr -c 'A-Za-z0-9_\n' _); \
 	  echo "bench $$plusargs"; \
-	  $(call simulate,build/bench/$$name.log,$$plusargs,1) || exit 1; \
+	  $(call simulate,$(BENCH_DIR)/$$name.log,$$plusargs,1) || exit 1; \
 	done
 	touch $@
 
@@ -66,6 +70,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # layout stages, which name the placed design (PLACED_DESIGN, PLACED_NETLIST, LEGAL_PLACEMENT)
 include flow/flow.mk
 include flow/views.mk
+include eco/a1.mk
 
 # the flow through placement, held to the constraints, macro rules and supply connections
 ci-flow: build/ci/flow_checks.passed

@@ -194,6 +194,12 @@ frame phase is a framing error. The snapshot is dropped, STATUS.FRAME_ERR is
 set, and the phase moves to it. ``snap_data`` and ``snap_clip`` are sampled in
 the same cycle as ``snap_valid``.
 
+In A0 ``snap_clip`` is only counted: CLIP_COUNT counts the valid aligned
+snapshots of the captured windows in which any of the 16 sources was
+clipped. In A1 such a snapshot is also skipped: the window takes the first K
+valid aligned snapshots with no clipped source, and a window with fewer than
+K of them contributes zero for the slots left over.
+
 Output
 ------
 
@@ -296,10 +302,11 @@ STATUS.DONE is 0 and the held result while it is 1.
    * -
      -
      - 6
-     - reserved
-     - R
+     - SAT
+     - A0: R; A1: R, W1 clears
      - 0
-     - reads 0 in A0, output saturation in A1
+     - A0: reads 0. A1: a result arrived (DONE rose) whose integration saw a
+       saturated output, since SAT was last cleared
    * - 0x08
      - INT_LEN
      - 13:0
@@ -424,6 +431,18 @@ Requests that meet
      - Ignored.
    * - read of a result register while DONE is 0
      - Returns 0.
+   * - A1: write of one to STATUS bit 6 at the ``hclk`` edge at which SAT is
+       set
+     - SAT stays set.
+   * - A1: write of one to STATUS bits 0 and 6 together while DONE is 1
+     - The result is acknowledged and SAT is cleared; a later result sets it
+       again if its integration saw a saturated output.
+   * - A1: ``hresetn`` while a result is held
+     - SAT reads 0 after the reset, and is set again when DONE rises if the
+       held result's integration saw a saturated output.
+   * - A1: saturated output while the previous result is held (the new
+       result is dropped)
+     - The saturation is carried to the next result that is loaded.
    * - end of integration while the previous result is held
      - The new result is dropped and OVERRUN is set. The new weights swap in
        regardless. The readback keeps the older result, and its weights

@@ -954,7 +954,12 @@ that the two changes reuse.
 
 Clip skip
   In A1 a snapshot whose aligned clip flag is set is skipped in favour of the
-  next clean one in the window. A0 already has the aligned clip flag, the slot
+  next clean one in the window: ``accept_clean`` = ``accept`` AND NOT
+  ``aligned_clip`` fills the slot and advances the counter in place of
+  ``accept``. A clipped valid aligned snapshot is overwritten by the next
+  frame and still counts in CLIP_COUNT. A window with fewer than K clean
+  valid aligned snapshots leaves the rest of its slots unfilled, and they
+  contribute zero. A0 already has the aligned clip flag, the slot
   counter, the filled flags, the zeroing of unfilled slots and the single
   ``accept`` net, kept through synthesis. A1 ANDs ``accept`` with the inverse
   of ``aligned_clip`` using one to three spare gates, which changes which of
@@ -963,14 +968,24 @@ Clip skip
   timing by the owner of the down-converter.
 
 Output saturation
-  In A1, STATUS bit 6 (SAT) is a sticky bit, set when a result arrives whose
-  integration saw a saturated output, and cleared by a write of one. A write
-  of one in the cycle that sets it leaves it set. A0 has the saturation pulse
-  ``out_sat``, the result handshake, the STATUS write decode of bit 6 and the
-  reserved bit, which reads zero. A1 uses a spare flip-flop near the combiner
-  to collect ``out_sat`` until a result is loaded, one beside the result
-  register to carry the bit, and one near the AHB slave to hold it, with
-  10 to 15 spare gates.
+  In A1, STATUS bit 6 (SAT) is a sticky bit in the AHB domain. The sample
+  domain collects ``out_sat`` in a flag (``sat_collect``, cleared by
+  ``rst_n``) from one result load to the next. When a result is loaded, the
+  result register's ``result_sat`` takes the flag ORed with ``out_sat`` of the
+  same cycle, and the flag restarts from 0. A result that is dropped (OVERRUN)
+  loads nothing, and its saturations stay in the flag for the next result
+  that is loaded. The AHB side keeps the last value of DONE (``done_prev``)
+  and sets SAT at the ``hclk`` edge at which DONE rises, if ``result_sat`` is
+  1. A write of one to STATUS bit 6 clears SAT, unless SAT is set at the same
+  edge, when it stays set. ``hresetn`` clears SAT and ``done_prev``; a result
+  still held after ``hresetn`` alone shows DONE rising again and so sets SAT
+  again if its ``result_sat`` is 1. ``result_sat`` is held with the result
+  register, so the AHB side reads it under the synchronized request like the
+  other result fields. A0 has the saturation pulse ``out_sat``, the result
+  handshake, the STATUS write decode of bit 6 (``saturation_clear``) and the
+  reserved bit, which reads zero. A1 takes two spare flip-flops on ``clk``
+  (the flag and ``result_sat``), two on ``hclk`` (``done_prev`` and SAT) and
+  the spare gates that the A1 change record counts.
 
 Metal-only rules
 ----------------
