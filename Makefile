@@ -101,24 +101,25 @@ early: $(PLACED_DESIGN)
 # the testbench at the other correlator widths, which synthesis also accepts
 .PHONY: bench-widths
 bench-widths: $(RTL_FILES) $(BENCH_FILES)
-	@mkdir -p build/bench/widths
+	@mkdir -p $(BENCH_DIR)/widths
 	for width in 4 6; do \
 	  for run in $(BENCH_RUNS); do \
 	    plusargs="-DCWE_MAC_COUNT=$$width $${run//,/ } +period_ns=$(CLK_PERIOD)"; \
 	    name=mac$${width}_$$(echo "$$run" | tr -c 'A-Za-z0-9_\n' _); \
 	    echo "bench MAC_COUNT=$$width $$run"; \
-	    $(call simulate,build/bench/widths/$$name.log,$$plusargs,1) || exit 1; \
+	    $(call simulate,$(BENCH_DIR)/widths/$$name.log,$$plusargs,1) || exit 1; \
 	  done; \
 	done
 
 # control outputs in four states after reset, on the RTL and the synthesized netlist
 .PHONY: xprop scan-shift
 XPROP_NETLISTS ?= $(SYNTH_NETLIST)
+VERIF_DIR ?= build/verif
 xprop: $(XPROP_NETLISTS)
-	@mkdir -p build/verif/xprop
-	$(call four_state,build/verif/xprop/rtl.log,xprop_tb,-I rtl $(RTL_FILES) tests/xprop_tb.sv,XPROP PASS)
+	@mkdir -p $(VERIF_DIR)/xprop
+	$(call four_state,$(VERIF_DIR)/xprop/rtl.log,xprop_tb,-I rtl $(RTL_FILES) tests/xprop_tb.sv,XPROP PASS)
 	for netlist in $(XPROP_NETLISTS); do \
-	  log=build/verif/xprop/$$(basename $$netlist .v).log; \
+	  log=$(VERIF_DIR)/xprop/$$(basename $$netlist .v).log; \
 	  $(call four_state,$$log,xprop_tb,$$netlist tests/xprop_tb.sv,XPROP PASS) || exit 1; \
 	done
 
@@ -126,10 +127,10 @@ xprop: $(XPROP_NETLISTS)
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.csv
 scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
-	@mkdir -p build/verif/scan_shift
+	@mkdir -p $(VERIF_DIR)/scan_shift
 	awk -F, 'NR > 1 {n[$$1]++} END {for (c = 0; c < 8; c++) printf "+length%d=%d\n", c, n[c]}' $(SCAN_CHAINS) \
-	  > build/verif/scan_shift/lengths.f
-	$(call four_state,build/verif/scan_shift/shift.log,scan_shift_tb,$(SCAN_NETLIST) tests/scan_shift_tb.sv -f build/verif/scan_shift/lengths.f,SCAN SHIFT PASS)
+	  > $(VERIF_DIR)/scan_shift/lengths.f
+	$(call four_state,$(VERIF_DIR)/scan_shift/shift.log,scan_shift_tb,$(SCAN_NETLIST) tests/scan_shift_tb.sv -f $(VERIF_DIR)/scan_shift/lengths.f,SCAN SHIFT PASS)
 
 # continuous integration
 ci-signoff:

@@ -33,3 +33,34 @@ a1-synth: a1-rtl
 # the bench, coverage and mutants of A1 by the sign-off command, for CI
 a1-ci-signoff: a1-rtl
 	signoff run $(A1_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci-a1
+
+# the metal-only change of the A0 routed database
+A1_PNR_ENV = PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SHIFT_SDC=$(PNR_SHIFT_SDC) PNR_OUT=$(A1_PNR_DIR) \
+	PNR_ROUTER_OPTIONS=$(ROUTER_OPTIONS) A1_BASE=$(PNR_DIR)
+$(eval $(call stamp,$(A1_PNR_DIR)/eco.inputs,flow/eco_a1.tcl flow/timing.tcl flow/spare_map.tcl flow/settings.tcl $(ROUTER_OPTIONS) \
+	$(PNR_DIR)/final.odb $(SDC_FILES),$(TOOL_VERSIONS)))
+$(A1_PNR_DIR)/final.odb: $(A1_PNR_DIR)/eco.inputs
+	$(A1_PNR_ENV) $(PNR) flow/eco_a1.tcl > $(A1_PNR_DIR)/eco.log 2>&1 || { tail -n 30 $(A1_PNR_DIR)/eco.log; exit 1; }
+$(A1_PNR_DIR)/final.def $(A1_PNR_DIR)/final.v $(A1_PNR_DIR)/eco_a1.csv $(A1_PNR_DIR)/spares.csv: $(A1_PNR_DIR)/final.odb
+	@test -f $@
+
+$(eval $(call stamp,$(A1_PNR_DIR)/final_gds.inputs,flow/gds.py $(A1_PNR_DIR)/final.def,$(KLAYOUT_VERSION)))
+$(A1_PNR_DIR)/final.gds: $(A1_PNR_DIR)/final_gds.inputs
+	klayout -b -r flow/gds.py -rd def_file=$(A1_PNR_DIR)/final.def -rd gds_file=$@ > $(A1_PNR_DIR)/final_gds.log 2>&1 \
+	  || { tail -n 20 $(A1_PNR_DIR)/final_gds.log; exit 1; }
+
+a1-layout: $(A1_PNR_DIR)/final.gds
+
+# hand-off views of A1
+a1-views: $(A1_PNR_DIR)/final.gds
+	$(MAKE) --no-print-directory views VIEW_SOURCE=$(A1_PNR_DIR) VIEWS_DIR=$(A1_DIR)/views
+
+# the whole sign-off of A1 at the limits of A0, then the project's own checks on the A1 layout
+A1_SIGNOFF_OUT := build/signoff/cwe_a1
+a1-signoff: a1-layout a1-synth a1-views
+	signoff run $(A1_SIGNOFF_CONFIG) --out $(A1_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(A1_MAKE) xprop XPROP_NETLISTS="$(A1_SYNTH_NETLIST) $(A1_PNR_DIR)/final.v" VERIF_DIR=$(A1_DIR)/verif
+	$(A1_MAKE) scan-shift SCAN_NETLIST=$(A1_PNR_DIR)/final.v SCAN_CHAINS=$(PNR_DIR)/scan_chains.csv VERIF_DIR=$(A1_DIR)/verif
+	$(MAKE) --no-print-directory check-sram-clocks SRAM_CHECK_DIR=$(A1_PNR_DIR) SIGNOFF_PARASITICS=$(A1_SIGNOFF_OUT)/parasitics
+	$(MAKE) --no-print-directory power-sources POWER_DIR=$(A1_PNR_DIR)
+	$(A1_MAKE) bench-widths BENCH_DIR=$(A1_DIR)/bench

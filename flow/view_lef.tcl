@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set views $::env(VIEW_OUT)
-read_db $out/final.odb
+read_db $::env(VIEW_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -11,7 +11,7 @@ set sram_corners {
 }
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
 read_liberty $kit/sg13g2_sram/lib/${sram_cell}_[dict get $sram_corners $corner].lib
-read_db $out/final.odb
+read_db $::env(VIEW_DB)
 
 # parasitics
 # The kit's rules hold a single model, so every corner gets the same wires and differs in its cells alone.

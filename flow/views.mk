@@ -3,7 +3,9 @@
 VIEWS_DIR ?= build/views
 VIEW_SDC := constraints/views/cwe_views.sdc
 VIEW_CORNERS := fast_1p32V_m40C typ_1p20V_25C slow_1p08V_125C
-VIEW_ENV = VIEW_OUT=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC)
+# the routed layout that the views describe, A0's unless named
+VIEW_SOURCE ?= $(PNR_DIR)
+VIEW_ENV = VIEW_OUT=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) VIEW_DB=$(VIEW_SOURCE)/final.odb
 
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
@@ -14,16 +16,16 @@ views: $(VIEWS_DIR)/checks.passed
 check-views: $(VIEWS_DIR)/checks.passed
 
 # layout and netlist
-$(eval $(call stamp,$(VIEWS_DIR)/gds.inputs,$(PNR_DIR)/final.gds,))
+$(eval $(call stamp,$(VIEWS_DIR)/gds.inputs,$(VIEW_SOURCE)/final.gds,))
 $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_DIR)/gds.inputs
-	cp $(PNR_DIR)/final.gds $@
+	cp $(VIEW_SOURCE)/final.gds $@
 
-$(eval $(call stamp,$(VIEWS_DIR)/netlist.inputs,$(PNR_DIR)/final.v,))
+$(eval $(call stamp,$(VIEWS_DIR)/netlist.inputs,$(VIEW_SOURCE)/final.v,))
 $(VIEWS_DIR)/$(TOP).v: $(VIEWS_DIR)/netlist.inputs
-	cp $(PNR_DIR)/final.v $@
+	cp $(VIEW_SOURCE)/final.v $@
 
 # abstract
-$(eval $(call stamp,$(VIEWS_DIR)/lef.inputs,flow/view_lef.tcl flow/settings.tcl $(PNR_DIR)/final.odb,$(TOOL_VERSIONS)))
+$(eval $(call stamp,$(VIEWS_DIR)/lef.inputs,flow/view_lef.tcl flow/settings.tcl $(VIEW_SOURCE)/final.odb,$(TOOL_VERSIONS)))
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/lef.inputs
 	$(VIEW_ENV) $(call pnr_stage,flow/view_lef.tcl,$(VIEWS_DIR)/lef.log)
 
@@ -31,7 +33,7 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/lef.inputs
 # Every corner is written in a session of its own, because with several corners loaded each model gets the
 # slow corner's clock-to-output.
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call stamp,$(VIEWS_DIR)/$(corner).inputs,flow/view_timing.tcl flow/settings.tcl \
-	$(PNR_DIR)/final.odb $(VIEW_SDC) $(SDC_FILES),$(corner) $(TOOL_VERSIONS))))
+	$(VIEW_SOURCE)/final.odb $(VIEW_SDC) $(SDC_FILES),$(corner) $(TOOL_VERSIONS))))
 $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/%.inputs
 	VIEW_CORNER=$* $(VIEW_ENV) $(call pnr_stage,flow/view_timing.tcl,$(VIEWS_DIR)/$*.log)
 

@@ -1,0 +1,24 @@
+include = ["signoff/cwe.limits.toml", "signoff/cwe_common.toml"]
+name = "cwe_a1"
+design = "eco/cwe_a1.json"
+
+[files]
+synth = "build/a1/synth/cwe_synth.v"
+def = "build/a1/pnr/final.def"
+gds = "build/a1/pnr/final.gds"
+
+# metal-only respin of the A0 routed layout
+[frozen]
+start = "build/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["TopMetal1"]
+reason = "A1 changes Metal1 to Metal5 and their vias only, and the power grid on TopMetal1 stays as in A0"
+
+# The carried saturation bit (result_sat, on spare_93_sdfrbp) is loaded with the result register and read by
+# the SAT flag (spare_25_sdfrbp) only at the rise of the synchronized request. The spares are those that
+# flow/eco_a1.tcl takes, as its record lists them.
+[[crossing]]
+scheme = "qualified"
+from = ["spare_93_sdfrbp"]
+to = ["spare_25_sdfrbp"]
+reason = "the carried saturation bit is held with the result register from the request until the acknowledge and read under the synchronized request"
