@@ -976,8 +976,10 @@ Output saturation
   loads nothing, and its saturations stay in the flag for the next result
   that is loaded. The AHB side keeps the last value of DONE (``done_prev``)
   and sets SAT at the ``hclk`` edge at which DONE rises, if ``result_sat`` is
-  1. A write of one to STATUS bit 6 clears SAT, unless SAT is set at the same
-  edge, when it stays set. ``hresetn`` clears SAT and ``done_prev``; a result
+  1, so SAT reads 1 from the first cycle in which DONE reads 1. The held flag
+  takes that arrival one edge later, and the read takes the flag ORed with the
+  arrival. A write of one to STATUS bit 6 clears SAT, unless SAT is set at the
+  same edge, when it stays set. ``hresetn`` clears SAT and ``done_prev``; a result
   still held after ``hresetn`` alone shows DONE rising again and so sets SAT
   again if its ``result_sat`` is 1. ``result_sat`` is held with the result
   register, so the AHB side reads it under the synchronized request like the

@@ -57,45 +57,45 @@ Applied by eco/a1.mk with patch -p1 to a copy of rtl/.
    input  logic         overrun_flag,
    input  logic         frame_err_flag,
    input  logic         busy_flag
-@@ -241,13 +242,28 @@
+@@ -241,12 +242,28 @@
      end
    end
  
 -  // STATUS bit 6 is reserved for the sticky saturation flag of the next stepping. Its clear
 -  // strobe is kept without a load so that the spare flip-flop can be wired to it in metal.
 -  /* verilator lint_off UNUSEDSIGNAL */
-+  // STATUS bit 6 (SAT), A1: set at the edge where DONE rises for a result whose integration saw a
-+  // saturated output, cleared by writing one unless it is set in the same cycle
++  // STATUS bit 6 (SAT), A1
++  // A result whose integration saw a saturated output shows in SAT from the first cycle of DONE, so the
++  // arrival is read beside the held flag, and a clear written in that cycle finds it already set.
    (* keep *) logic saturation_clear;
 -  /* verilator lint_on UNUSEDSIGNAL */
 +  logic done_prev;
++  logic sat_arrival;
 +  logic sat_status;
++  logic sat_read;
 +
    assign saturation_clear = status_write & ahb_hwdata[6];
- 
++  assign sat_arrival = done & ~done_prev & result_sat;
++  assign sat_read = sat_status | sat_arrival;
++
 +  always_ff @(posedge hclk or negedge hresetn) begin
 +    if (!hresetn) begin
 +      done_prev <= 1'b0;
 +      sat_status <= 1'b0;
 +    end else begin
 +      done_prev <= done;
-+      if (done & ~done_prev & result_sat) begin
-+        sat_status <= 1'b1;
-+      end else if (saturation_clear) begin
-+        sat_status <= 1'b0;
-+      end
++      sat_status <= sat_read & ~saturation_clear;
 +    end
 +  end
-+
+ 
    // read data
    // result fields come from the sample domain's result register and are read only while
-   // DONE shows the request, during which that register holds still.
-@@ -271,7 +287,7 @@
+@@ -271,7 +288,7 @@
      read_data = done ? result_data : '0;
      case (bus_address)
        ADDR_CTRL: read_data[0] = ctrl_enable;
 -      ADDR_STATUS: read_data[6:0] = {1'b0, frame_error, overrun, done & result_empty, apply_busy, busy, done};
-+      ADDR_STATUS: read_data[6:0] = {sat_status, frame_error, overrun, done & result_empty, apply_busy, busy, done};
++      ADDR_STATUS: read_data[6:0] = {sat_read, frame_error, overrun, done & result_empty, apply_busy, busy, done};
        ADDR_INT_LEN: read_data[13:0] = int_len;
        ADDR_ITER: read_data[4:0] = iter;
        ADDR_OUT_SHIFT: read_data[3:0] = out_shift;

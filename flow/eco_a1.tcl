@@ -275,20 +275,20 @@ set gate [take_spare saturation sg13g2_mux2_1 $x $y]
 join_pin $gate A0 $done
 join_pin $gate S $done_prev
 join_pin $gate X $done_rise
-set status_set [new_net u_ahb_regs.sat_set]
+set arrival [new_net u_ahb_regs.sat_arrival]
 set gate [take_spare saturation sg13g2_and2_1 $x $y]
 join_pin $gate A $done_rise
 join_pin $gate B $result_sat
-join_pin $gate X $status_set
-set status_hold [new_net u_ahb_regs.sat_hold]
-set gate [take_spare saturation sg13g2_mux2_1 $x $y]
-join_pin $gate A0 $status
-join_pin $gate S $clear
-join_pin $gate X $status_hold
-set status_next [new_net u_ahb_regs.sat_status_next]
+join_pin $gate X $arrival
+set status_read_bit [new_net u_ahb_regs.sat_read]
 set gate [take_spare saturation sg13g2_or2_1 $x $y]
-join_pin $gate A $status_set
-join_pin $gate B $status_hold
+join_pin $gate A $status
+join_pin $gate B $arrival
+join_pin $gate X $status_read_bit
+set status_next [new_net u_ahb_regs.sat_status_next]
+set gate [take_spare saturation sg13g2_mux2_1 $x $y]
+join_pin $gate A0 $status_read_bit
+join_pin $gate S $clear
 join_pin $gate X $status_next
 join_pin $status_flop D $status_next
 join_pin $status_flop RESET_B $bus_reset
@@ -328,14 +328,14 @@ join_pin $gate X $upper
 set low_set [new_net u_ahb_regs.status_address_low_sat]
 set gate [take_spare saturation sg13g2_and2_1 $x $y]
 join_pin $gate A [lindex $address 0]
-join_pin $gate B $status
+join_pin $gate B $status_read_bit
 join_pin $gate X $low_set
 set low [new_net u_ahb_regs.status_address_low]
 set gate [take_spare saturation sg13g2_mux2_1 $x $y]
 join_pin $gate A0 $low_set
 join_pin $gate S [lindex $address 1]
 join_pin $gate X $low
-set status_read [new_net u_ahb_regs.sat_read]
+set status_read [new_net u_ahb_regs.status_sat_read]
 set gate [take_spare saturation sg13g2_and2_1 $x $y]
 join_pin $gate A $upper
 join_pin $gate B $low
