@@ -7,6 +7,10 @@ package cwe_model_pkg;
   localparam int OUT_EDGE = 14;
   localparam int PRODUCT_CYCLES = 144;
   localparam int CLIP_COUNT_MAX = 262143;
+  // out_sat is taken to lie within SAT_MARGIN cycles of out_valid, and DONE to rise within
+  // DONE_RISE_CYCLES of the result load
+  localparam int SAT_MARGIN = 4;
+  localparam int DONE_RISE_CYCLES = 24;
 
   // loop bound kept as a variable so that the simulator builds loops instead of unrolling them
   int lane_count = LANES;
@@ -94,8 +98,16 @@ package cwe_model_pkg;
   // combiner
 
   function automatic logic [31:0] combine(snapshot_t x, weights_t w, int out_shift);
+    bit saturated;
+    return combine_flagged(x, w, out_shift, saturated);
+  endfunction
+
+  // saturated is out_sat, raised when either half lies outside the 16-bit range after the shift
+  function automatic logic [31:0] combine_flagged(snapshot_t x, weights_t w, int out_shift, output bit saturated);
     longint sum_re = 0;
     longint sum_im = 0;
+    longint shifted_re;
+    longint shifted_im;
     int out_i;
     int out_q;
     for (int k = 0; k < lane_count; k++) begin
@@ -106,8 +118,11 @@ package cwe_model_pkg;
       sum_re += wr * xr + wi * xi;
       sum_im += wr * xi - wi * xr;
     end
-    out_i = saturate16(shift_floor(sum_re, out_shift));
-    out_q = saturate16(shift_floor(sum_im, out_shift));
+    shifted_re = shift_floor(sum_re, out_shift);
+    shifted_im = shift_floor(sum_im, out_shift);
+    out_i = saturate16(shifted_re);
+    out_q = saturate16(shifted_im);
+    saturated = longint'(out_i) != shifted_re || longint'(out_q) != shifted_im;
     return {out_q[15:0], out_i[15:0]};
   endfunction
 
@@ -237,6 +252,12 @@ package cwe_model_pkg;
     int clip_count;
     int int_count;
 
+    // cycles between which the result register may load, and those of the load or rst_n before it
+    longint load_first;
+    longint load_last;
+    longint from_first;
+    longint from_last;
+
     function string show();
       return $sformatf("empty %0d scale %0d dlane %0d clip_count %0d int_count %0d weights %h",
                        empty, scale, dlane, clip_count, int_count, weights);
@@ -252,6 +273,7 @@ package cwe_model_pkg;
     longint due_edge;
     longint e0_edge;
     logic [31:0] value[$];
+    bit saturated[$];
     int cfg_rank[$];
     int weight_rank[$];
     int excess[$];
@@ -335,6 +357,18 @@ package cwe_model_pkg;
     longint post_first;
     longint post_last;
 
+    // saturation flag and STATUS.SAT of revision A1
+    bit revision_a1;
+    longint sat_outputs[$];
+    longint sat_maybe_outputs[$];
+    longint collect_first;
+    longint collect_last;
+    logic sat_status;
+    bit sat_rise_pending;
+    logic sat_rise_weight;
+    longint sat_rise_due;
+    bit sat_rise_after_fabric_reset;
+
     // outputs
     cwe_expected_output expected[$];
     logic [31:0] last_out;
@@ -358,6 +392,13 @@ package cwe_model_pkg;
       interval_outputs = 0;
       outputs_checked = 0;
       saturated_outputs = 0;
+`ifdef CWE_A1
+      revision_a1 = 1;
+`else
+      revision_a1 = 0;
+`endif
+      sat_status = 1'b0;
+      sat_rise_pending = 0;
       for (int a = 0; a < 64; a++)
         dl[a] = '0;
       reset_sample();
@@ -371,6 +412,16 @@ package cwe_model_pkg;
     // sample domain reset, asynchronous
 
     function void reset_sample();
+      // a result withdrawn before the fabric saw DONE rise may or may not have set SAT
+      if (sat_rise_pending) begin
+        if (cycle <= sat_rise_due)
+          sat_rise_weight = 1'bx;
+        if (held.load_last > cycle)
+          held.load_last = cycle;
+        resolve_sat_rise();
+      end
+      collect_first = cycle;
+      collect_last = cycle;
       in_reset = 1;
       release_edges = 0;
       cfg_regs = reset_config();
@@ -531,7 +582,9 @@ package cwe_model_pkg;
         x = aligned(cands[c], all_valid, any_clip, excess);
         frame_weights(cycle + 3, wcands, wranks);
         foreach (wcands[w]) begin
-          out.value.push_back(combine(x, wcands[w], int'(cands[c].out_shift)));
+          bit saturated;
+          out.value.push_back(combine_flagged(x, wcands[w], int'(cands[c].out_shift), saturated));
+          out.saturated.push_back(saturated);
           out.cfg_rank.push_back(ranks[c]);
           out.weight_rank.push_back(wranks[w]);
           out.excess.push_back(excess);
@@ -540,7 +593,7 @@ package cwe_model_pkg;
           slot_frame = int'(frame_count % WINDOW_FRAMES);
           if (slot_frame == 0)
             current_window = new();
-          if (all_valid && current_window.accepted.size() < k_slots)
+          if (all_valid && !(revision_a1 && any_clip) && current_window.accepted.size() < k_slots)
             current_window.accepted.push_back(x);
           if (all_valid && any_clip)
             current_window.clipped++;
@@ -650,9 +703,27 @@ package cwe_model_pkg;
       post_last = cycle + 1 + iter * PRODUCT_CYCLES + 64;
       if (verbose)
         $display("model: result at cycle %0d: %s", cycle, result.show());
+
+      // each product reads for 136 cycles, so a result with products cannot load earlier
+      result.load_first = result.empty ? cycle : cycle + iter * ENTRIES - 8;
+      result.load_last = post_last;
+      result.from_first = collect_first;
+      result.from_last = collect_last;
       if (!done) begin
         held = result;
         done = 1;
+        collect_first = result.load_first;
+        collect_last = result.load_last;
+        while (sat_outputs.size() > 0 && sat_outputs[0] + SAT_MARGIN <= result.from_first)
+          void'(sat_outputs.pop_front());
+        while (sat_maybe_outputs.size() > 0 && sat_maybe_outputs[0] + SAT_MARGIN <= result.from_first)
+          void'(sat_maybe_outputs.pop_front());
+        if (revision_a1) begin
+          sat_rise_pending = 1;
+          sat_rise_weight = 1'b1;
+          sat_rise_due = result.load_last + DONE_RISE_CYCLES;
+          sat_rise_after_fabric_reset = 0;
+        end
       end else begin
         overrun = 1;
       end
@@ -660,6 +731,10 @@ package cwe_model_pkg;
 
     // firmware acknowledge, seen by the sample domain a few cycles later
     function void acknowledge();
+      // after hresetn alone, DONE at 0 shows that the acknowledge was taken before DONE could rise again
+      if (sat_rise_pending && sat_rise_after_fabric_reset)
+        sat_rise_pending = 0;
+      resolve_sat_rise();
       done = 0;
       overrun = 0;
       frame_err = 0;
@@ -758,8 +833,10 @@ package cwe_model_pkg;
       end
       if (!found) begin
         fail($sformatf("output of the frame at cycle %0d is %h (q,i), expected one of%s", out.e0_edge, value, alternatives));
+        sat_maybe_outputs.push_back(cycle);
         return;
       end
+      note_saturation(out, value);
       if (match_cfg > cfg_seen)
         cfg_seen = match_cfg;
       if (match_weight > weight_seen)
@@ -768,6 +845,82 @@ package cwe_model_pkg;
         saturated_outputs++;
       if (cycle - out.e0_edge + match_excess > max_latency)
         max_latency = int'(cycle - out.e0_edge) + match_excess;
+    endfunction
+
+    // out_sat of a checked output; candidates that match the same value may differ in it
+    function void note_saturation(cwe_expected_output out, logic [31:0] value);
+      bit clipped = 0;
+      bit clean = 0;
+      foreach (out.value[c])
+        if (out.cfg_rank[c] >= cfg_seen && out.weight_rank[c] >= weight_seen && out.value[c] === value) begin
+          if (out.saturated[c])
+            clipped = 1;
+          else
+            clean = 1;
+        end
+      if (clipped && !clean)
+        sat_outputs.push_back(cycle);
+      else if (clipped)
+        sat_maybe_outputs.push_back(cycle);
+    endfunction
+
+    // result_sat of a loaded result: 1, 0, or x where the load times leave it open
+    function logic result_saturated(cwe_result r);
+      logic flag = 1'b0;
+      foreach (sat_outputs[n]) begin
+        longint t = sat_outputs[n];
+        if (t - SAT_MARGIN > r.from_last && t + SAT_MARGIN <= r.load_first)
+          return 1'b1;
+        if (t + SAT_MARGIN > r.from_first && t - SAT_MARGIN <= r.load_last)
+          flag = 1'bx;
+      end
+      foreach (sat_maybe_outputs[n]) begin
+        longint t = sat_maybe_outputs[n];
+        if (t + SAT_MARGIN > r.from_first && t - SAT_MARGIN <= r.load_last)
+          flag = 1'bx;
+      end
+      return flag;
+    endfunction
+
+    // STATUS.SAT takes result_sat when the fabric sees DONE rise
+    function void resolve_sat_rise();
+      if (!sat_rise_pending)
+        return;
+      sat_status = sat_status | (result_saturated(held) & sat_rise_weight);
+      sat_rise_pending = 0;
+    endfunction
+
+    // the bench saw DONE rise, so the result loaded before this cycle
+    function void sat_rise_seen();
+      if (!sat_rise_pending)
+        return;
+      if (held.load_last > cycle)
+        held.load_last = cycle;
+      resolve_sat_rise();
+    endfunction
+
+    // a write of one to STATUS bit 6 that has completed
+    function void sat_clear();
+      if (!revision_a1)
+        return;
+      if (sat_rise_pending && cycle > sat_rise_due)
+        resolve_sat_rise();
+      sat_status = 1'b0;
+      if (sat_rise_pending)
+        sat_rise_weight = 1'bx;
+    endfunction
+
+    // hresetn clears SAT, and a result still held rises as DONE again
+    function void fabric_reset();
+      if (!revision_a1)
+        return;
+      sat_status = 1'b0;
+      if (done) begin
+        sat_rise_pending = 1;
+        sat_rise_weight = 1'b1;
+        sat_rise_due = (held.load_last > cycle ? held.load_last : cycle) + DONE_RISE_CYCLES;
+        sat_rise_after_fabric_reset = 1;
+      end
     endfunction
 
     // predictions for the bench

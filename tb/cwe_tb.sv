@@ -24,6 +24,7 @@ module cwe_tb;
   localparam int S_EMPTY = 3;
   localparam int S_OVERRUN = 4;
   localparam int S_FRAME_ERR = 5;
+  localparam int S_SAT = 6;
 
   localparam real PI = 3.14159265358979;
 
@@ -161,6 +162,11 @@ module cwe_tb;
   bit pattern_on = 0;
   snapshot_t pattern = '0;
 
+  // frame plans of even and odd windows: c clean, x clipped, - no snapshot
+  bit plan_on = 0;
+  string plan_even = "ccccccccc";
+  string plan_odd = "ccccccccc";
+
   function automatic int clamp8(int value);
     if (value > 127)
       return 127;
@@ -209,6 +215,26 @@ module cwe_tb;
     return x;
   endfunction
 
+  // Clean frame f leads with lane f and clipped frames with lane 15, on different phase ramps, so
+  // DLANE and the weights show which frame filled a slot.
+  function automatic snapshot_t plan_snapshot(int frame, bit clipped);
+    snapshot_t x = '0;
+    int lead = clipped ? 15 : frame;
+    int turns = clipped ? 5 : 1;
+    for (int k = 0; k < lane_count; k++) begin
+      real amplitude = k == lead ? 100.0 : 24.0;
+      real phase = 2.0 * PI * real'(turns * k) / 16.0;
+      x[16*k +: 8] = 8'(int'(amplitude * $cos(phase)));
+      x[16*k+8 +: 8] = 8'(int'(amplitude * $sin(phase)));
+    end
+    return x;
+  endfunction
+
+  function automatic byte plan_kind(longint frame);
+    string plan = (frame / WINDOW_FRAMES) % 2 == 0 ? plan_even : plan_odd;
+    return plan[int'(frame % WINDOW_FRAMES)];
+  endfunction
+
   function automatic void random_steering();
     for (int k = 0; k < lane_count; k++) begin
       strong_phase[k] = 2.0 * PI * real'(random32() % 1000) / 1000.0;
@@ -242,8 +268,11 @@ module cwe_tb;
     if (source_on && rst_n) begin
       if (!model.locked)
         send = 1;
-      else if (next_edge == model.next_e0)
+      else if (next_edge == model.next_e0) begin
         send = random_range(0, 99) >= gap_percent;
+        if (plan_on)
+          send = plan_kind(model.frame_count) != "-";
+      end
     end
     snap_valid <= 1'b0;
     snap_clip <= 1'b0;
@@ -251,6 +280,10 @@ module cwe_tb;
       snap_valid <= 1'b1;
       snap_data <= make_snapshot(model.locked ? model.frame_count : 0);
       snap_clip <= random_range(0, 99) < clip_percent;
+      if (plan_on && model.locked) begin
+        snap_data <= plan_snapshot(int'(model.frame_count % WINDOW_FRAMES), plan_kind(model.frame_count) == "x");
+        snap_clip <= plan_kind(model.frame_count) == "x";
+      end
       frames_sent++;
     end else if (next_edge == offphase_edge) begin
       snap_valid <= 1'b1;
@@ -287,11 +320,14 @@ module cwe_tb;
   // one process drives the bus, so that its code is built once
   transfer_t request_items[$];
   logic [31:0] request_data[$];
+  bit request_at_once;
   int requests = 0;
   int served = 0;
 
-  task automatic ahb_run(transfer_t items[$], output logic [31:0] read_data[$]);
+  // at_once drives the first address phase in the current hclk low phase instead of the next one
+  task automatic ahb_run(transfer_t items[$], output logic [31:0] read_data[$], input bit at_once = 0);
     request_items = items;
+    request_at_once = at_once;
     requests++;
     wait (served == requests);
     read_data = request_data;
@@ -299,12 +335,13 @@ module cwe_tb;
 
   initial forever begin
     wait (requests != served);
-    ahb_serve(request_items, request_data);
+    ahb_serve(request_items, request_data, request_at_once);
     served = requests;
   end
 
-  task automatic ahb_serve(transfer_t items[$], output logic [31:0] read_data[$]);
+  task automatic ahb_serve(transfer_t items[$], output logic [31:0] read_data[$], input bit at_once);
     int next = 0;
+    bit first_cycle = 1;
     bit have_address = 0;
     bit have_data = 0;
     bit ready_before = 1;
@@ -313,7 +350,9 @@ module cwe_tb;
     transfer_t data_item;
     read_data.delete();
     forever begin
-      @(negedge hclk);
+      if (!(at_once && first_cycle))
+        @(negedge hclk);
+      first_cycle = 0;
       if (!hresetn) begin
         fail("ahb transfer attempted in reset");
         break;
@@ -373,6 +412,8 @@ module cwe_tb;
     logic [31:0] read_data[$];
     items.push_back(xfer(T_WRITE, addr, data, size));
     ahb_run(items, read_data);
+    if (addr == A_STATUS && size == 3'd2 && data[S_SAT])
+      model.sat_clear();
   endtask
 
   task automatic ahb_read(logic [7:0] addr, output logic [31:0] data, input logic [2:0] size = 3'd2);
@@ -555,6 +596,7 @@ module cwe_tb;
     @(negedge hclk);
     hresetn = 1;
     fabric_release_cycle = model.cycle;
+    model.fabric_reset();
     if (first_write_pending) begin
       ahb_hsel = 1'b1;
       ahb_htrans = 2'b10;
@@ -607,8 +649,13 @@ module cwe_tb;
       fail($sformatf("%s: STATUS.FRAME_ERR %b, expected %b", what, status[S_FRAME_ERR], model.frame_err));
     if (status[S_APPLY_BUSY] !== 1'b0)
       fail($sformatf("%s: STATUS.APPLY_BUSY set at a quiet time", what));
-    if (status[31:6] !== '0)
+    if (status[31:7] !== '0)
       fail($sformatf("%s: STATUS reads %h, reserved bits set", what, status));
+    model.resolve_sat_rise();
+    if (model.sat_status === 1'bx)
+      model.sat_status = status[S_SAT];
+    else if (status[S_SAT] !== model.sat_status)
+      fail($sformatf("%s: STATUS.SAT %b, expected %b", what, status[S_SAT], model.sat_status));
     if (status[S_EMPTY] !== (done && held.empty))
       fail($sformatf("%s: STATUS.EMPTY %b, expected %b", what, status[S_EMPTY], done && held.empty));
     for (int k = 0; k < lane_count; k++) begin
@@ -1454,7 +1501,7 @@ module cwe_tb;
     ahb_write(A_STATUS, 32'd0);
     check_result("after writing zero to DONE", 0);
     ahb_write(A_STATUS, 32'h40);
-    check_result("after writing the reserved bit", 0);
+    check_result("after writing one to STATUS bit 6", 0);
     ahb_write(A_STATUS, 32'd1, 3'd0);
     check_result("after a byte write to DONE", 0);
     check_result("acknowledge");
@@ -1616,6 +1663,345 @@ module cwe_tb;
     check_convergence("after test mode");
   endtask
 
+  // capture of clipped snapshots
+
+  // Expected capture of windows first_window onwards at delay 0, worked out from the plans alone
+  function automatic void plan_outcome(longint first_window, int windows, output bit empty, output int dlane,
+                                       output int clipped);
+    longint diagonal[16];
+    longint best = 0;
+    foreach (diagonal[k])
+      diagonal[k] = 0;
+    clipped = 0;
+    for (longint window = first_window; window < first_window + windows; window++) begin
+      int taken = 0;
+      for (int f = 0; f < WINDOW_FRAMES; f++) begin
+        byte kind = plan_kind(window * WINDOW_FRAMES + f);
+        snapshot_t x;
+        if (kind == "-")
+          continue;
+        if (kind == "x")
+          clipped++;
+        if (taken == MAC_COUNT / 2 || (kind == "x" && model.revision_a1))
+          continue;
+        taken++;
+        x = plan_snapshot(f, kind == "x");
+        for (int k = 0; k < lane_count; k++)
+          diagonal[k] += lane_re(x, k) * lane_re(x, k) + lane_im(x, k) * lane_im(x, k);
+      end
+    end
+    dlane = 0;
+    for (int k = 0; k < lane_count; k++)
+      if (diagonal[k] > best) begin
+        best = diagonal[k];
+        dlane = k;
+      end
+    empty = best == 0;
+  endfunction
+
+  task automatic wait_integration_after(longint boundary);
+    while (!(model.state == COLLECT && model.start_boundary > boundary))
+      wait_edges(4);
+  endtask
+
+  task automatic wait_post();
+    int count_before = model.results_total;
+    while (model.results_total == count_before)
+      wait_edges(4);
+  endtask
+
+  task automatic check_plan_result(string what, longint first_window, int windows);
+    bit empty;
+    int dlane;
+    int clipped;
+    plan_outcome(first_window, windows, empty, dlane, clipped);
+    if (model.overrun || model.held.empty != empty || (!empty && model.held.dlane != dlane)
+        || model.held.clip_count != clipped)
+      fail($sformatf("%s: model gives %s, the plans give empty %0d dlane %0d clip_count %0d", what,
+                     model.held.show(), empty, dlane, clipped));
+  endtask
+
+  task automatic test_clip_skip();
+    cwe_cfg_t cfg;
+    int delays[16];
+    string names[$];
+    string even_plans[$];
+    string odd_plans[$];
+    longint plan_boundary;
+    longint first_window;
+    int passes = 3;
+
+    names = {"frame 0 clipped", "frames 0 to 7 clipped", "frame 8 clipped, no other valid frame",
+             "frame 8 clipped after one clean frame", "every frame clipped", "one clean frame in nine",
+             "clipped and invalid frames mixed", "clean frame 8 after invalid and clipped frames",
+             "windows with and without a clean frame", "a window without snapshots beside a mixed one"};
+    even_plans = {"xcccccccc", "xxxxxxxxc", "--------x", "-------cx", "xxxxxxxxx", "xxxcxxxxx", "-x-xc-xcx",
+                  "-x-x-x-xc", "xxxxxxxxx", "---------"};
+    odd_plans = {"xcccccccc", "xxxxxxxxc", "--------x", "-------cx", "xxxxxxxxx", "xxxcxxxxx", "-x-xc-xcx",
+                 "-x-x-x-xc", "xxxcxxxxx", "x---c-x--"};
+
+    foreach (delays[k])
+      delays[k] = 0;
+    cfg = make_config(1, passes, 1, 10, delays);
+    apply_config(cfg);
+    source_on = 1;
+    plan_on = 1;
+
+    // Each plan is set as soon as the previous result is posted, because the next integration
+    // starts before that result settles.
+    plan_even = even_plans[0];
+    plan_odd = odd_plans[0];
+    plan_boundary = model.boundary_count;
+    foreach (names[n]) begin
+      wait_integration_after(plan_boundary);
+      first_window = model.start_boundary;
+      wait_post();
+      check_plan_result(names[n], first_window, passes);
+      if (n + 1 < names.size()) begin
+        plan_even = even_plans[n + 1];
+        plan_odd = odd_plans[n + 1];
+        plan_boundary = model.boundary_count;
+      end
+      check_result(names[n]);
+    end
+
+    // a clipped source reaches a later frame through its lane delay
+    delays[5] = 2;
+    cfg = make_config(1, passes, 1, 10, delays);
+    plan_even = "x-ccccccc";
+    plan_odd = "x-ccccccc";
+    apply_config(cfg);
+    plan_boundary = model.boundary_count;
+    wait_integration_after(plan_boundary);
+    wait_post();
+    check_result("clip flag through a lane delay");
+
+    // A clipped source spoils every aligned snapshot that reads it, so the rates stay low enough for
+    // most windows to hold a clean frame.
+    plan_on = 0;
+    random_steering();
+    gap_percent = 10;
+    clip_percent = 8;
+    cfg = random_config(1, 2, 2, 3);
+    set_source_delays(cfg);
+    apply_config(cfg);
+    for (int n = 0; n < 3; n++)
+      wait_result($sformatf("random clips, result %0d", n));
+  endtask
+
+  // saturation status
+
+  int watched_results;
+
+  // STATUS read back to back over the load of the next result, so that SAT is seen to change with DONE
+  task automatic watch_done_rise(string what, logic sat_after);
+    transfer_t items[$];
+    logic [31:0] values[$];
+    logic sat_before = model.sat_status;
+    bit risen = 0;
+    bit reported = 0;
+    if (!model.revision_a1)
+      sat_after = 1'b0;
+    while (model.results_total == watched_results)
+      wait_edges(4);
+    watched_results++;
+    if (model.results_total != watched_results || model.cycle > model.post_first + 100)
+      fail($sformatf("%s: the result was posted before the bench watched for it", what));
+    while (model.cycle < model.post_first + 100)
+      wait_edges(1);
+    for (int n = 0; n < 128; n++)
+      items.push_back(xfer(T_READ, A_STATUS));
+    while (!risen && model.cycle < model.post_last + 100) begin
+      ahb_run(items, values);
+      foreach (values[n]) begin
+        if (!risen && values[n][S_DONE]) begin
+          risen = 1;
+          if (values[n][S_SAT] !== sat_after)
+            fail($sformatf("%s: SAT %b in the read at which DONE rises, expected %b", what, values[n][S_SAT], sat_after));
+        end else if (!risen && values[n][S_SAT] !== sat_before) begin
+          fail($sformatf("%s: SAT %b before DONE rises, expected %b", what, values[n][S_SAT], sat_before));
+        end else if (risen && !reported && (values[n][S_SAT] !== sat_after || !values[n][S_DONE])) begin
+          fail($sformatf("%s: STATUS %h after DONE rose, expected DONE 1 and SAT %b", what, values[n], sat_after));
+          reported = 1;
+        end
+      end
+    end
+    if (!risen)
+      fail($sformatf("%s: DONE never rises", what));
+    model.sat_rise_seen();
+    if (model.sat_status !== sat_after)
+      fail($sformatf("%s: model gives SAT %b, the test expects %b", what, model.sat_status, sat_after));
+  endtask
+
+  task automatic expect_status_bits(string what, logic done, logic sat);
+    logic [31:0] status;
+    ahb_read(A_STATUS, status);
+    if (!model.revision_a1)
+      sat = 1'b0;
+    if (done !== 1'bx && status[S_DONE] !== done)
+      fail($sformatf("%s: STATUS.DONE %b, expected %b", what, status[S_DONE], done));
+    if (status[S_SAT] !== sat)
+      fail($sformatf("%s: STATUS.SAT %b, expected %b", what, status[S_SAT], sat));
+  endtask
+
+  // hresetn alone, then back-to-back transfers from the first edge with hresetn high
+  task automatic fabric_reset_then(transfer_t items[$], output logic [31:0] values[$]);
+    longint first = model.cycle;
+    fabric_reset_pulse();
+    after_fabric_reset(first);
+    ahb_run(items, values, 1);
+  endtask
+
+  task automatic test_sat_flag();
+    cwe_cfg_t cfg;
+    int delays[16];
+    transfer_t items[$];
+    logic [31:0] values[$];
+    int done_read;
+    int sat_read;
+    int set_read;
+    int results_before;
+
+    // one snapshot that every weight vector of the run combines into a large sum
+    foreach (delays[k])
+      delays[k] = 0;
+    pattern_on = 1;
+    pattern = {16{16'h0064}};
+    cfg = make_config(1, 3, 1, 15, delays);
+    watched_results = model.results_total;
+    apply_config(cfg);
+    source_on = 1;
+
+    note("result without saturation");
+    watch_done_rise("no saturation", 1'b0);
+    check_result("no saturation");
+
+    note("saturation sets SAT with DONE, and a write of one clears it");
+    cfg.out_shift = 0;
+    apply_config(cfg);
+    watch_done_rise("saturated outputs", 1'b1);
+    ahb_write(A_STATUS, 32'h40);
+    expect_status_bits("SAT after a write of one", 1'b1, 1'b0);
+    check_result("saturated outputs");
+
+    note("bits 0 and 6 written together");
+    watch_done_rise("saturated again", 1'b1);
+    ahb_write(A_STATUS, 32'h41);
+    model.acknowledge();
+    expect_status_bits("bits 0 and 6 written together", 1'bx, 1'b0);
+    wait_edges(40);
+    expect_status_bits("after bits 0 and 6", 1'b0, 1'b0);
+    watch_done_rise("saturated result after the acknowledge", 1'b1);
+    check_result("saturated result after the acknowledge", 0);
+
+    note("saturation of a dropped result carries to the next loaded one");
+    ahb_write(A_STATUS, 32'h40);
+    cfg.out_shift = 15;
+    apply_config(cfg);
+    wait_post();
+    watched_results++;
+    if (!model.overrun)
+      fail("model: the result after an unacknowledged one is not dropped");
+    check_result("dropped result");
+    watch_done_rise("saturation carried past the dropped result", 1'b1);
+    ahb_write(A_STATUS, 32'h41);
+    model.acknowledge();
+    wait_edges(40);
+
+    note("the flag restarts at each load");
+    watch_done_rise("no saturation since the last load", 1'b0);
+    check_result("no saturation since the last load");
+    cfg.out_shift = 0;
+    apply_config(cfg);
+    watch_done_rise("saturated result held over hresetn", 1'b1);
+    check_result("saturated result held over hresetn", 0);
+
+    note("hresetn alone with a saturated result held");
+    for (int n = 0; n < 8; n++)
+      items.push_back(xfer(T_READ, A_STATUS));
+    fabric_reset_then(items, values);
+    done_read = -1;
+    sat_read = -1;
+    foreach (values[n]) begin
+      if (done_read < 0 && values[n][S_DONE])
+        done_read = n;
+      if (sat_read < 0 && values[n][S_SAT])
+        sat_read = n;
+    end
+    if (values[0][S_DONE] !== 1'b0 || values[0][S_SAT] !== 1'b0 || values[0][S_APPLY_BUSY] !== 1'b1)
+      fail($sformatf("STATUS in the first cycle after hresetn reads %h, expected APPLY_BUSY and neither DONE nor SAT",
+                     values[0]));
+    if (done_read < 1 || done_read > 3)
+      fail($sformatf("DONE shows the held result in read %0d after hresetn, expected 1 to 3", done_read));
+    if (model.revision_a1 && sat_read < 0)
+      fail($sformatf("SAT does not rise after hresetn, DONE rises in read %0d", done_read));
+    else if (model.revision_a1 && sat_read != done_read)
+      fail($sformatf("SAT rises in read %0d after hresetn and DONE in read %0d", sat_read, done_read));
+    if (!model.revision_a1 && sat_read >= 0)
+      fail("SAT set although the bit is reserved");
+    model.sat_rise_seen();
+    wait_apply_idle();
+    wait_edges(40);
+
+    // the write's data phase ends at the edge that set SAT in the trial above
+    set_read = sat_read >= 1 ? sat_read : done_read;
+    if (set_read < 1)
+      set_read = 1;
+    note("write of one to bit 6 at the edge at which SAT is set");
+    items.delete();
+    for (int n = 0; n < 8; n++)
+      items.push_back(n == set_read - 1 ? xfer(T_WRITE, A_STATUS, 32'h40) : xfer(T_READ, A_STATUS));
+    fabric_reset_then(items, values);
+    for (int n = set_read - 1; n < values.size(); n++)
+      if (values[n][S_DONE] !== 1'b1 || values[n][S_SAT] !== model.revision_a1) begin
+        fail($sformatf("write of one to bit 6 at the edge at which SAT sets: STATUS %h in read %0d after it, expected DONE and SAT %b",
+                       values[n], n - set_read + 2, model.revision_a1));
+        break;
+      end
+    model.sat_rise_seen();
+    wait_apply_idle();
+    wait_edges(40);
+
+    note("write of one to bit 6 at the edge after");
+    items.delete();
+    for (int n = 0; n < 8; n++)
+      items.push_back(n == set_read ? xfer(T_WRITE, A_STATUS, 32'h40) : xfer(T_READ, A_STATUS));
+    fabric_reset_then(items, values);
+    for (int n = set_read; n < values.size(); n++)
+      if (values[n][S_DONE] !== 1'b1 || values[n][S_SAT] !== 1'b0) begin
+        fail($sformatf("write of one to bit 6 one edge after SAT sets: STATUS %h in read %0d after it, expected DONE and SAT 0",
+                       values[n], n - set_read + 1));
+        break;
+      end
+    model.sat_rise_seen();
+    model.sat_clear();
+    wait_apply_idle();
+    check_result("held result after the hresetn trials");
+
+    note("rst_n alone clears the flag but not SAT");
+    cfg = make_config(1, 4, 1, 0, delays);
+    apply_config(cfg);
+    watch_done_rise("saturated result before rst_n", 1'b1);
+    check_result("saturated result before rst_n");
+    results_before = model.results_total;
+    while (model.state != COLLECT)
+      wait_edges(4);
+    cfg.out_shift = 15;
+    apply_config(cfg);
+    wait_edges(16);
+    if (model.results_total != results_before || model.state != COLLECT)
+      fail("bench: rst_n would come after the integration that saturated");
+    sample_reset_pulse();
+    after_sample_reset();
+    expect_status_bits("SAT after rst_n alone", 1'b0, 1'b1);
+    ahb_write(A_STATUS, 32'h40);
+    expect_status_bits("SAT cleared after rst_n", 1'b0, 1'b0);
+    watched_results = model.results_total;
+    watch_done_rise("first result after rst_n", 1'b0);
+    check_result("first result after rst_n");
+    pattern_on = 0;
+  endtask
+
   // run control
 
   initial begin
@@ -1651,6 +2037,8 @@ module cwe_tb;
       "saturation": test_saturation();
       "ahb": test_ahb();
       "test_mode": test_test_mode();
+      "clip_skip": test_clip_skip();
+      "sat_flag": test_sat_flag();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_edges(40);
