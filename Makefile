@@ -136,7 +136,7 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
 
-CI_STEPS := ci-signoff ci-flow equiv early check-floorplan
+CI_STEPS := ci-signoff ci-flow equiv early check-floorplan a1-ci-signoff
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -163,4 +163,4 @@ signoff: layout views
 	$(MAKE) --no-print-directory bench-widths
 
 clean:
-	rm -rf build/rtl build/bench build/synth build/ref build/equiv build/ci build/signoff-ci build/signoff-early $(PNR_DIR)
+	rm -rf build/rtl build/bench build/synth build/ref build/equiv build/ci build/signoff-ci build/signoff-early $(PNR_DIR) build/a1 build/signoff-ci-a1

@@ -999,6 +999,53 @@ Metal-only rules
   the A0 routed database. A1 is signed off at the limits of A0, and its
   netlist is proven equivalent to the patched RTL.
 
+A1 layout change
+----------------
+
+The change script reads the A0 routed database and finds every net that it
+joins by name: the kept nets ``accept``, ``aligned_clip``, ``out_sat`` and
+``saturation_clear``, the output pins of named registers (DONE, the bus
+address, the reset pins of ``overrun_flag`` and ``res_ack``), and the result
+register's load enable as the gate that takes ``pi_done`` in the input cone
+of ``result_empty``. It takes each spare nearest to the net that the gate
+joins, and a spare flip-flop only from the tree of its own clock. The
+sample-side flag and the carried bit sit beside the saturation detect at the
+output register, because ``out_sat`` arrives late in the cycle and the load
+enable early. The OR that adds SAT to ``ahb_hrdata[6]`` is placed ahead of
+the pin's output buffer. Spare inputs leave their tie cells and the loads of
+``accept`` move to ``accept_clean``. Only the nets whose pins changed are
+routed again, and the script stops if a change takes more than 30 gates.
+
+.. list-table:: Spares that A1 uses
+   :header-rows: 1
+
+   * - change
+     - gates
+     - flip-flops
+     - logic
+   * - clip skip
+     - 1 (MUX2)
+     - 0
+     - ``accept_clean`` = ``aligned_clip`` ? 0 : ``accept``
+   * - output saturation, sample side
+     - 4 (NOR2, NOR2, INV, MUX2)
+     - 2 (``clk``)
+     - flag next = NOR(NOR(flag, ``out_sat``), load); carried bit next =
+       load ? NOT NOR(flag, ``out_sat``) : carried bit
+   * - output saturation, bus side
+     - 4 (MUX2, AND2, OR2, MUX2)
+     - 2 (``hclk``)
+     - arrival = DONE AND NOT ``done_prev`` AND carried bit; read = SAT OR
+       arrival; SAT next = clear ? 0 : read
+   * - STATUS bit 6 read
+     - 7 (NOR2, NOR2, AND2, AND2, MUX2, AND2, OR2)
+     - 0
+     - ``ahb_hrdata[6]`` = A0 bit 6 OR (address = STATUS AND read)
+
+The saturation change therefore takes 15 gates and the clip skip one. The
+flow writes the used spares, with each one's distance from the net that it
+joins, beside the A1 spare-cell map.
+
 Integration notes
 =================
 

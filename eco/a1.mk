@@ -1,7 +1,7 @@
 # Revision A1: the A0 RTL with eco/cwe_a1.patch, its lint, bench and synthesis, and the metal-only change of
 # the A0 routed database by flow/eco_a1.tcl. Each step of A1 reads the A0 results and never writes them.
 
-.PHONY: a1-rtl a1-lint a1-bench a1-synth a1-layout a1-views a1-signoff a1-ci-signoff a1-xprop a1-scan-shift
+.PHONY: a1-rtl a1-lint a1-bench a1-synth a1-layout a1-views a1-signoff a1-ci-signoff a1-picture
 
 A1_DIR := build/a1
 A1_JSON := eco/cwe_a1.json
@@ -52,8 +52,9 @@ $(A1_PNR_DIR)/final.gds: $(A1_PNR_DIR)/final_gds.inputs
 a1-layout: $(A1_PNR_DIR)/final.gds
 
 # hand-off views of A1
-a1-views: $(A1_PNR_DIR)/final.gds
+a1-views: $(A1_PNR_DIR)/final.gds $(A1_PNR_DIR)/eco_a1.csv
 	$(MAKE) --no-print-directory views VIEW_SOURCE=$(A1_PNR_DIR) VIEWS_DIR=$(A1_DIR)/views
+	cp $(A1_PNR_DIR)/eco_a1.csv $(A1_DIR)/views/$(TOP)_spares_used.csv
 
 # the whole sign-off of A1 at the limits of A0, then the project's own checks on the A1 layout
 A1_SIGNOFF_OUT := build/signoff/cwe_a1
@@ -64,3 +65,10 @@ a1-signoff: a1-layout a1-synth a1-views
 	$(MAKE) --no-print-directory check-sram-clocks SRAM_CHECK_DIR=$(A1_PNR_DIR) SIGNOFF_PARASITICS=$(A1_SIGNOFF_OUT)/parasitics
 	$(MAKE) --no-print-directory power-sources POWER_DIR=$(A1_PNR_DIR)
 	$(A1_MAKE) bench-widths BENCH_DIR=$(A1_DIR)/bench
+
+# routed picture of A1, and its small copy for the run records
+$(A1_PNR_DIR)/layout_routed.png: $(A1_PNR_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(A1_PNR_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 \
+	  openroad -no_init -exit flow/picture.tcl > $(A1_PNR_DIR)/picture_routed.log 2>&1 || { tail -n 20 $(A1_PNR_DIR)/picture_routed.log; exit 1; }
+a1-picture: $(A1_PNR_DIR)/layout_routed.png
+	convert $< -resize 560x -colors 8 -strip $(A1_PNR_DIR)/layout_routed_small.png

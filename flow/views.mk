@@ -9,7 +9,7 @@ VIEW_ENV = VIEW_OUT=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) VIEW_DB=$(VIEW_SOURCE)/fin
 
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
-	$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
+	$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc $(VIEWS_DIR)/$(TOP)_spares.csv
 
 .PHONY: check-views
 views: $(VIEWS_DIR)/checks.passed
@@ -23,6 +23,11 @@ $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_DIR)/gds.inputs
 $(eval $(call stamp,$(VIEWS_DIR)/netlist.inputs,$(VIEW_SOURCE)/final.v,))
 $(VIEWS_DIR)/$(TOP).v: $(VIEWS_DIR)/netlist.inputs
 	cp $(VIEW_SOURCE)/final.v $@
+
+# spare-cell map
+$(eval $(call stamp,$(VIEWS_DIR)/spares.inputs,$(VIEW_SOURCE)/spares.csv,))
+$(VIEWS_DIR)/$(TOP)_spares.csv: $(VIEWS_DIR)/spares.inputs
+	cp $(VIEW_SOURCE)/spares.csv $@
 
 # abstract
 $(eval $(call stamp,$(VIEWS_DIR)/lef.inputs,flow/view_lef.tcl flow/settings.tcl $(VIEW_SOURCE)/final.odb,$(TOOL_VERSIONS)))
