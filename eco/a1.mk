@@ -70,5 +70,7 @@ a1-signoff: a1-layout a1-synth a1-views
 $(A1_PNR_DIR)/layout_routed.png: $(A1_PNR_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(A1_PNR_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 \
 	  openroad -no_init -exit flow/picture.tcl > $(A1_PNR_DIR)/picture_routed.log 2>&1 || { tail -n 20 $(A1_PNR_DIR)/picture_routed.log; exit 1; }
-a1-picture: $(A1_PNR_DIR)/layout_routed.png
+a1-picture: $(A1_PNR_DIR)/layout_routed.png $(A1_PNR_DIR)/eco_a1.csv
 	convert $< -resize 560x -colors 8 -strip $(A1_PNR_DIR)/layout_routed_small.png
+	python3 scripts/eco_picture.py --def $(A1_PNR_DIR)/final.def --spares $(A1_PNR_DIR)/spares.csv \
+	  --used $(A1_PNR_DIR)/eco_a1.csv --png $(A1_PNR_DIR)/eco_a1.png --width 900
