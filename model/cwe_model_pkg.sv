@@ -12,6 +12,33 @@ package cwe_model_pkg;
   localparam int SAT_MARGIN = 4;
   localparam int DONE_RISE_CYCLES = 24;
 
+  // SAT as the model knows it, with SAT_EITHER where the timing leaves both values open
+  typedef enum bit [1:0] {SAT_NO, SAT_YES, SAT_EITHER} cwe_sat_t;
+
+  function automatic cwe_sat_t sat_of(bit value);
+    return value ? SAT_YES : SAT_NO;
+  endfunction
+
+  function automatic cwe_sat_t sat_and(cwe_sat_t a, cwe_sat_t b);
+    if (a == SAT_NO || b == SAT_NO)
+      return SAT_NO;
+    if (a == SAT_EITHER || b == SAT_EITHER)
+      return SAT_EITHER;
+    return SAT_YES;
+  endfunction
+
+  function automatic cwe_sat_t sat_or(cwe_sat_t a, cwe_sat_t b);
+    if (a == SAT_YES || b == SAT_YES)
+      return SAT_YES;
+    if (a == SAT_EITHER || b == SAT_EITHER)
+      return SAT_EITHER;
+    return SAT_NO;
+  endfunction
+
+  function automatic string sat_text(cwe_sat_t value);
+    return value == SAT_EITHER ? "x" : value == SAT_YES ? "1" : "0";
+  endfunction
+
   // loop bound kept as a variable so that the simulator builds loops instead of unrolling them
   int lane_count = LANES;
 
@@ -363,9 +390,9 @@ package cwe_model_pkg;
     longint sat_maybe_outputs[$];
     longint collect_first;
     longint collect_last;
-    logic sat_status;
+    cwe_sat_t sat_status;
     bit sat_rise_pending;
-    logic sat_rise_weight;
+    cwe_sat_t sat_rise_weight;
     longint sat_rise_due;
     bit sat_rise_after_fabric_reset;
 
@@ -397,7 +424,7 @@ package cwe_model_pkg;
 `else
       revision_a1 = 0;
 `endif
-      sat_status = 1'b0;
+      sat_status = SAT_NO;
       sat_rise_pending = 0;
       for (int a = 0; a < 64; a++)
         dl[a] = '0;
@@ -415,7 +442,7 @@ package cwe_model_pkg;
       // a result withdrawn before the fabric saw DONE rise may or may not have set SAT
       if (sat_rise_pending) begin
         if (cycle <= sat_rise_due)
-          sat_rise_weight = 1'bx;
+          sat_rise_weight = SAT_EITHER;
         if (held.load_last > cycle)
           held.load_last = cycle;
         resolve_sat_rise();
@@ -720,7 +747,7 @@ package cwe_model_pkg;
           void'(sat_maybe_outputs.pop_front());
         if (revision_a1) begin
           sat_rise_pending = 1;
-          sat_rise_weight = 1'b1;
+          sat_rise_weight = SAT_YES;
           sat_rise_due = result.load_last + DONE_RISE_CYCLES;
           sat_rise_after_fabric_reset = 0;
         end
@@ -864,20 +891,20 @@ package cwe_model_pkg;
         sat_maybe_outputs.push_back(cycle);
     endfunction
 
-    // result_sat of a loaded result: 1, 0, or x where the load times leave it open
-    function logic result_saturated(cwe_result r);
-      logic flag = 1'b0;
+    // result_sat of a loaded result, open where the load times leave it so
+    function cwe_sat_t result_saturated(cwe_result r);
+      cwe_sat_t flag = SAT_NO;
       foreach (sat_outputs[n]) begin
         longint t = sat_outputs[n];
         if (t - SAT_MARGIN > r.from_last && t + SAT_MARGIN <= r.load_first)
-          return 1'b1;
+          return SAT_YES;
         if (t + SAT_MARGIN > r.from_first && t - SAT_MARGIN <= r.load_last)
-          flag = 1'bx;
+          flag = SAT_EITHER;
       end
       foreach (sat_maybe_outputs[n]) begin
         longint t = sat_maybe_outputs[n];
         if (t + SAT_MARGIN > r.from_first && t - SAT_MARGIN <= r.load_last)
-          flag = 1'bx;
+          flag = SAT_EITHER;
       end
       return flag;
     endfunction
@@ -886,7 +913,7 @@ package cwe_model_pkg;
     function void resolve_sat_rise();
       if (!sat_rise_pending)
         return;
-      sat_status = sat_status | (result_saturated(held) & sat_rise_weight);
+      sat_status = sat_or(sat_status, sat_and(result_saturated(held), sat_rise_weight));
       sat_rise_pending = 0;
     endfunction
 
@@ -905,19 +932,19 @@ package cwe_model_pkg;
         return;
       if (sat_rise_pending && cycle > sat_rise_due)
         resolve_sat_rise();
-      sat_status = 1'b0;
+      sat_status = SAT_NO;
       if (sat_rise_pending)
-        sat_rise_weight = 1'bx;
+        sat_rise_weight = SAT_EITHER;
     endfunction
 
     // hresetn clears SAT, and a result still held rises as DONE again
     function void fabric_reset();
       if (!revision_a1)
         return;
-      sat_status = 1'b0;
+      sat_status = SAT_NO;
       if (done) begin
         sat_rise_pending = 1;
-        sat_rise_weight = 1'b1;
+        sat_rise_weight = SAT_YES;
         sat_rise_due = (held.load_last > cycle ? held.load_last : cycle) + DONE_RISE_CYCLES;
         sat_rise_after_fabric_reset = 1;
       end

@@ -652,10 +652,10 @@ module cwe_tb;
     if (status[31:7] !== '0)
       fail($sformatf("%s: STATUS reads %h, reserved bits set", what, status));
     model.resolve_sat_rise();
-    if (model.sat_status === 1'bx)
-      model.sat_status = status[S_SAT];
-    else if (status[S_SAT] !== model.sat_status)
-      fail($sformatf("%s: STATUS.SAT %b, expected %b", what, status[S_SAT], model.sat_status));
+    if (model.sat_status == SAT_EITHER)
+      model.sat_status = sat_of(status[S_SAT]);
+    else if (status[S_SAT] !== (model.sat_status == SAT_YES))
+      fail($sformatf("%s: STATUS.SAT %b, expected %s", what, status[S_SAT], sat_text(model.sat_status)));
     if (status[S_EMPTY] !== (done && held.empty))
       fail($sformatf("%s: STATUS.EMPTY %b, expected %b", what, status[S_EMPTY], done && held.empty));
     for (int k = 0; k < lane_count; k++) begin
@@ -1794,10 +1794,10 @@ module cwe_tb;
   int watched_results;
 
   // STATUS read back to back over the load of the next result, so that SAT is seen to change with DONE
-  task automatic watch_done_rise(string what, logic sat_after);
+  task automatic watch_done_rise(string what, bit sat_after);
     transfer_t items[$];
     logic [31:0] values[$];
-    logic sat_before = model.sat_status;
+    cwe_sat_t sat_before = model.sat_status;
     bit risen = 0;
     bit reported = 0;
     if (!model.revision_a1)
@@ -1818,8 +1818,8 @@ module cwe_tb;
           risen = 1;
           if (values[n][S_SAT] !== sat_after)
             fail($sformatf("%s: SAT %b in the read at which DONE rises, expected %b", what, values[n][S_SAT], sat_after));
-        end else if (!risen && values[n][S_SAT] !== sat_before) begin
-          fail($sformatf("%s: SAT %b before DONE rises, expected %b", what, values[n][S_SAT], sat_before));
+        end else if (!risen && sat_before != SAT_EITHER && values[n][S_SAT] !== (sat_before == SAT_YES)) begin
+          fail($sformatf("%s: SAT %b before DONE rises, expected %s", what, values[n][S_SAT], sat_text(sat_before)));
         end else if (risen && !reported && (values[n][S_SAT] !== sat_after || !values[n][S_DONE])) begin
           fail($sformatf("%s: STATUS %h after DONE rose, expected DONE 1 and SAT %b", what, values[n], sat_after));
           reported = 1;
@@ -1829,16 +1829,16 @@ module cwe_tb;
     if (!risen)
       fail($sformatf("%s: DONE never rises", what));
     model.sat_rise_seen();
-    if (model.sat_status !== sat_after)
-      fail($sformatf("%s: model gives SAT %b, the test expects %b", what, model.sat_status, sat_after));
+    if (model.sat_status != sat_of(sat_after))
+      fail($sformatf("%s: model gives SAT %s, the test expects %b", what, sat_text(model.sat_status), sat_after));
   endtask
 
-  task automatic expect_status_bits(string what, logic done, logic sat);
+  task automatic expect_status_bits(string what, bit done, bit sat, bit check_done = 1);
     logic [31:0] status;
     ahb_read(A_STATUS, status);
     if (!model.revision_a1)
       sat = 1'b0;
-    if (done !== 1'bx && status[S_DONE] !== done)
+    if (check_done && status[S_DONE] !== done)
       fail($sformatf("%s: STATUS.DONE %b, expected %b", what, status[S_DONE], done));
     if (status[S_SAT] !== sat)
       fail($sformatf("%s: STATUS.SAT %b, expected %b", what, status[S_SAT], sat));
@@ -1888,7 +1888,8 @@ module cwe_tb;
     watch_done_rise("saturated again", 1'b1);
     ahb_write(A_STATUS, 32'h41);
     model.acknowledge();
-    expect_status_bits("bits 0 and 6 written together", 1'bx, 1'b0);
+    // DONE may still read 1 while the acknowledge is in flight
+    expect_status_bits("bits 0 and 6 written together", 1'b0, 1'b0, 0);
     wait_edges(40);
     expect_status_bits("after bits 0 and 6", 1'b0, 1'b0);
     watch_done_rise("saturated result after the acknowledge", 1'b1);
