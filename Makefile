@@ -82,9 +82,10 @@ build/ci/flow_checks.passed: build/ci/inputs.sha256
 	touch $@
 
 # equivalence of the placed netlist with the RTL
-ref: build/ref/cwe_ref.v
-$(eval $(call stamp,build/ref/inputs.sha256,$(RTL_FILES) $(RTL_INCLUDES),$(TOOL_VERSIONS)))
-build/ref/cwe_ref.v: build/ref/inputs.sha256
+REF_DIR ?= build/ref
+ref: $(REF_DIR)/cwe_ref.v
+$(eval $(call stamp,$(REF_DIR)/inputs.sha256,$(RTL_FILES) $(RTL_INCLUDES),$(TOOL_VERSIONS)))
+$(REF_DIR)/cwe_ref.v: $(REF_DIR)/inputs.sha256
 	$(call reference,$@)
 
 equiv: build/equiv/passed

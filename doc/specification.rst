@@ -1004,10 +1004,11 @@ A1 layout change
 
 The change script reads the A0 routed database and finds every net that it
 joins by name: the kept nets ``accept``, ``aligned_clip``, ``out_sat`` and
-``saturation_clear``, the output pins of named registers (DONE, the bus
-address, the reset pins of ``overrun_flag`` and ``res_ack``), and the result
-register's load enable as the gate that takes ``pi_done`` in the input cone
-of ``result_empty``. It takes each spare nearest to the net that the gate
+``saturation_clear``, and the pins of named registers (DONE, the bus address,
+``pi_done``, ``res_req``, the synchronized acknowledge, and the reset pins of
+``overrun_flag`` and ``res_ack``). The result register's load is formed again
+from ``pi_done``, ``res_req`` and the synchronized acknowledge, because
+synthesis merges it into the register's input logic. It takes each spare nearest to the net that the gate
 joins, and a spare flip-flop only from the tree of its own clock. The
 sample-side flag and the carried bit sit beside the saturation detect at the
 output register, because ``out_sat`` arrives late in the cycle and the load
@@ -1028,10 +1029,11 @@ routed again, and the script stops if a change takes more than 30 gates.
      - 0
      - ``accept_clean`` = ``aligned_clip`` ? 0 : ``accept``
    * - output saturation, sample side
-     - 4 (NOR2, NOR2, INV, MUX2)
+     - 6 (NOR2, AND2, NOR2, NOR2, INV, MUX2)
      - 2 (``clk``)
-     - flag next = NOR(NOR(flag, ``out_sat``), load); carried bit next =
-       load ? NOT NOR(flag, ``out_sat``) : carried bit
+     - load = ``pi_done`` AND NOR(``res_req``, acknowledge); flag next =
+       NOR(NOR(flag, ``out_sat``), load); carried bit next = load ? NOT
+       NOR(flag, ``out_sat``) : carried bit
    * - output saturation, bus side
      - 4 (MUX2, AND2, OR2, MUX2)
      - 2 (``hclk``)
@@ -1042,7 +1044,7 @@ routed again, and the script stops if a change takes more than 30 gates.
      - 0
      - ``ahb_hrdata[6]`` = A0 bit 6 OR (address = STATUS AND read)
 
-The saturation change therefore takes 15 gates and the clip skip one. The
+The saturation change therefore takes 17 gates and the clip skip one. The
 flow writes the used spares, with each one's distance from the net that it
 joins, beside the A1 spare-cell map.
 

@@ -37,7 +37,7 @@ a1-ci-signoff: a1-rtl
 # the metal-only change of the A0 routed database
 A1_PNR_ENV = PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SHIFT_SDC=$(PNR_SHIFT_SDC) PNR_OUT=$(A1_PNR_DIR) \
 	PNR_ROUTER_OPTIONS=$(ROUTER_OPTIONS) A1_BASE=$(PNR_DIR)
-$(eval $(call stamp,$(A1_PNR_DIR)/eco.inputs,flow/eco_a1.tcl flow/timing.tcl flow/spare_map.tcl flow/settings.tcl $(ROUTER_OPTIONS) \
+$(eval $(call stamp,$(A1_PNR_DIR)/eco.inputs,flow/eco_a1.tcl flow/eco_a1_patch.tcl flow/timing.tcl flow/spare_map.tcl flow/settings.tcl $(ROUTER_OPTIONS) \
 	$(PNR_DIR)/final.odb $(SDC_FILES),$(TOOL_VERSIONS)))
 $(A1_PNR_DIR)/final.odb: $(A1_PNR_DIR)/eco.inputs
 	$(A1_PNR_ENV) $(PNR) flow/eco_a1.tcl > $(A1_PNR_DIR)/eco.log 2>&1 || { tail -n 30 $(A1_PNR_DIR)/eco.log; exit 1; }
@@ -51,6 +51,22 @@ $(A1_PNR_DIR)/final.gds: $(A1_PNR_DIR)/final_gds.inputs
 
 a1-layout: $(A1_PNR_DIR)/final.gds
 
+# the A0 synthesized netlist with the same patch, named as the layout's spares, for the equivalence of
+# the A1 layout; its own equivalence with the A1 RTL is proven by make a1-equiv
+A1_ECO_NETLIST := $(A1_DIR)/eco/cwe_eco.v
+$(eval $(call stamp,$(A1_DIR)/eco/netlist.inputs,flow/eco_a1_netlist.tcl flow/eco_a1_patch.tcl flow/settings.tcl \
+	$(SYNTH_NETLIST) $(A1_PNR_DIR)/eco_a1.csv,$(TOOL_VERSIONS)))
+$(A1_ECO_NETLIST): $(A1_DIR)/eco/netlist.inputs
+	$(A1_PNR_ENV) A1_NETLIST_BASE=$(SYNTH_NETLIST) A1_RECORD=$(A1_PNR_DIR)/eco_a1.csv A1_NETLIST_OUT=$@ \
+	  $(PNR) flow/eco_a1_netlist.tcl > $(A1_DIR)/eco/netlist.log 2>&1 || { tail -n 30 $(A1_DIR)/eco/netlist.log; exit 1; }
+
+.PHONY: a1-eco-netlist a1-equiv
+a1-eco-netlist: $(A1_ECO_NETLIST)
+
+a1-equiv: a1-rtl $(A1_ECO_NETLIST)
+	$(A1_MAKE) ref REF_DIR=$(A1_DIR)/ref
+	$(call equivalence,$(A1_DIR)/equiv/work,$(A1_DIR)/ref/cwe_ref.v,$(A1_ECO_NETLIST),$(SYNTH_DIR)/stages)
+
 # hand-off views of A1
 a1-views: $(A1_PNR_DIR)/final.gds $(A1_PNR_DIR)/eco_a1.csv
 	$(MAKE) --no-print-directory views VIEW_SOURCE=$(A1_PNR_DIR) VIEWS_DIR=$(A1_DIR)/views
@@ -58,8 +74,9 @@ a1-views: $(A1_PNR_DIR)/final.gds $(A1_PNR_DIR)/eco_a1.csv
 
 # the whole sign-off of A1 at the limits of A0, then the project's own checks on the A1 layout
 A1_SIGNOFF_OUT := build/signoff/cwe_a1
-a1-signoff: a1-layout a1-synth a1-views
+a1-signoff: a1-layout a1-synth a1-eco-netlist a1-views
 	signoff run $(A1_SIGNOFF_CONFIG) --out $(A1_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory a1-equiv
 	$(A1_MAKE) xprop XPROP_NETLISTS="$(A1_SYNTH_NETLIST) $(A1_PNR_DIR)/final.v" VERIF_DIR=$(A1_DIR)/verif
 	$(A1_MAKE) scan-shift SCAN_NETLIST=$(A1_PNR_DIR)/final.v SCAN_CHAINS=$(PNR_DIR)/scan_chains.csv VERIF_DIR=$(A1_DIR)/verif
 	$(MAKE) --no-print-directory check-sram-clocks SRAM_CHECK_DIR=$(A1_PNR_DIR) SIGNOFF_PARASITICS=$(A1_SIGNOFF_OUT)/parasitics

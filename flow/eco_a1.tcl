@@ -18,101 +18,6 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set start_cells [llength [$block getInsts]]
 
-# design nets and registers by name
-proc net_named {name} {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} {
-        error "eco: no net $name"
-    }
-    return $net
-}
-
-# A register's cell is named after it, with the bus index escaped and the mapped type behind a '$'.
-proc register_cell {name} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string first "$name\$" [string map {\\ ""} [$inst getName]]] == 0} {
-            lappend found $inst
-        }
-    }
-    if {[llength $found] != 1} {
-        error "eco: [llength $found] cells for the register $name"
-    }
-    return [lindex $found 0]
-}
-
-proc register_pin {name pin} {
-    set net [[[register_cell $name] findITerm $pin] getNet]
-    if {$net eq "NULL"} {
-        error "eco: the register $name has nothing on $pin"
-    }
-    return $net
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    error "eco: net [$net getName] has no driving cell"
-}
-
-proc location_of {iterm} {
-    global dbu
-    lassign [[$iterm getInst] getLocation] x y
-    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-
-# nets in the input cone of a pin, through at most depth cells
-proc input_cone {iterm depth} {
-    set nets {}
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        return $nets
-    }
-    lappend nets $net
-    if {$depth == 0} {
-        return $nets
-    }
-    foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal]} {
-            continue
-        }
-        foreach input [[$driver getInst] getITerms] {
-            if {[$input isInputSignal]} {
-                lappend nets {*}[input_cone $input [expr {$depth - 1}]]
-            }
-        }
-    }
-    return [lsort -unique $nets]
-}
-
-# the clock port that a register's clock pin leads back to, through the tree's buffers
-proc clock_port {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    for {set level 0} {$level < 40 && $net ne "NULL"} {incr level} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set input "NULL"
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                foreach pin [[$iterm getInst] getITerms] {
-                    if {[$pin isInputSignal]} {
-                        set input $pin
-                    }
-                }
-            }
-        }
-        if {$input eq "NULL"} {
-            break
-        }
-        set net [$input getNet]
-    }
-    error "eco: the clock of [$inst getName] leads to no port"
-}
-
 # spares, taken nearest to a point
 # A spare is free while its output drives nothing. Its dont_touch is lifted for the new connections and
 # set again afterwards, so that no later repair resizes or removes it.
@@ -153,225 +58,33 @@ proc take_spare {change master x y {clock ""}} {
         error "eco: no free $master left"
     }
     lappend spares_used [$best getName]
-    lappend ::eco_record [list $change [$best getName] $master [format %.0f $best_distance]]
+    lappend ::eco_record [list $change [$best getName] $master $clock [format %.0f $best_distance]]
     $best setDoNotTouch 0
     return $best
 }
 
-proc join_pin {inst pin net} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} {
-        error "eco: [$inst getName] has no pin $pin"
-    }
-    set old [$iterm getNet]
-    if {$old ne "NULL"} {
-        lappend ::touched $old
-        $iterm disconnect
-    }
-    $iterm connect $net
-    lappend ::touched $net
-}
-
-proc new_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    lappend ::touched $net
-    return $net
-}
-
-# every load of a net moves to another
-proc move_loads {from to} {
-    foreach iterm [$from getITerms] {
+# The OR goes ahead of the pin's output buffer, which keeps driving the pin.
+proc join_read_bit {pin gate status_read} {
+    set buffer [[driver_of [$pin getNet]] getInst]
+    set input ""
+    foreach iterm [$buffer getITerms] {
         if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $to
+            set input $iterm
         }
     }
-    lappend ::touched $from $to
+    set read_sat [new_net u_ahb_regs.read_data_sat_6]
+    join_pin $gate A [$input getNet]
+    join_pin $gate B $status_read
+    join_pin $gate X $read_sat
+    join_pin $buffer [[$input getMTerm] getName] $read_sat
 }
 
-set eco_record {}
-set touched {}
 global_route -start_incremental
-
-# clip skip
-# accept_clean = accept AND NOT aligned_clip, as a multiplexer whose input for a clipped snapshot is tied low
-set accept [net_named u_capture.accept]
-set clip [net_named u_delay_line.aligned_clip]
-lassign [location_of [driver_of $accept]] x y
-set accept_clean [new_net u_capture.accept_clean]
-move_loads $accept $accept_clean
-set gate [take_spare clip_skip sg13g2_mux2_1 $x $y]
-join_pin $gate A0 $accept
-join_pin $gate S $clip
-join_pin $gate X $accept_clean
-
-# saturation flag, sample side
-# The result register's load enable is the gate that takes pi_done in the input cone of result_empty.
-set cone [input_cone [[register_cell u_cdc.result_empty] findITerm D] 6]
-set post ""
-foreach iterm [[net_named u_power_iter.pi_done] getITerms] {
-    if {![$iterm isInputSignal]} {
-        continue
-    }
-    foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [lsearch -exact $cone [$output getNet]] >= 0} {
-            set post [$output getNet]
-        }
-    }
-}
-if {$post eq ""} {
-    error "eco: the result register's load enable was not found"
-}
-puts "eco: result load enable [$post getName]"
-
-# The flag and the carried bit sit beside the saturation detect at the output register, where out_sat
-# arrives late in the cycle, and the early load enable is brought to them.
-set out_sat [net_named u_combiner.out_sat]
-set sample_reset [register_pin u_cdc.overrun_flag RESET_B]
-lassign [location_of [driver_of $out_sat]] x y
-set collect_flop [take_spare saturation sg13g2_sdfrbp_1 $x $y clk]
-set collect [[$collect_flop findITerm Q] getNet]
-set unseen [new_net u_cdc.sat_unseen]
-set gate [take_spare saturation sg13g2_nor2_1 $x $y]
-join_pin $gate A $collect
-join_pin $gate B $out_sat
-join_pin $gate Y $unseen
-set collect_next [new_net u_cdc.sat_collect_next]
-set gate [take_spare saturation sg13g2_nor2_1 $x $y]
-join_pin $gate A $unseen
-join_pin $gate B $post
-join_pin $gate Y $collect_next
-join_pin $collect_flop D $collect_next
-join_pin $collect_flop RESET_B $sample_reset
-
-set seen [new_net u_cdc.sat_seen]
-set gate [take_spare saturation sg13g2_inv_1 $x $y]
-join_pin $gate A $unseen
-join_pin $gate Y $seen
-set carry_flop [take_spare saturation sg13g2_sdfrbp_1 $x $y clk]
-set result_sat [[$carry_flop findITerm Q] getNet]
-set carry_next [new_net u_cdc.result_sat_next]
-set gate [take_spare saturation sg13g2_mux2_1 $x $y]
-join_pin $gate A0 $result_sat
-join_pin $gate A1 $seen
-join_pin $gate S $post
-join_pin $gate X $carry_next
-join_pin $carry_flop D $carry_next
-
-# saturation flag, bus side
-set done [register_pin u_ahb_regs.u_res_req_sync.q Q]
-set clear [net_named u_ahb_regs.saturation_clear]
-set bus_reset [register_pin u_ahb_regs.res_ack RESET_B]
-lassign [location_of [driver_of $done]] x y
-set done_flop [take_spare saturation sg13g2_sdfrbp_1 $x $y hclk]
-set done_prev [[$done_flop findITerm Q] getNet]
-join_pin $done_flop D $done
-join_pin $done_flop RESET_B $bus_reset
-
-set status_flop [take_spare saturation sg13g2_sdfrbp_1 $x $y hclk]
-set status [[$status_flop findITerm Q] getNet]
-set done_rise [new_net u_ahb_regs.done_rise]
-set gate [take_spare saturation sg13g2_mux2_1 $x $y]
-join_pin $gate A0 $done
-join_pin $gate S $done_prev
-join_pin $gate X $done_rise
-set arrival [new_net u_ahb_regs.sat_arrival]
-set gate [take_spare saturation sg13g2_and2_1 $x $y]
-join_pin $gate A $done_rise
-join_pin $gate B $result_sat
-join_pin $gate X $arrival
-set status_read_bit [new_net u_ahb_regs.sat_read]
-set gate [take_spare saturation sg13g2_or2_1 $x $y]
-join_pin $gate A $status
-join_pin $gate B $arrival
-join_pin $gate X $status_read_bit
-set status_next [new_net u_ahb_regs.sat_status_next]
-set gate [take_spare saturation sg13g2_mux2_1 $x $y]
-join_pin $gate A0 $status_read_bit
-join_pin $gate S $clear
-join_pin $gate X $status_next
-join_pin $status_flop D $status_next
-join_pin $status_flop RESET_B $bus_reset
-
-# STATUS bit 6 on the read data
-# The A0 read multiplexer gives 0 on bit 6 for STATUS, so the bit is ORed in behind it.
-set address {}
-foreach bit {0 1 2 3 4 5} {
-    lappend address [register_pin "u_ahb_regs.bus_address\[$bit\]" Q]
-}
-# The OR goes ahead of the output buffer, which keeps driving the pin.
-set read_pin [$block findBTerm {ahb_hrdata[6]}]
-set read_buffer [[driver_of [$read_pin getNet]] getInst]
-set read_input ""
-foreach iterm [$read_buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-        set read_input $iterm
-    }
-}
-set read_net [$read_input getNet]
-lassign [location_of [driver_of [$read_pin getNet]]] x y
-set high_pair [new_net u_ahb_regs.status_address_high]
-set gate [take_spare saturation sg13g2_nor2_1 $x $y]
-join_pin $gate A [lindex $address 5]
-join_pin $gate B [lindex $address 4]
-join_pin $gate Y $high_pair
-set middle_pair [new_net u_ahb_regs.status_address_middle]
-set gate [take_spare saturation sg13g2_nor2_1 $x $y]
-join_pin $gate A [lindex $address 3]
-join_pin $gate B [lindex $address 2]
-join_pin $gate Y $middle_pair
-set upper [new_net u_ahb_regs.status_address_upper]
-set gate [take_spare saturation sg13g2_and2_1 $x $y]
-join_pin $gate A $high_pair
-join_pin $gate B $middle_pair
-join_pin $gate X $upper
-set low_set [new_net u_ahb_regs.status_address_low_sat]
-set gate [take_spare saturation sg13g2_and2_1 $x $y]
-join_pin $gate A [lindex $address 0]
-join_pin $gate B $status_read_bit
-join_pin $gate X $low_set
-set low [new_net u_ahb_regs.status_address_low]
-set gate [take_spare saturation sg13g2_mux2_1 $x $y]
-join_pin $gate A0 $low_set
-join_pin $gate S [lindex $address 1]
-join_pin $gate X $low
-set status_read [new_net u_ahb_regs.status_sat_read]
-set gate [take_spare saturation sg13g2_and2_1 $x $y]
-join_pin $gate A $upper
-join_pin $gate B $low
-join_pin $gate X $status_read
-set read_sat [new_net u_ahb_regs.read_data_sat_6]
-set gate [take_spare saturation sg13g2_or2_1 $x $y]
-join_pin $gate A $read_net
-join_pin $gate B $status_read
-join_pin $gate X $read_sat
-join_pin $read_buffer [[$read_input getMTerm] getName] $read_sat
+source [file join [file dirname [info script]] eco_a1_patch.tcl]
 
 # spares in use keep their dont_touch
 foreach name $spares_used {
     [$block findInst $name] setDoNotTouch 1
-}
-
-# gates per change, flip-flops apart
-set gate_limit [expr {[info exists ::env(A1_GATE_LIMIT)] ? $::env(A1_GATE_LIMIT) : 30}]
-foreach change {clip_skip saturation} {
-    set gates 0
-    set flops 0
-    foreach row $eco_record {
-        lassign $row name inst master
-        if {$name ne $change} {
-            continue
-        }
-        if {$master eq $spare_flop} {
-            incr flops
-        } else {
-            incr gates
-        }
-    }
-    puts "eco: $change takes $gates spare gates and $flops spare flip-flops"
-    if {$gates > $gate_limit} {
-        error "eco: $change takes $gates spare gates, over the limit of $gate_limit"
-    }
 }
 if {[llength [$block getInsts]] != $start_cells} {
     error "eco: the cell count changed from $start_cells to [llength [$block getInsts]]"
@@ -397,7 +110,7 @@ check_antennas -report_file $out/antenna.rpt
 
 # record of the change
 set file [open $out/eco_a1.csv w]
-puts $file "change,instance,cell,distance_um"
+puts $file "change,instance,cell,clock,distance_um"
 foreach row $eco_record {
     puts $file [join $row ,]
 }

@@ -2,8 +2,11 @@ include = ["signoff/cwe.limits.toml", "signoff/cwe_common.toml"]
 name = "cwe_a1"
 design = "eco/cwe_a1.json"
 
+# The equivalence of the layout is taken against the A0 synthesized netlist with the same patch (the ECO
+# netlist), whose own equivalence with the A1 RTL make a1-equiv proves. Against the resynthesized A1 RTL,
+# whose multipliers synthesis restructures, 36 registers of the combiner were left undecided.
 [files]
-synth = "build/a1/synth/cwe_synth.v"
+synth = "build/a1/eco/cwe_eco.v"
 def = "build/a1/pnr/final.def"
 gds = "build/a1/pnr/final.gds"
 
