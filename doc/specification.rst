@@ -1008,7 +1008,10 @@ joins by name: the kept nets ``accept``, ``aligned_clip``, ``out_sat`` and
 ``pi_done``, ``res_req``, the synchronized acknowledge, and the reset pins of
 ``overrun_flag`` and ``res_ack``). The result register's load is formed again
 from ``pi_done``, ``res_req`` and the synchronized acknowledge, because
-synthesis merges it into the register's input logic. It takes each spare nearest to the net that the gate
+synthesis merges it into the register's input logic. The acknowledge
+synchronizer resets to 1, and synthesis keeps such a register inverted
+behind a reset flip-flop, so the script takes the complement from its Q pin
+and stops if the register is not of that kind. It takes each spare nearest to the net that the gate
 joins, and a spare flip-flop only from the tree of its own clock. The
 sample-side flag and the carried bit sit beside the saturation detect at the
 output register, because ``out_sat`` arrives late in the cycle and the load
@@ -1029,9 +1032,9 @@ routed again, and the script stops if a change takes more than 30 gates.
      - 0
      - ``accept_clean`` = ``aligned_clip`` ? 0 : ``accept``
    * - output saturation, sample side
-     - 6 (NOR2, AND2, NOR2, NOR2, INV, MUX2)
+     - 6 (MUX2, AND2, NOR2, NOR2, INV, MUX2)
      - 2 (``clk``)
-     - load = ``pi_done`` AND NOR(``res_req``, acknowledge); flag next =
+     - load = ``pi_done`` AND (``res_req`` ? 0 : NOT acknowledge); flag next =
        NOR(NOR(flag, ``out_sat``), load); carried bit next = load ? NOT
        NOR(flag, ``out_sat``) : carried bit
    * - output saturation, bus side

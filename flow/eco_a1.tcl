@@ -22,6 +22,7 @@ set start_cells [llength [$block getInsts]]
 # A spare is free while its output drives nothing. Its dont_touch is lifted for the new connections and
 # set again afterwards, so that no later repair resizes or removes it.
 set spares_used {}
+set spare_cells {}
 proc take_spare {change master x y {clock ""}} {
     global dbu spares_used
     set best ""
@@ -58,6 +59,7 @@ proc take_spare {change master x y {clock ""}} {
         error "eco: no free $master left"
     }
     lappend spares_used [$best getName]
+    lappend ::spare_cells $best
     lappend ::eco_record [list $change [$best getName] $master $clock [format %.0f $best_distance]]
     $best setDoNotTouch 0
     return $best
@@ -79,12 +81,15 @@ proc join_read_bit {pin gate status_read} {
     join_pin $buffer [[$input getMTerm] getName] $read_sat
 }
 
+# the spare-cell map of A1 is A0's, with the used spares listed in the change record
+write_spare_map $out/spares.csv
+
 global_route -start_incremental
 source [file join [file dirname [info script]] eco_a1_patch.tcl]
 
 # spares in use keep their dont_touch
-foreach name $spares_used {
-    [$block findInst $name] setDoNotTouch 1
+foreach inst $spare_cells {
+    $inst setDoNotTouch 1
 }
 if {[llength [$block getInsts]] != $start_cells} {
     error "eco: the cell count changed from $start_cells to [llength [$block getInsts]]"
@@ -116,7 +121,6 @@ foreach row $eco_record {
 }
 close $file
 
-write_spare_map $out/spares.csv
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v

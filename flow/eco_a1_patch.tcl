@@ -122,15 +122,22 @@ join_pin $gate X $accept_clean
 # saturation flag, sample side
 # The result register's load (pi_done while neither the request nor the synchronized acknowledge is up)
 # is formed again from its three registers, since synthesis merges it into the register's input logic.
+# idle = request ? 0 : NOT acknowledge, with the multiplexer's other input tied low
 set pi_done [register_pin u_power_iter.pi_done Q]
 set request [register_pin u_cdc.res_req Q]
-set acknowledge [register_pin u_cdc.u_res_ack_sync.q Q]
+# The acknowledge synchronizer resets to 1, and synthesis keeps such a register inverted behind a
+# reset flip-flop, so its Q pin gives the complement of the acknowledge.
+set acknowledge_cell [register_cell u_cdc.u_res_ack_sync.q]
+if {![string match {*_PP1_} [$acknowledge_cell getName]]} {
+    error "eco: [$acknowledge_cell getName] is not the inverted register that the change expects"
+}
+set acknowledge_low [[$acknowledge_cell findITerm Q] getNet]
 lassign [location_of [driver_of $request]] x y
 set idle [new_net u_cdc.result_idle]
-set gate [take_spare saturation sg13g2_nor2_1 $x $y]
-join_pin $gate A $request
-join_pin $gate B $acknowledge
-join_pin $gate Y $idle
+set gate [take_spare saturation sg13g2_mux2_1 $x $y]
+join_pin $gate A0 $acknowledge_low
+join_pin $gate S $request
+join_pin $gate X $idle
 set post [new_net u_cdc.result_load]
 set gate [take_spare saturation sg13g2_and2_1 $x $y]
 join_pin $gate A $pi_done
