@@ -115,10 +115,11 @@ bench-widths: $(RTL_FILES) $(BENCH_FILES)
 # control outputs in four states after reset, on the RTL and the synthesized netlist
 .PHONY: xprop scan-shift
 XPROP_NETLISTS ?= $(SYNTH_NETLIST)
+XPROP_RTL_FILES ?= $(RTL_FILES)
 VERIF_DIR ?= build/verif
 xprop: $(XPROP_NETLISTS)
 	@mkdir -p $(VERIF_DIR)/xprop
-	$(call four_state,$(VERIF_DIR)/xprop/rtl.log,xprop_tb,-I rtl $(RTL_FILES) tests/xprop_tb.sv,XPROP PASS)
+	$(call four_state,$(VERIF_DIR)/xprop/rtl.log,xprop_tb,-I rtl $(XPROP_RTL_FILES) tests/xprop_tb.sv,XPROP PASS)
 	for netlist in $(XPROP_NETLISTS); do \
 	  log=$(VERIF_DIR)/xprop/$$(basename $$netlist .v).log; \
 	  $(call four_state,$$log,xprop_tb,$$netlist tests/xprop_tb.sv,XPROP PASS) || exit 1; \

@@ -76,9 +76,17 @@ a1-views: $(A1_PNR_DIR)/final.gds $(A1_PNR_DIR)/eco_a1.csv
 A1_SIGNOFF_OUT := build/signoff/cwe_a1
 a1-signoff: a1-layout a1-synth a1-eco-netlist a1-views
 	signoff run $(A1_SIGNOFF_CONFIG) --out $(A1_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory a1-own-checks
+
+# The own checks of A1 run in makes that keep the A0 design description, because a make that reads A1's
+# would find the A0 layout out of date against the A1 RTL and rebuild it.
+A1_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(A1_JSON)"))["files"]))')
+.PHONY: a1-own-checks
+a1-own-checks: a1-rtl
 	$(MAKE) --no-print-directory a1-equiv
-	$(A1_MAKE) xprop XPROP_NETLISTS="$(A1_SYNTH_NETLIST) $(A1_PNR_DIR)/final.v" VERIF_DIR=$(A1_DIR)/verif
-	$(A1_MAKE) scan-shift SCAN_NETLIST=$(A1_PNR_DIR)/final.v SCAN_CHAINS=$(PNR_DIR)/scan_chains.csv VERIF_DIR=$(A1_DIR)/verif
+	$(MAKE) --no-print-directory xprop XPROP_RTL_FILES="$(A1_RTL_FILES)" \
+	  XPROP_NETLISTS="$(A1_SYNTH_NETLIST) $(A1_PNR_DIR)/final.v" VERIF_DIR=$(A1_DIR)/verif
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(A1_PNR_DIR)/final.v VERIF_DIR=$(A1_DIR)/verif
 	$(MAKE) --no-print-directory check-sram-clocks SRAM_CHECK_DIR=$(A1_PNR_DIR) SIGNOFF_PARASITICS=$(A1_SIGNOFF_OUT)/parasitics
 	$(MAKE) --no-print-directory power-sources POWER_DIR=$(A1_PNR_DIR)
 	$(A1_MAKE) bench-widths BENCH_DIR=$(A1_DIR)/bench

@@ -219,8 +219,9 @@ set address {}
 foreach bit {0 1 2 3 4 5} {
     lappend address [register_pin "u_ahb_regs.bus_address\[$bit\]" Q]
 }
+# The address decode sits by the bus address register, so that its nets stay short, and the OR by the pin.
 set read_pin [$block findBTerm {ahb_hrdata[6]}]
-lassign [location_of [driver_of [$read_pin getNet]]] x y
+lassign [location_of [driver_of [lindex $address 0]]] x y
 set high_pair [new_net u_ahb_regs.status_address_high]
 set gate [take_spare saturation sg13g2_nor2_1 $x $y]
 join_pin $gate A [lindex $address 5]
@@ -251,6 +252,7 @@ set gate [take_spare saturation sg13g2_and2_1 $x $y]
 join_pin $gate A $upper
 join_pin $gate B $low
 join_pin $gate X $status_read
+lassign [location_of [driver_of [$read_pin getNet]]] x y
 set gate [take_spare saturation sg13g2_or2_1 $x $y]
 join_read_bit $read_pin $gate $status_read
 
