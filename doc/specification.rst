@@ -1015,8 +1015,9 @@ and stops if the register is not of that kind. It takes each spare nearest to th
 joins, and a spare flip-flop only from the tree of its own clock. The
 sample-side flag and the carried bit sit beside the saturation detect at the
 output register, because ``out_sat`` arrives late in the cycle and the load
-enable early. The OR that adds SAT to ``ahb_hrdata[6]`` is placed ahead of
-the pin's output buffer. Spare inputs leave their tie cells and the loads of
+enable early. The STATUS address decode sits by the bus address register, so that the
+address nets stay short, and the OR that adds SAT to ``ahb_hrdata[6]`` is
+placed ahead of the pin's output buffer. Spare inputs leave their tie cells and the loads of
 ``accept`` move to ``accept_clean``. Only the nets whose pins changed are
 routed again, and the script stops if a change takes more than 30 gates.
 

@@ -84,9 +84,20 @@ router's checker or the kit's deck as noted in the record.
      - 0 (kit deck, 862 rules), LVS clean
      - 764,828
 
+   * - `r09 <r09_a1_respin.rst>`_
+     - d542d86, revision A1
+     - metal-only change of r08, whole sign-off, SIGNOFF PASS
+     - +0.609 (slow corner, all clocks)
+     - 0
+     - +0.092
+     - 0
+     - 0 (kit deck, 862 rules), LVS clean
+     - 764,828 (no cell added)
+
 Records without a layout: `r04 <r04_mutation_reader.rst>`_ (the RTL reader of the mutation check lost
 the delay writes, and the survivors' tests) and `r05 <r05_own_checks.rst>`_ (each of the project's own
 checks seen to fail).
 
-``signoff.csv`` holds the main figures of r08, written by the sign-off command's ``--record``
-(``make signoff SIGNOFF_FLAGS=--record``), which later runs are compared with.
+``signoff.csv`` holds the main figures of r08 (rows ``cwe``) and r09 (rows ``cwe_a1``), written by the
+sign-off command's ``--record`` (``make signoff SIGNOFF_FLAGS=--record``, ``make a1-signoff
+SIGNOFF_FLAGS=--record``), which later runs are compared with.
