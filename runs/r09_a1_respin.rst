@@ -158,6 +158,13 @@ Sign-off
      - 29 of 30, 18 of 20
      - 29 of 30, 18 of 20
 
+The same ``make a1-signoff`` (with ``-j 8`` and no ``--record``) was then run from a fresh clone of commit
+8e090c6 with an empty build folder and an empty HOME. It rebuilt synthesis, the A0 layout, the A1 change
+and the ECO netlist, giving a routed A0 DEF, an A1 DEF and an ECO netlist identical to those of this run,
+and ended with ``SIGNOFF PASS cwe_a1: 30 passed`` in 51 minutes, its ``record`` check passing all 17 items
+against ``runs/signoff.csv`` and every own check passing. ``lock`` was not applicable there, because that
+clone had no locked copy beside it. CI (``.ci/run``) passed on the same commit in 10 minutes.
+
 Not checked, or checked only in part: the clip skip is built for the flag timing that the interface
 document states (``snap_clip`` sampled with ``snap_valid``), and the approval of that timing by the
 down-converter's owner is not recorded here. The A1 crossing entry names the spare flip-flops that the

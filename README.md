@@ -48,7 +48,8 @@ Commit 69e5936, after the A1 work, gave SIGNOFF PASS again with the record check
 A1 is signed off: `make a1-signoff` on commit d542d86 gave SIGNOFF PASS for `cwe_a1` at the limits of
 A0, with the frozen check showing the base layers, placement, pins and clock tree of A0, and every own
 check on the A1 layout passed, the equivalence of the ECO netlist with the A1 RTL among them (record
-r09). `signoff/pending` is empty and not present.
+r09). A fresh clone of commit 8e090c6, built from an empty folder, rebuilt both layouts identically and
+gave the same verdict, with the record check passing. `signoff/pending` is empty and not present.
 
 Closed: the specification, the RTL of every unit (frozen at commit b515711), the reference model and the
 testbench (nine runs for A0 and eleven for A1, 100% of lines and 99.7% of branches, 29 of 30 and 18 of 20
