@@ -1048,7 +1048,8 @@ routed again, and the script stops if a change takes more than 30 gates.
      - 0
      - ``ahb_hrdata[6]`` = A0 bit 6 OR (address = STATUS AND read)
 
-The saturation change therefore takes 17 gates and the clip skip one. The
+The saturation change therefore takes 17 gates and the clip skip one (run
+r09). The
 flow writes the used spares, with each one's distance from the net that it
 joins, beside the A1 spare-cell map.
 

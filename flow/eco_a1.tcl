@@ -19,19 +19,19 @@ set dbu [$block getDefUnits]
 set start_cells [llength [$block getInsts]]
 
 # spares, taken nearest to a point
-# A spare is free while its output drives nothing. Its dont_touch is lifted for the new connections and
-# set again afterwards, so that no later repair resizes or removes it.
-set spares_used {}
+# A spare gate is free while its output drives nothing, and a spare flip-flop while its D is still tied.
+# Its dont_touch is lifted for the new connections and set again afterwards, so that no later repair
+# resizes or removes it.
 set spare_cells {}
 proc take_spare {change master x y {clock ""}} {
-    global dbu spares_used
+    global dbu spare_cells
     set best ""
     set best_distance 1e30
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $master} {
             continue
         }
-        if {[lsearch -exact $spares_used [$inst getName]] >= 0} {
+        if {[lsearch -exact $spare_cells $inst] >= 0} {
             continue
         }
         set data [$inst findITerm D]
@@ -58,8 +58,7 @@ proc take_spare {change master x y {clock ""}} {
     if {$best eq ""} {
         error "eco: no free $master left"
     }
-    lappend spares_used [$best getName]
-    lappend ::spare_cells $best
+    lappend spare_cells $best
     lappend ::eco_record [list $change [$best getName] $master $clock [format %.0f $best_distance]]
     $best setDoNotTouch 0
     return $best

@@ -122,7 +122,6 @@ join_pin $gate X $accept_clean
 # saturation flag, sample side
 # The result register's load (pi_done while neither the request nor the synchronized acknowledge is up)
 # is formed again from its three registers, since synthesis merges it into the register's input logic.
-# idle = request ? 0 : NOT acknowledge, with the multiplexer's other input tied low
 set pi_done [register_pin u_power_iter.pi_done Q]
 set request [register_pin u_cdc.res_req Q]
 # The acknowledge synchronizer resets to 1, and synthesis keeps such a register inverted behind a
@@ -133,6 +132,7 @@ if {![string match {*_PP1_} [$acknowledge_cell getName]]} {
 }
 set acknowledge_low [[$acknowledge_cell findITerm Q] getNet]
 lassign [location_of [driver_of $request]] x y
+# idle = request ? 0 : NOT acknowledge, with the multiplexer's other input tied low
 set idle [new_net u_cdc.result_idle]
 set gate [take_spare saturation sg13g2_mux2_1 $x $y]
 join_pin $gate A0 $acknowledge_low
