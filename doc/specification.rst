@@ -691,10 +691,18 @@ the spares added, and rounds up to whole rows (3.78 um) and sites (0.48 um).
      - 2,263,457
 
 Rounded to whole rows in steps of four, the core is 280 rows, 2,116.8 x
-1,058.4 um, and the placed design measured 48.58% (run r03). The floorplan
-script derives these figures from the netlist at every run. Sizing from the
+1,058.4 um, and the placed design measured 48.58% (run r03). Sizing from the
 unscanned area alone would give a core about 4% smaller and a placed
 utilization near 52%.
+
+The outline is frozen with the RTL at these 280 rows. With the die margins of
+15.36 um east and west and 7.56 um north and south, the die is 2,147.52 x
+1,073.52 um (2,305,406 um\ :sup:`2`), which the specification's limits hold
+between 2,300,000 and 2,310,000 um\ :sup:`2`. The floorplan script no longer
+sizes the core. It prints the placed utilization that the netlist gives in the
+frozen core (48.49% for the netlist of run r03) and stops when that leaves
+47.5% to 49.5%, so a netlist that has grown or shrunk is caught before
+placement.
 
 SRAM strips
 -----------

@@ -52,9 +52,7 @@ set spare_groups [expr {int(ceil($spare_fraction * $scan_area / $group_area))}]
 set spare_area [expr {$spare_groups * $group_area}]
 
 set placed_area [expr {$scan_area + $spare_area + $macro_area}]
-set core_target [expr {$placed_area / $target_utilization}]
 
-# rows come in steps whose 2:1 width is a whole number of sites
 foreach lib [$db getLibs] {
     set site_master [$lib findSite $site]
     if {$site_master ne "NULL"} {
@@ -63,15 +61,10 @@ foreach lib [$db getLibs] {
 }
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
 set site_width [expr {[$site_master getWidth] / double($dbu)}]
-set row_step 1
-while {[$site_master getWidth] * round(2.0 * $row_step * [$site_master getHeight] / [$site_master getWidth]) != 2 * $row_step * [$site_master getHeight]} {
-    incr row_step
-}
-set height_target [expr {sqrt($core_target / 2.0)}]
-set rows [expr {$row_step * int(round($height_target / $row_height / $row_step))}]
-set core_height [expr {$rows * $row_height}]
+set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {2.0 * $core_height}]
 set core_area [expr {$core_width * $core_height}]
+set utilization [expr {$placed_area / $core_area}]
 
 puts "floorplan: cells as synthesized        [format %10.0f $cell_area] um2"
 puts "floorplan: $flops flip-flops at scan area, [format %d $clock_gates] clock gates"
@@ -79,9 +72,12 @@ puts "floorplan: cells with scan flip-flops  [format %10.0f $scan_area] um2"
 puts "floorplan: spares, $spare_groups groups of [format %.1f $group_area] [format %10.0f $spare_area] um2"
 puts "floorplan: [llength $macros] SRAMs                  [format %10.0f $macro_area] um2"
 puts "floorplan: placed total                [format %10.0f $placed_area] um2"
-puts "floorplan: core at [format %.0f [expr {100 * $target_utilization}]]%            [format %10.0f $core_target] um2"
-puts "floorplan: core $rows rows, [format %.2f $core_width] x [format %.2f $core_height] um, [format %.0f $core_area] um2"
-puts "floorplan: expected utilization [format %.2f [expr {100.0 * $placed_area / $core_area}]]%"
+puts "floorplan: core $core_rows rows, [format %.2f $core_width] x [format %.2f $core_height] um, [format %.0f $core_area] um2"
+puts "floorplan: placed utilization before repair [format %.2f [expr {100.0 * $utilization}]]%"
+if {$utilization < $utilization_min || $utilization > $utilization_max} {
+    error [format "floorplan: placed utilization %.2f%% leaves %.1f%% to %.1f%%" [expr {100.0 * $utilization}] \
+        [expr {100.0 * $utilization_min}] [expr {100.0 * $utilization_max}]]
+}
 
 set core_llx $die_margin_x
 set core_lly $die_margin_y

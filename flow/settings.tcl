@@ -24,8 +24,11 @@ set out $::env(PNR_OUT)
 set top cwe
 
 # floorplan
-set target_utilization 0.48
-set utilization_tolerance 0.01
+# The core is frozen with the RTL at 280 rows, the size that the specification derives for 48% placed
+# utilization. The floorplan stops if the netlist would leave the band around it.
+set core_rows 280
+set utilization_min 0.475
+set utilization_max 0.495
 set spare_fraction 0.022
 set die_margin_y 7.56
 set die_margin_x 15.36

@@ -193,7 +193,7 @@ def main():
 
     try:
         settings = read_settings(args.settings)
-        needed = ["target_utilization", "utilization_tolerance", "macro_keepout", "macro_slots", "pin_groups",
+        needed = ["utilization_min", "utilization_max", "macro_keepout", "macro_slots", "pin_groups",
                   "signal_layer_min", "signal_layer_max", "scan_chain_count", "scan_sync_patterns", "sram_cell",
                   "cell_lef", "sram_lef", "south_band_fraction", "north_band_fraction", "snapshot_end_fraction",
                   "spare_flop", "spare_gates"]
@@ -245,11 +245,11 @@ def main():
     macro_area = sum(lef[c["master"]]["size"][0] * lef[c["master"]]["size"][1]
                      for c in components.values() if c["master"] == sram)
     utilization = (cell_area + macro_area) / core_area
-    target = float(settings["target_utilization"])
-    tolerance = float(settings["utilization_tolerance"])
+    low = float(settings["utilization_min"])
+    high = float(settings["utilization_max"])
     note(f"utilization {100 * utilization:.2f}% (cells {cell_area:.0f} um2, SRAMs {macro_area:.0f} um2)")
-    if abs(utilization - target) > tolerance:
-        miss(f"utilization {100 * utilization:.2f}% is not within {100 * tolerance:.1f} points of {100 * target:.0f}%")
+    if not low <= utilization <= high:
+        miss(f"utilization {100 * utilization:.2f}% is outside {100 * low:.1f}% to {100 * high:.1f}%")
 
     # macros
     slots = dict(zip(tcl_words(settings["macro_slots"])[0::2], (tcl_words(value) for value in tcl_words(settings["macro_slots"])[1::2])))

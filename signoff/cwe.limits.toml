@@ -75,3 +75,9 @@ max = 8.0
 [[goal]]
 figure = "bench_max_out_latency_cycles"
 max = 17.0
+
+# outline at 48% placed utilization, frozen with the RTL (die 2147.52 x 1073.52 um)
+[[goal]]
+figure = "die_area_um2"
+min = 2300000.0
+max = 2310000.0
