@@ -874,6 +874,188 @@ through the gap under DL2. The capture and operand registers each load 512
 flip-flops on one enable through clock gates, which are placed with their
 flip-flops.
 
+Timing closure
+==============
+
+Parasitics and libraries
+------------------------
+
+Sign-off extracts the routed layout with the kit's nominal extraction rules
+and scales every capacitance, to ground and coupling, by 1.12 at the slow
+corner and 0.88 at the fast corner. It times the cells with the open flow
+platform's copy of the kit's cell Liberty (revision 0.1.3) and the SRAM with
+the kit's own views. Every layout stage from global placement on times with
+the same libraries and the same corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stages
+     - wires
+     - resistance and capacitance
+   * - 4 to 9 (placement, repair, clock tree)
+     - estimated from the placement
+     - layer values fitted to sign-off's slow-corner extraction of the routed
+       layout of run r08 (table below), in every scene
+   * - 10 and 11 (global and detailed route)
+     - estimated from the global routes
+     - the same fitted values
+   * - 12 (repair of the routed layout) and its final report
+     - extracted
+     - the kit's rules with capacitance scaled by 1.12 for the slow scenes
+       and by 0.88 for the fast scenes, each corner extracted on its own
+
+The layer values come from a least-squares fit of every routed net of 50 um or
+more (16,777 nets) in the layout of run r08: its capacitance in sign-off's
+slow-corner extraction against its length on each layer and its via count.
+The median net is fitted within 12.7%. The fitted via resistance, 19.7 ohm,
+matches the technology LEF's 20 ohm a cut.
+
+.. list-table:: Fitted values at the slow corner (run r08)
+   :header-rows: 1
+
+   * - layer
+     - resistance (ohm/um)
+     - capacitance (fF/um)
+   * - Metal2
+     - 0.513
+     - 0.156
+   * - Metal3
+     - 0.465
+     - 0.207
+   * - Metal4
+     - 0.450
+     - 0.178
+   * - Metal5
+     - 0.432
+     - 0.163
+   * - signal wire with its vias
+     - 1.870
+     - 0.182
+   * - clock wire with its vias
+     - 3.279
+     - 0.177
+
+The layout stages read the platform's cell Liberty rather than the kit's
+revision 0.1.4, which reads the worst setup path 0.15 ns slower than sign-off
+on the same parasitics. Synthesis still maps with the kit's cell Liberty.
+
+Repair margins
+--------------
+
+Each repair stage aims at a margin that covers how much better its wires read
+an endpoint than the extraction of the routed layout does. ``make
+estimate-errors`` reads the routed layout before its last repair three ways,
+from the placement estimate, from the global-route estimate and from each
+corner's extraction, and gives the spread of the difference over the
+endpoints within 1 ns of the worst extracted setup slack or within 0.2 ns of
+the worst extracted hold slack. A margin at the 95th percentile of that spread
+leaves those endpoints met once extracted, and the few beyond it are repaired
+on the extraction at stage 12.
+
+.. list-table:: Estimate against extraction, 95th percentile of the endpoints (ns)
+   :header-rows: 1
+
+   * - reading
+     - setup, layout B of run r11
+     - setup, run r11
+     - hold, layout B of run r11
+     - hold, run r11
+   * - placement estimate
+     - +0.022
+     - +0.276
+     - +0.017
+     - +0.020
+   * - global-route estimate
+     - +0.054
+     - +0.112
+     - +0.024
+     - +0.020
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup margin (ns)
+     - hold margin (ns)
+     - derivation
+   * - 8, placement repair, clocks ideal
+     - 0.03
+     -
+     - placement estimate, 95th percentile on layout B; the skew of the tree
+       is repaired at stage 9, where clocks are propagated
+   * - 9, clock tree
+     - 0.03
+     - 0.03
+     - placement estimate, 95th percentile on layout B
+   * - 10, global route
+     - 0.06
+     - 0.03
+     - global-route estimate, 95th percentile on layout B
+   * - 12, routed layout
+     - 0.32
+     - 0.02
+     - setup: room for one spare gate in series on a path in a later
+       metal-only change, as the clip skip of A1 put a mux2 and its wire
+       (0.318 ns at the slow corner) into the capture enable (run r09); hold:
+       the flow's extraction and sign-off's read hold within 7 ps of each
+       other (run r11)
+
+The setup margins of the estimated stages do not bind. On the layout of run
+r11 the same reading gives a wider spread for setup than on layout B, and the
+flow still ends with 1.01 ns of setup slack, because stage 12 repairs on the
+extraction.
+
+Slew is repaired to 40% below the Liberty limit of 2.507 ns, that is to about
+1.0 ns or 14% of the ``clk`` period. The worst setup paths of run r08 and of
+layout B ran through drive-1 cells whose long wires gave slews of 0.9 to
+1.3 ns. Such a stage met the repair margin, but cost up to 1 ns of delay.
+
+Flow against sign-off
+---------------------
+
+On the layout of run r11 the flow's final figures and ``signoff run --only
+slack`` agree within 7 ps for hold and for setup at the fast corner. Setup at
+the slow corner differs by more, with the flow on the pessimistic side:
+
+.. list-table:: Worst slack, flow and sign-off (ns, run r11)
+   :header-rows: 1
+
+   * - scene
+     - setup, flow
+     - setup, sign-off
+     - hold, flow
+     - hold, sign-off
+   * - ``func`` slow
+     - 1.0094
+     - 1.0758
+     - 0.1351
+     - 0.1410
+   * - ``func`` fast
+     - 2.6359
+     - 2.6344
+     - 0.0223
+     - 0.0226
+   * - ``shift`` slow
+     - 27.1179
+     - 27.2299
+     - 0.1351
+     - 0.1410
+   * - ``shift`` fast
+     - 28.7643
+     - 28.8126
+     - 0.0630
+     - 0.0649
+
+The 66 ps at ``func`` slow come from the extraction. The router's own timer,
+given sign-off's parasitics of the same layout, reads 1.0754 ns, so the
+timers agree, and the router's extraction reads a few percent more
+capacitance on the long nets of the worst path than sign-off's. The 112 ps at
+``shift`` slow lie on the ``scan_out`` ports, whose output budgets count from
+a reference register that the sign-off command's constraint procedures pick in
+each session. In the flow's session that register gives ``scan_out`` a
+required time 75 ps earlier than in sign-off's.
+
 Power grid
 ==========
 

@@ -8,7 +8,7 @@ foreach lib [concat $slow_libs $fast_libs] {
 read_db $out/8_repair_place.odb
 define_scenes
 read_constraints
-source $rc_file
+set_estimate_rc [scene_corners]
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 estimate_parasitics -placement
 

@@ -8,7 +8,7 @@ foreach lib [concat $slow_libs $fast_libs] {
 }
 read_db $out/11_route.odb
 define_scenes
-source $rc_file
+set_estimate_rc [scene_corners]
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 set ::clock_tree_built 1
 read_constraints
@@ -18,9 +18,8 @@ set_thread_count $route_threads
 remove_fillers
 
 # limits on extracted wires
-# The estimates of the earlier stages miss some long nets whose detours only the routed layout shows. Slew
-# and capacitance are therefore repaired on the extracted layout, with margins that cover the 12% of extra
-# capacitance that sign-off gives the slow corner, which the extraction here leaves out.
+# The estimates of the earlier stages miss some long nets whose detours only the routed layout shows, so
+# slew and capacitance are repaired again on the slow corner's extraction.
 global_route -start_incremental
 extract_for_timing
 repair_limits
@@ -28,8 +27,6 @@ detailed_placement
 global_route -end_incremental
 
 # setup and hold on extracted wires, the changed nets routed again
-# The setup margin is wide because this extraction reads nominal capacitance, and the 12% more that sign-off
-# gives the slow corner costs the long paths with weak drivers up to 0.4 ns.
 repair_extracted $eco_setup_margin $eco_hold_margin $eco_rounds \
     [list -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
         -output_drc $out/12_eco_drc.rpt {*}$route_options]
@@ -46,9 +43,12 @@ write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v
 
-extract_for_timing
+# final timing on each corner's own extraction, as sign-off reads it
+extract_corners $out/parasitics
+read_constraints
 report_design_area
 report_clock_skew
 report_scenes
+write_scene_slack $out/final_slack.csv
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -6,7 +6,22 @@ PNR_SDC ?= $(FUNC_SDC)
 PNR ?= $(ROUTER)
 PNR_SHIFT_SDC ?= $(SHIFT_SDC)
 PNR_ENV = PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SHIFT_SDC=$(PNR_SHIFT_SDC) PNR_OUT=$(PNR_DIR) \
-	PNR_ROUTER_OPTIONS=$(ROUTER_OPTIONS)
+	PNR_ROUTER_OPTIONS=$(ROUTER_OPTIONS) PNR_RULES_DIR=$(RULES_DIR)
+
+# extraction rules of each corner: the kit's nominal rules with the capacitance spread that sign-off gives
+RULES_DIR ?= build/rules
+KIT_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+RC_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+capacitance_factor = $(if $(findstring slow,$(1)),1.12,$(if $(findstring fast,$(1)),0.88,1.0))
+RULES_FILES := $(foreach corner,$(RC_CORNERS),$(RULES_DIR)/$(corner).rules)
+$(RULES_DIR)/%.rules: scripts/scale_rules.py $(KIT_RULES)
+	@mkdir -p $(@D)
+	python3 scripts/scale_rules.py --rules $(KIT_RULES) --factor $(call capacitance_factor,$*) --out $@
+.PHONY: rules
+rules: $(RULES_FILES)
+
+# every stage reads the settings, the fitted layer values and the rules
+STAGE_SETTINGS := flow/settings.tcl flow/layer_rc.tcl $(RULES_FILES)
 
 PLACED_DESIGN := $(PNR_DIR)/7_place_detail.def
 PLACED_NETLIST := $(PNR_DIR)/7_place_detail.v
@@ -19,37 +34,37 @@ floorplan: $(PNR_DIR)/3_pdn.odb
 place: $(PLACED_DESIGN)
 
 # floorplan, macros and pins
-$(eval $(call stamp,$(PNR_DIR)/1_floorplan.inputs,flow/floorplan.tcl flow/settings.tcl $(PNR_NETLIST) $(SDC_FILES),$(TOOL_VERSIONS)))
+$(eval $(call stamp,$(PNR_DIR)/1_floorplan.inputs,flow/floorplan.tcl $(STAGE_SETTINGS) $(PNR_NETLIST) $(SDC_FILES),$(TOOL_VERSIONS)))
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.inputs
 	$(call pnr_stage,flow/floorplan.tcl,$@)
 
 # scan flip-flops
-$(eval $(call stamp,$(PNR_DIR)/2_scan_swap.inputs,flow/scan_swap.tcl flow/settings.tcl $(PNR_DIR)/1_floorplan.odb,$(TOOL_VERSIONS)))
+$(eval $(call stamp,$(PNR_DIR)/2_scan_swap.inputs,flow/scan_swap.tcl $(STAGE_SETTINGS) $(PNR_DIR)/1_floorplan.odb,$(TOOL_VERSIONS)))
 $(PNR_DIR)/2_scan_swap.odb: $(PNR_DIR)/2_scan_swap.inputs
 	$(call pnr_stage,flow/scan_swap.tcl,$@)
 
 # power grid
-$(eval $(call stamp,$(PNR_DIR)/3_pdn.inputs,flow/pdn.tcl flow/settings.tcl $(PNR_DIR)/2_scan_swap.odb,$(TOOL_VERSIONS)))
+$(eval $(call stamp,$(PNR_DIR)/3_pdn.inputs,flow/pdn.tcl $(STAGE_SETTINGS) $(PNR_DIR)/2_scan_swap.odb,$(TOOL_VERSIONS)))
 $(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/3_pdn.inputs
 	$(call pnr_stage,flow/pdn.tcl,$@)
 
 # global placement
-$(eval $(call stamp,$(PNR_DIR)/4_place_global.inputs,flow/place_global.tcl flow/settings.tcl $(PNR_DIR)/3_pdn.odb $(SDC_FILES),$(TOOL_VERSIONS)))
+$(eval $(call stamp,$(PNR_DIR)/4_place_global.inputs,flow/place_global.tcl flow/timing.tcl $(STAGE_SETTINGS) $(PNR_DIR)/3_pdn.odb $(SDC_FILES),$(TOOL_VERSIONS)))
 $(PNR_DIR)/4_place_global.odb: $(PNR_DIR)/4_place_global.inputs
 	$(call pnr_stage,flow/place_global.tcl,$@)
 
 # spare cells
-$(eval $(call stamp,$(PNR_DIR)/5_spares.inputs,flow/spares.tcl flow/spare_map.tcl flow/settings.tcl $(PNR_DIR)/4_place_global.odb,$(TOOL_VERSIONS)))
+$(eval $(call stamp,$(PNR_DIR)/5_spares.inputs,flow/spares.tcl flow/spare_map.tcl $(STAGE_SETTINGS) $(PNR_DIR)/4_place_global.odb,$(TOOL_VERSIONS)))
 $(PNR_DIR)/5_spares.odb: $(PNR_DIR)/5_spares.inputs
 	$(call pnr_stage,flow/spares.tcl,$@)
 
 # scan chains
-$(eval $(call stamp,$(PNR_DIR)/6_scan_stitch.inputs,flow/scan_stitch.tcl flow/settings.tcl $(PNR_DIR)/5_spares.odb,$(TOOL_VERSIONS)))
+$(eval $(call stamp,$(PNR_DIR)/6_scan_stitch.inputs,flow/scan_stitch.tcl $(STAGE_SETTINGS) $(PNR_DIR)/5_spares.odb,$(TOOL_VERSIONS)))
 $(PNR_DIR)/6_scan_stitch.odb: $(PNR_DIR)/6_scan_stitch.inputs
 	$(call pnr_stage,flow/scan_stitch.tcl,$@)
 
 # detailed placement
-$(eval $(call stamp,$(PNR_DIR)/7_place_detail.inputs,flow/place_detail.tcl flow/spare_map.tcl flow/settings.tcl $(PNR_DIR)/6_scan_stitch.odb $(SDC_FILES),$(TOOL_VERSIONS)))
+$(eval $(call stamp,$(PNR_DIR)/7_place_detail.inputs,flow/place_detail.tcl flow/timing.tcl flow/spare_map.tcl $(STAGE_SETTINGS) $(PNR_DIR)/6_scan_stitch.odb $(SDC_FILES),$(TOOL_VERSIONS)))
 $(PNR_DIR)/7_place_detail.odb: $(PNR_DIR)/7_place_detail.inputs
 	$(call pnr_stage,flow/place_detail.tcl,$@)
 $(PLACED_DESIGN) $(PLACED_NETLIST): $(PNR_DIR)/7_place_detail.odb
@@ -57,32 +72,32 @@ $(PLACED_DESIGN) $(PLACED_NETLIST): $(PNR_DIR)/7_place_detail.odb
 
 # electrical and setup repair of the placed design, clocks ideal
 repair: $(PNR_DIR)/8_repair_place.odb
-$(eval $(call stamp,$(PNR_DIR)/8_repair_place.inputs,flow/repair_place.tcl flow/spare_map.tcl flow/settings.tcl $(PNR_DIR)/7_place_detail.odb $(SDC_FILES),$(TOOL_VERSIONS)))
+$(eval $(call stamp,$(PNR_DIR)/8_repair_place.inputs,flow/repair_place.tcl flow/timing.tcl flow/spare_map.tcl $(STAGE_SETTINGS) $(PNR_DIR)/7_place_detail.odb $(SDC_FILES),$(TOOL_VERSIONS)))
 $(PNR_DIR)/8_repair_place.odb: $(PNR_DIR)/8_repair_place.inputs
 	$(call pnr_stage,flow/repair_place.tcl,$@)
 
 # clock trees, then setup and hold repair at both corners and in both modes
 cts: $(PNR_DIR)/9_cts.odb
-$(eval $(call stamp,$(PNR_DIR)/9_cts.inputs,flow/cts.tcl flow/timing.tcl flow/settings.tcl $(ROUTER_OPTIONS) $(PNR_DIR)/8_repair_place.odb $(SDC_FILES),$(TOOL_VERSIONS)))
+$(eval $(call stamp,$(PNR_DIR)/9_cts.inputs,flow/cts.tcl flow/timing.tcl $(STAGE_SETTINGS) $(ROUTER_OPTIONS) $(PNR_DIR)/8_repair_place.odb $(SDC_FILES),$(TOOL_VERSIONS)))
 $(PNR_DIR)/9_cts.odb: $(PNR_DIR)/9_cts.inputs
 	$(call pnr_stage,flow/cts.tcl,$@)
 
 # global route, repair on its wires, antennas
-$(eval $(call stamp,$(PNR_DIR)/10_global_route.inputs,flow/global_route.tcl flow/timing.tcl flow/settings.tcl $(PNR_DIR)/9_cts.odb $(SDC_FILES),$(TOOL_VERSIONS)))
+$(eval $(call stamp,$(PNR_DIR)/10_global_route.inputs,flow/global_route.tcl flow/timing.tcl $(STAGE_SETTINGS) $(PNR_DIR)/9_cts.odb $(SDC_FILES),$(TOOL_VERSIONS)))
 $(PNR_DIR)/10_global_route.odb: $(PNR_DIR)/10_global_route.inputs
 	$(call pnr_stage,flow/global_route.tcl,$@)
 
 # fill and detailed route
 route: $(PNR_DIR)/final.def
-$(eval $(call stamp,$(PNR_DIR)/11_route.inputs,flow/route.tcl flow/timing.tcl flow/settings.tcl $(ROUTER_OPTIONS) $(PNR_DIR)/10_global_route.odb $(SDC_FILES),$(TOOL_VERSIONS)))
+$(eval $(call stamp,$(PNR_DIR)/11_route.inputs,flow/route.tcl flow/timing.tcl $(STAGE_SETTINGS) $(ROUTER_OPTIONS) $(PNR_DIR)/10_global_route.odb $(SDC_FILES),$(TOOL_VERSIONS)))
 $(PNR_DIR)/11_route.odb: $(PNR_DIR)/11_route.inputs
 	$(call pnr_stage,flow/route.tcl,$@)
 
 # repair on the extracted layout, changed nets routed again, fill
-$(eval $(call stamp,$(PNR_DIR)/12_eco.inputs,flow/eco.tcl flow/timing.tcl flow/spare_map.tcl flow/settings.tcl $(ROUTER_OPTIONS) $(PNR_DIR)/11_route.odb $(SDC_FILES),$(TOOL_VERSIONS)))
+$(eval $(call stamp,$(PNR_DIR)/12_eco.inputs,flow/eco.tcl flow/timing.tcl flow/spare_map.tcl $(STAGE_SETTINGS) $(ROUTER_OPTIONS) $(PNR_DIR)/11_route.odb $(SDC_FILES),$(TOOL_VERSIONS)))
 $(PNR_DIR)/12_eco.odb: $(PNR_DIR)/12_eco.inputs
 	$(call pnr_stage,flow/eco.tcl,$@)
-$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/12_eco.odb
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_slack.csv: $(PNR_DIR)/12_eco.odb
 	@test -f $@
 
 # GDS of the routed block with the kit's cell and SRAM layouts
@@ -135,3 +150,18 @@ power-sources: $(POWER_DIR)/final.def
 	python3 scripts/power_sources.py --def $< > $(POWER_DIR)/power_sources.toml
 	sed -n '/^# generated by scripts\/power_sources.py/,$$p' signoff/cwe_common.toml | diff - $(POWER_DIR)/power_sources.toml \
 	  || { echo "power-sources: signoff/cwe_common.toml does not hold the feed points of $<; copy $(POWER_DIR)/power_sources.toml in"; exit 1; }
+
+# worst slack of the routed layout before its last repair, from the placement and global-route estimates
+# of the earlier stages and from each corner's extraction, for the margins of the repair stages
+.PHONY: estimate-errors
+estimate-errors: $(PNR_DIR)/11_route.odb
+	ESTIMATE_DB=$(PNR_DIR)/11_route.odb ESTIMATE_OUT=$(PNR_DIR)/estimate_errors $(PNR_ENV) $(PNR) flow/estimate_errors.tcl \
+	  > $(PNR_DIR)/estimate_errors.log 2>&1; status=$$?; grep "^estimate_errors" $(PNR_DIR)/estimate_errors.log; [ $$status -eq 0 ]
+
+# layer values of the estimated stages, fitted to sign-off's slow-corner extraction of a routed layout;
+# the result is committed as flow/layer_rc.tcl, and FIT_RUN names the run whose layout it comes from
+.PHONY: layer-rc
+FIT_RUN ?= r08
+layer-rc:
+	python3 scripts/fit_layer_rc.py --def $(PNR_DIR)/final.def --spef build/signoff/cwe/parasitics/slow_1p08V_125C.spef \
+	  --run $(FIT_RUN) --fast-factor $$(python3 -c 'print(0.88 / 1.12)') --out flow/layer_rc.tcl

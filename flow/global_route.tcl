@@ -6,7 +6,7 @@ foreach lib [concat $slow_libs $fast_libs] {
 }
 read_db $out/9_cts.odb
 define_scenes
-source $rc_file
+set_estimate_rc [scene_corners]
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -24,8 +24,8 @@ report_tns
 
 # repair on the global routes
 repair_limits
-repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
 
 # sram clocks again, on routed wires
 # The placement estimate does not see the detours round the strips, which can take the lead back. A pin that
@@ -33,7 +33,7 @@ repair_timing -hold -hold_margin $cts_hold_margin
 if {[feed_sram_clocks $sram_clock_lead $sram_clock_reach -global_routing]} {
     estimate_parasitics -global_routing
     read_constraints
-    repair_timing -hold -hold_margin $cts_hold_margin
+    repair_timing -hold -hold_margin $route_hold_margin
 }
 
 # routes of the repaired nets

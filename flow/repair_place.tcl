@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] spare_map.tcl]
 
 foreach lib $slow_libs {
@@ -8,8 +9,7 @@ read_db $out/7_place_detail.odb
 read_sdc $sdc_file
 set_timing_derate -early [expr {1.0 - $ocv_derate}]
 set_timing_derate -late [expr {1.0 + $ocv_derate}]
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal4
+set_estimate_rc
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 estimate_parasitics -placement
 

@@ -7,7 +7,7 @@ foreach lib [concat $slow_libs $fast_libs] {
 }
 read_db $out/10_global_route.odb
 define_scenes
-source $rc_file
+set_estimate_rc [scene_corners]
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 estimate_parasitics -global_routing
 set ::clock_tree_built 1

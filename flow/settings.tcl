@@ -4,17 +4,28 @@ set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set sram_cell RM_IHPSG13_1P_64x64_c2_bm_bist
 set sram_lef $kit/sg13g2_sram/lef/$sram_cell.lef
+
+# The layout times with the cell Liberty that sign-off reads, the open flow platform's copy of the kit's
+# cells (revision 0.1.3), and with the kit's SRAM views. The kit's own cell Liberty (revision 0.1.4) read
+# the worst setup path 0.15 ns slower than sign-off on the same parasitics.
+set cell_libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set slow_libs [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $cell_libs/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib]
 set fast_libs [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $cell_libs/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib]
 set site CoreSite
 
-# Estimates from the clock tree on take the layer values that the kit's open flow correlated with extraction,
-# because the technology LEF's own values read the routed paths up to 1.5 ns too fast at the slow corner.
-set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# parasitics at sign-off's corners
+# Sign-off extracts with the kit's nominal rules and gives the slow corner 12% more capacitance and the fast
+# corner 12% less. The routed stages extract from copies of the rules scaled the same way. The estimated
+# stages take layer values fitted to sign-off's slow-corner extraction of a routed layout (layer_rc.tcl),
+# with the fast corner's capacitance scaled down by 0.88 / 1.12.
+set corner_rules [dict create \
+    slow $::env(PNR_RULES_DIR)/slow_1p08V_125C.rules \
+    fast $::env(PNR_RULES_DIR)/fast_1p32V_m40C.rules]
+source [file join [file dirname [info script]] layer_rc.tcl]
 set ocv_derate 0.05
 
 # stage inputs and outputs
@@ -101,10 +112,11 @@ set spare_hclk_units {u_ahb_regs u_cdc}
 
 # placement
 set read_flop_band 20.0
+set read_flop_bits 4
 set place_density 0.60
-set repair_slew_margin 20
+set repair_slew_margin 60
 set repair_cap_margin 20
-set repair_setup_margin 0.05
+set repair_setup_margin 0.03
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # clock trunk, taps and the trees below them
@@ -119,8 +131,10 @@ set clock_tap_sample 300
 # clock tree and timing repair behind it
 set cts_cluster_size 8
 set cts_max_skew 0.15
-set cts_setup_margin 0.05
-set cts_hold_margin 0.1
+set cts_setup_margin 0.03
+set cts_hold_margin 0.03
+set route_setup_margin 0.06
+set route_hold_margin 0.03
 set sram_clock_lead 0.05
 set sram_clock_reach 150
 set sram_clock_buffer sg13g2_buf_8
@@ -133,7 +147,6 @@ set antenna_ratio_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # repair of the routed layout
-set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set eco_rounds 3
-set eco_setup_margin 0.7
-set eco_hold_margin 0.05
+set eco_setup_margin 0.32
+set eco_hold_margin 0.02

@@ -8,6 +8,66 @@ proc define_scenes {} {
     }
 }
 
+# estimated wires at the corner of each scene, or at the slow corner where no scenes are defined
+proc set_estimate_rc {{scenes {}}} {
+    global layer_rc via_resistance
+    if {![llength $scenes]} {
+        set scenes {"" slow}
+    }
+    foreach {scene corner} $scenes {
+        set where [expr {$scene eq "" ? {} : [list -corner $scene]}]
+        dict for {kind values} [dict get $layer_rc $corner] {
+            lassign $values resistance capacitance
+            if {$kind in {signal clock}} {
+                set_wire_rc -$kind -resistance $resistance -capacitance $capacitance {*}$where
+            } else {
+                set_layer_rc -layer $kind -resistance $resistance -capacitance $capacitance {*}$where
+            }
+        }
+        foreach via {Via1 Via2 Via3 Via4} {
+            set_layer_rc -via $via -resistance $via_resistance {*}$where
+        }
+    }
+}
+
+proc scene_corners {} {
+    return {func_slow slow func_fast fast shift_slow slow shift_fast fast}
+}
+
+# each corner extracted with its own rules, as sign-off does, and read by the scenes at that corner
+proc extract_corners {folder} {
+    global corner_rules
+    file mkdir $folder
+    dict for {corner rules} $corner_rules {
+        extract_parasitics -ext_model_file $rules
+        write_spef $folder/$corner.spef
+    }
+    foreach {scene corner} [scene_corners] {
+        read_spef -corner $scene $folder/$corner.spef
+    }
+}
+
+# worst setup and hold slack of each scene over every path group
+proc scene_slack {scene delay} {
+    with_output_to_variable text {report_checks -path_delay $delay -scenes $scene -format end -group_path_count 1 -digits 4}
+    set slacks [regexp -all -inline {(-?[0-9]+\.[0-9]+) \((?:MET|VIOLATED)\)} $text]
+    if {![llength $slacks]} {
+        error "no $delay paths reported in scene $scene"
+    }
+    tcl::mathfunc::min {*}[lmap {match slack} $slacks {set slack}]
+}
+
+proc write_scene_slack {file} {
+    set out [open $file w]
+    puts $out "scene,setup_ns,hold_ns"
+    foreach scene {func_slow func_fast shift_slow shift_fast} {
+        set row [format "%s,%.4f,%.4f" $scene [scene_slack $scene max] [scene_slack $scene min]]
+        puts $out $row
+        puts "final slack $row"
+    }
+    close $out
+}
+
 # The constraints are read again whenever the tree changes, because the port budgets count from the mean
 # clock arrival at the registers.
 proc read_constraints {} {
