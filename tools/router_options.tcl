@@ -6,18 +6,23 @@ set cts_options [list -max_skew $cts_max_skew]
 # the detailed route stops with its violations left once the time is spent, rather than running on
 set route_options [list -droute_time_limit $route_time_limit]
 
-# The timer takes the extraction at once, with every net priced exactly.
+# The timer takes the extraction at once, with every net priced exactly, at the slow corner.
 proc extract_for_timing {} {
-    global extraction_rules
-    extract_parasitics -for_timing -exact -ext_model_file $extraction_rules
+    global corner_rules
+    extract_parasitics -for_timing -exact -ext_model_file [dict get $corner_rules slow]
 }
 
 # Repair of limits, setup and hold on the extracted layout. Each round routes the changed nets, extracts
-# them again and is undone if it made timing worse.
+# them again and is undone if it made timing worse. The repair extracts one corner for every scene, so it
+# runs twice: setup and limits on the slow corner's extraction, then hold on the fast corner's, where the
+# fast corner's hold is read with its own capacitance.
 proc repair_extracted {setup_margin hold_margin rounds route_args} {
-    global extraction_rules repair_slew_margin repair_cap_margin
-    repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -exact -ext_model_file $extraction_rules] \
+    global corner_rules repair_slew_margin repair_cap_margin
+    repair_routed_timing -rounds $rounds -setup_margin $setup_margin -skip_hold \
+        -extract_args [list -exact -ext_model_file [dict get $corner_rules slow]] \
         -design_args [list -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin] \
+        -route_args $route_args
+    repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin -skip_design \
+        -extract_args [list -exact -ext_model_file [dict get $corner_rules fast]] \
         -route_args $route_args
 }
