@@ -36,12 +36,12 @@ a1-ci-signoff: a1-rtl
 
 # the metal-only change of the A0 routed database
 A1_PNR_ENV = PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SHIFT_SDC=$(PNR_SHIFT_SDC) PNR_OUT=$(A1_PNR_DIR) \
-	PNR_ROUTER_OPTIONS=$(ROUTER_OPTIONS) A1_BASE=$(PNR_DIR)
-$(eval $(call stamp,$(A1_PNR_DIR)/eco.inputs,flow/eco_a1.tcl flow/eco_a1_patch.tcl flow/timing.tcl flow/spare_map.tcl flow/settings.tcl $(ROUTER_OPTIONS) \
+	PNR_ROUTER_OPTIONS=$(ROUTER_OPTIONS) PNR_RULES_DIR=$(RULES_DIR) A1_BASE=$(PNR_DIR)
+$(eval $(call stamp,$(A1_PNR_DIR)/eco.inputs,flow/eco_a1.tcl flow/eco_a1_patch.tcl flow/timing.tcl flow/spare_map.tcl $(STAGE_SETTINGS) $(ROUTER_OPTIONS) \
 	$(PNR_DIR)/final.odb $(SDC_FILES),$(TOOL_VERSIONS)))
 $(A1_PNR_DIR)/final.odb: $(A1_PNR_DIR)/eco.inputs
 	$(A1_PNR_ENV) $(PNR) flow/eco_a1.tcl > $(A1_PNR_DIR)/eco.log 2>&1 || { tail -n 30 $(A1_PNR_DIR)/eco.log; exit 1; }
-$(A1_PNR_DIR)/final.def $(A1_PNR_DIR)/final.v $(A1_PNR_DIR)/eco_a1.csv $(A1_PNR_DIR)/spares.csv: $(A1_PNR_DIR)/final.odb
+$(A1_PNR_DIR)/final.def $(A1_PNR_DIR)/final.v $(A1_PNR_DIR)/eco_a1.csv $(A1_PNR_DIR)/spares.csv $(A1_PNR_DIR)/final_slack.csv: $(A1_PNR_DIR)/final.odb
 	@test -f $@
 
 $(eval $(call stamp,$(A1_PNR_DIR)/final_gds.inputs,flow/gds.py $(A1_PNR_DIR)/final.def,$(KLAYOUT_VERSION)))
@@ -54,7 +54,7 @@ a1-layout: $(A1_PNR_DIR)/final.gds
 # the A0 synthesized netlist with the same patch, named as the layout's spares, for the equivalence of
 # the A1 layout; its own equivalence with the A1 RTL is proven by make a1-equiv
 A1_ECO_NETLIST := $(A1_DIR)/eco/cwe_eco.v
-$(eval $(call stamp,$(A1_DIR)/eco/netlist.inputs,flow/eco_a1_netlist.tcl flow/eco_a1_patch.tcl flow/settings.tcl \
+$(eval $(call stamp,$(A1_DIR)/eco/netlist.inputs,flow/eco_a1_netlist.tcl flow/eco_a1_patch.tcl $(STAGE_SETTINGS) \
 	$(SYNTH_NETLIST) $(A1_PNR_DIR)/eco_a1.csv,$(TOOL_VERSIONS)))
 $(A1_ECO_NETLIST): $(A1_DIR)/eco/netlist.inputs
 	$(A1_PNR_ENV) A1_NETLIST_BASE=$(SYNTH_NETLIST) A1_RECORD=$(A1_PNR_DIR)/eco_a1.csv A1_NETLIST_OUT=$@ \
@@ -67,16 +67,20 @@ a1-equiv: a1-rtl $(A1_ECO_NETLIST)
 	$(A1_MAKE) ref REF_DIR=$(A1_DIR)/ref
 	$(call equivalence,$(A1_DIR)/equiv/work,$(A1_DIR)/ref/cwe_ref.v,$(A1_ECO_NETLIST),$(SYNTH_DIR)/stages)
 
-# hand-off views of A1
-a1-views: $(A1_PNR_DIR)/final.gds $(A1_PNR_DIR)/eco_a1.csv
-	$(MAKE) --no-print-directory views VIEW_SOURCE=$(A1_PNR_DIR) VIEWS_DIR=$(A1_DIR)/views
-	cp $(A1_PNR_DIR)/eco_a1.csv $(A1_DIR)/views/$(TOP)_spares_used.csv
+# hand-off views of A1, with the list of spares that A1 takes
+A1_VIEW_SOURCE ?= $(A1_PNR_DIR)
+$(eval $(call revision_views,$(VIEWS_DIR)/a1,$(A1_VIEW_SOURCE)))
+VIEW_FILES += $(VIEWS_DIR)/a1/$(TOP)_spares_used.csv
+$(eval $(call stamp,$(VIEWS_DIR)/a1/spares_used.inputs,$(A1_VIEW_SOURCE)/eco_a1.csv,))
+$(VIEWS_DIR)/a1/$(TOP)_spares_used.csv: $(VIEWS_DIR)/a1/spares_used.inputs
+	cp $(A1_VIEW_SOURCE)/eco_a1.csv $@
+a1-views: $(VIEWS_DIR)/a1/checks.passed $(VIEWS_DIR)/a1/$(TOP)_spares_used.csv
 
 # the whole sign-off of A1 at the limits of A0, then the project's own checks on the A1 layout
 A1_SIGNOFF_OUT := build/signoff/cwe_a1
-a1-signoff: a1-layout a1-synth a1-eco-netlist a1-views
-	signoff run $(A1_SIGNOFF_CONFIG) --out $(A1_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory a1-own-checks
+a1-signoff:
+	$(MAKE) --no-print-directory signoff-a1
+	$(MAKE) --no-print-directory own-checks-a1
 
 # The own checks of A1 run in makes that keep the A0 design description, because a make that reads A1's
 # would find the A0 layout out of date against the A1 RTL and rebuild it.

@@ -8,7 +8,7 @@ foreach lib [concat $slow_libs $fast_libs] {
 }
 read_db $::env(A1_BASE)/final.odb
 define_scenes
-source $rc_file
+set_estimate_rc [scene_corners]
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 set ::clock_tree_built 1
 read_constraints
@@ -124,7 +124,10 @@ write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v
 
-extract_for_timing
+# timing on each corner's own extraction, as sign-off reads it
+extract_corners $out/parasitics
+read_constraints
 report_tns
 report_scenes
+write_scene_slack $out/final_slack.csv
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -73,6 +73,20 @@ proc clock_port {inst} {
     error "eco: the clock of [$inst getName] leads to no port"
 }
 
+# A net that already drives as many loads as the Liberty's fanout limit of 8 gives the new load to the net
+# ahead of its buffer, which carries the same signal.
+proc net_with_room {net} {
+    set limit 8
+    set found $net
+    while {[llength [lmap iterm [$found getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] >= $limit} {
+        if {[catch {driver_of $found} driver] || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set found [[[$driver getInst] findITerm A] getNet]
+    }
+    return $found
+}
+
 proc join_pin {inst pin net} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
@@ -82,6 +96,9 @@ proc join_pin {inst pin net} {
     if {$old ne "NULL"} {
         lappend ::touched $old
         $iterm disconnect
+    }
+    if {[$iterm isInputSignal] && [llength [$net getITerms]]} {
+        set net [net_with_room $net]
     }
     $iterm connect $net
     lappend ::touched $net
