@@ -112,6 +112,26 @@ bench-widths: $(RTL_FILES) $(BENCH_FILES)
 	  done; \
 	done
 
+# surviving mutants of the sign-off command, each proven equal to the RTL from reset on a patched copy
+# MUTANT_UNIT_n proves mutant n on that module alone, which covers every use of the module in the block.
+MUTANT_DIR ?= build/mutant-proofs
+MUTANT_PATCHES ?= $(sort $(wildcard tests/cases/mutants/[0-9]*.patch))
+MUTANT_UNIT_91 ?= cwe_power_iter
+MUTANT_JOBS = $(foreach patch,$(MUTANT_PATCHES),$(patch):$(or $(MUTANT_UNIT_$(basename $(notdir $(patch)))),$(TOP)))
+.PHONY: mutant-proofs
+mutant-proofs: $(RTL_FILES) $(MUTANT_PATCHES)
+	@test -n "$(MUTANT_PATCHES)" || { echo "mutant-proofs: no patch in tests/cases/mutants"; exit 1; }
+	@open=""; \
+	for job in $(MUTANT_JOBS); do \
+	  patch=$${job%%:*}; top=$${job##*:}; name=$$(basename $$patch .patch); copy=$(MUTANT_DIR)/$$name/src; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/rtl || exit 1; \
+	  patch -s -p1 -d $$copy < $$patch || { echo "mutant $$name: the patch does not apply"; exit 1; }; \
+	  $(call mutant_equivalence,$(MUTANT_DIR)/$$name/proof,$$name,$$top,$$copy); \
+	  case $$? in 0) ;; 1) open="$$open $$name(not equivalent)";; *) open="$$open $$name(undecided)";; esac; \
+	done; \
+	if [ -n "$$open" ]; then echo "mutant-proofs: not proven:$$open"; exit 1; fi; \
+	echo "mutant-proofs: every mutant proven"
+
 # control outputs in four states after reset, on the RTL and the synthesized netlist
 .PHONY: xprop scan-shift
 XPROP_NETLISTS ?= $(SYNTH_NETLIST)
@@ -152,11 +172,25 @@ ci:
 views: $(VIEW_FILES)
 	@test -n "$(VIEW_FILES)" || { echo "views: the layout flow names no hand-off views (VIEW_FILES)"; exit 1; }
 
-# the whole sign-off: every check of the sign-off command, then the project's own checks
+# The whole sign-off of both revisions: A0, then A1 by its change script on A0's routed database, each by the
+# sign-off command and then the project's own checks. Every step runs, and the target fails if any step failed.
 SIGNOFF_OUT := build/signoff/cwe
 SIGNOFF_FLAGS ?=
-signoff: layout views
+SIGNOFF_STEPS := signoff-a0 own-checks-a0 signoff-a1 own-checks-a1
+.PHONY: $(SIGNOFF_STEPS)
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-a0: layout views
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+own-checks-a0: layout
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory xprop XPROP_NETLISTS="$(SYNTH_NETLIST) $(PNR_DIR)/final.v"
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PNR_DIR)/final.v
@@ -164,5 +198,10 @@ signoff: layout views
 	$(MAKE) --no-print-directory power-sources
 	$(MAKE) --no-print-directory bench-widths
 
+signoff-a1: a1-layout a1-synth a1-eco-netlist a1-views
+	signoff run $(A1_SIGNOFF_CONFIG) --out $(A1_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+own-checks-a1: a1-own-checks
+
 clean:
-	rm -rf build/rtl build/bench build/synth build/ref build/equiv build/ci build/signoff-ci build/signoff-early $(PNR_DIR) build/a1 build/signoff-ci-a1
+	rm -rf build/rtl build/bench build/synth build/ref build/equiv build/ci build/signoff-ci build/signoff-early $(PNR_DIR) build/a1 build/signoff-ci-a1 $(VIEWS_DIR) $(RULES_DIR)
