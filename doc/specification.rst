@@ -1246,34 +1246,5 @@ joins, beside the A1 spare-cell map.
 Integration notes
 =================
 
-Pins
-  All signal pins are on the south edge in the order of the Culion-CWE
-  interface document, lane 0 at the west. The snapshot lanes follow the
-  down-converter's order, and the output and AHB pins the demodulator's and
-  the fabric's.
-
-Supplies
-  The supply pins are the block's TopMetal1 straps (VDD and VSS, each every
-  75.6 um). The chip feeds them from its own TopMetal2 straps at a pitch of
-  100 um, crossing the block's straps, and keeps the drop down to those
-  crossings within 1.5% of the supply. The chip's TopMetal2 over the block
-  must keep 5 um between lines where one is wider than 5 um and they run side
-  by side for over 50 um (TM2.bR). Signals stop at Metal5.
-
-Clocks and resets
-  ``clk`` and ``hclk`` are asynchronous. ``hresetn`` must be released
-  synchronously to ``hclk``, within the 4.5 ns input budget. Each reset must
-  last at least 4 ``clk`` and 4 ``hclk`` cycles with both clocks running.
-  ``rst_n`` may be released at any time. ``test_mode`` is held low in
-  functional use.
-
-SRAM hold
-  The SRAM inputs need up to 1.22 ns of hold at the slow corner. Every SRAM
-  pin is reached only from registers inside the block, which carry their own
-  hold repair, so no port has an SRAM hold requirement.
-
-Hand-off views
-  The Makefile builds the GDS, LEF, Liberty, netlist, SPEF and SDC of each
-  revision. The Liberty view and the SPEF come from the signed-off layout.
-  Figures that rest on the SRAM's abstract or typical-only model are marked as
-  estimates in the run records.
+The views, pins, constraints, supplies, test and spares that a chip needs to
+take in either revision are given in the Culion-CWE integration notes.

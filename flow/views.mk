@@ -98,3 +98,8 @@ $(eval $(call revision_views,$(VIEWS_DIR)/a0,$(A0_VIEW_SOURCE)))
 
 .PHONY: check-views
 views check-views: $(VIEWS_DIR)/a0/checks.passed a1-views
+
+# pin table of the integration notes, from A0's abstract (A1 has the same pins)
+.PHONY: pin-table
+pin-table: $(VIEWS_DIR)/a0/$(TOP).lef
+	python3 scripts/pin_table.py $< -o doc/pins.rst
