@@ -35,6 +35,10 @@ reference = gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) -I rtl --r
 # $(call equivalence,WORK_DIR,REFERENCE,NETLIST,HINTS_DIR)
 equivalence = EQCHECK_THREADS=$(THREADS) tclsh tools/equiv.tcl $(1) $(2) $(3) $(4)
 
+# $(call mutant_equivalence,WORK_DIR,NAME,TOP,COPY_DIR): the mutated copy against the RTL from reset,
+# exit code 0 proven, 1 not equivalent, 2 undecided
+mutant_equivalence = EQCHECK_THREADS=$(THREADS) tclsh tools/mutant_equiv.tcl $(1) $(2) $(3) $(4) $(RTL_FILES)
+
 # $(call flow_checks,DESIGN,SDC,MODE,LOG)
 flow_checks = CHECK_DESIGN=$(1) CHECK_SDC=$(2) CHECK_MODE=$(3) CHECK_ASYNC_INPUTS=rst_n \
 	laypnr -no_splash -threads $(THREADS) -exit tools/flow_checks.tcl > $(4) 2>&1; status=$$?; grep -E "^(FAULT|flow checks)" $(4); [ $$status -eq 0 ]
