@@ -173,14 +173,29 @@ views: $(VIEW_FILES)
 	@test -n "$(VIEW_FILES)" || { echo "views: the layout flow names no hand-off views (VIEW_FILES)"; exit 1; }
 
 # The whole sign-off of both revisions: A0, then A1 by its change script on A0's routed database, each by the
-# sign-off command and then the project's own checks. Every step runs, and the target fails if any step failed.
+# sign-off command and then the project's own checks. Both layouts and their views are built first, and the
+# two runs of the sign-off command then go side by side, each with its log beside its report. Every step
+# runs, and the target fails if any step failed.
 SIGNOFF_OUT := build/signoff/cwe
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := signoff-a0 own-checks-a0 signoff-a1 own-checks-a1
-.PHONY: $(SIGNOFF_STEPS)
+SIGNOFF_RUNS := signoff-a0 signoff-a1
+SIGNOFF_CHECKS := own-checks-a0 own-checks-a1
+.PHONY: $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
 signoff:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	@echo "signoff: both layouts and their views"; \
+	$(MAKE) --no-print-directory layout views a1-layout a1-synth a1-eco-netlist || { echo "signoff: the build failed"; exit 1; }; \
+	mkdir -p build/signoff; passed=0; failed=0; \
+	for step in $(SIGNOFF_RUNS); do \
+	  echo "signoff: $$step, log in build/signoff/$$step.log"; \
+	  $(MAKE) --no-print-directory $$step > build/signoff/$$step.log 2>&1 & \
+	  eval "pid_$${step//-/_}=$$!"; \
+	done; \
+	for step in $(SIGNOFF_RUNS); do \
+	  eval "pid=\$$pid_$${step//-/_}"; \
+	  if wait $$pid; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	  grep -E "^(PASS|FAIL|N/A|SIGNOFF)" build/signoff/$$step.log; \
+	done; \
+	for step in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \
