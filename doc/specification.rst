@@ -30,7 +30,7 @@ Size parameter
 --------------
 
 The parameter ``MAC_COUNT`` sets the number of complex multiply-accumulators
-in the correlator. It is 2, 4 or 6 (default 4), and K = ``MAC_COUNT`` / 2
+in the correlator. It is 2, 4 or 6, and K = ``MAC_COUNT`` / 2
 snapshots are added into the covariance in every window of 9 frames. The RTL
 supports all three values. The first synthesis fixes the value whose cell
 count lies nearest 32,000. That is MAC_COUNT 2 (38,130 cells, run r01), so the
@@ -802,12 +802,14 @@ Pins
 ----
 
 Every signal pin is on the south edge in the order of the Culion-CWE
-interface document, lane 0 at the west. The snapshot and centre groups (260
-pins) are spread evenly from the west corner to 1,650 um, a pitch of about
-6.3 um, which puts the centre group at the west side of the spine. The output,
-fabric and test groups (135 pins) are spread evenly over the rest of the edge,
-a pitch of about 3.3 um. Pins use Metal2 or Metal4. The north, east and west
-edges carry no signal pins.
+interface document, lane 0 at the west. The centre group (``snap_valid``,
+``snap_clip``, ``clk``, ``rst_n``, at a pitch of 4.8 um) sits at the middle of
+the die, so ``clk`` enters at the foot of the spine. Lanes 0 to 7 (128 pins)
+are spread from the west corner to the centre group at a pitch of 8.2 um, and
+lanes 8 to 15 from the centre group to 1,688 um at 4.7 um. The output, fabric
+and test groups (135 pins) are spread over the rest of the edge at 3.0 um.
+Every pin is on Metal2. The north, east and west edges carry no signal pins.
+The Culion-CWE integration notes, section Pins, give the place of each pin.
 
 Clocking
 ========
@@ -1109,8 +1111,10 @@ Spares
 
 Spare cells are at least 2% of the standard-cell area, spares included. Each
 group holds one scan flip-flop and one each of AND2, OR2, NAND2, NOR2,
-inverter, MUX2, XOR2 and AOI21, 143.34 um\ :sup:`2` in all. At the estimate
-2% needs 89 groups, and the flow places 96 (2.2%).
+inverter, MUX2, XOR2 and AOI21, 148.8 um\ :sup:`2` in all. The floorplan
+sizes the spares at 2.2% of the synthesized area with scan flip-flops (99
+groups), and the spare stage places 102 groups, 2.22% of the cell area (run
+r11), because each unit's area and the grid round up.
 
 .. list-table:: Spare groups
    :header-rows: 1
@@ -1118,16 +1122,19 @@ inverter, MUX2, XOR2 and AOI21, 143.34 um\ :sup:`2` in all. At the estimate
    * - where
      - groups
      - flip-flop clock
-   * - grid over the open bands
-     - 64
+   * - grid over the open bands, 161.2 um apart
+     - 71
      - ``clk``
-   * - near the capture control in the spine
-     - 12
+   * - over the capture control
+     - 8
      - ``clk``
-   * - near the combiner and the result register
-     - 12
+   * - over the control unit
+     - 8
      - ``clk``
-   * - near the AHB register file
+   * - over the combiner and the result register
+     - 7
+     - ``clk``
+   * - over the AHB register file
      - 8
      - ``hclk``
 

@@ -94,7 +94,18 @@ router's checker or the kit's deck as noted in the record.
      - 0 (kit deck, 862 rules), LVS clean
      - 764,828 (no cell added)
 
-Records without a layout: `r04 <r04_mutation_reader.rst>`_ (the RTL reader of the mutation check lost
+   * - `r11 <r11_flow_timing.rst>`_
+     - 2ed0a90, layouts A to D
+     - routed layout, ``signoff run --only slack,electrical`` on each
+     - +1.076 at sign-off, +1.009 in the flow (layout D)
+     - 0
+     - +0.023 (fast corner)
+     - 480 gcell edges over the adjusted capacity, all with free tracks (layout D)
+     - 0 (router)
+     - 774,618 (layout D)
+
+Records without a layout: `r10 <r10_mutant_proofs.rst>`_ (proofs of the three surviving mutants, all
+undecided), `r04 <r04_mutation_reader.rst>`_ (the RTL reader of the mutation check lost
 the delay writes, and the survivors' tests) and `r05 <r05_own_checks.rst>`_ (each of the project's own
 checks seen to fail).
 
