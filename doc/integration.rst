@@ -13,8 +13,9 @@ A0 and differs in Metal1 to Metal5 and their vias only. The ports and
 registers are specified in the Culion-CWE interface document, and the
 behaviour behind them in the Culion-CWE specification.
 
-Every measured figure below is given in a table with the run that made it.
-Run r08 is the sign-off of A0 and run r09 the sign-off of A1.
+Every measured figure below is given with the run that made it. Run r12
+built both revisions, signed them off and wrote their views. A few figures
+come from earlier runs and name them.
 
 Views
 =====
@@ -42,9 +43,9 @@ the spares that it uses besides.
      - timing model of the ``func`` mode, for the corners
        ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
    * - ``cwe_<corner>.spef``
-     - parasitics of the routed layout, for the same corners
-   * - ``cwe_func.sdc``, ``cwe_shift.sdc``
-     - the block's constraints of each mode in one file
+     - parasitics of the routed layout at that corner
+   * - ``cwe_func_<corner>.sdc``, ``cwe_shift_<corner>.sdc``
+     - the block's constraints of one mode at that corner, in one file
    * - ``cwe_spares.csv``
      - spare-cell map (group, instance, cell, placement origin in um, clock
        net of a spare flip-flop)
@@ -60,28 +61,105 @@ the spares that it uses besides.
      - run
    * - A0
      - the routed layout of the A0 sign-off
-     - r08
+     - r12
    * - A1
      - the metal-only change of the A0 routed layout
-     - r09
+     - r12
+
+Each corner's SPEF is extracted with the kit's nominal extraction rules, with
+every capacitance scaled by 1.12 at the slow corner, 1.0 at the typical corner
+and 0.88 at the fast corner, as sign-off extracts. A SPEF therefore belongs to
+its own corner and is read only with that corner's libraries and SDC.
+
+The views were timed with the open flow platform's copy of the kit's cell
+Liberty, revision 0.1.3 (``sg13g2_stdcell_<corner>.lib`` in
+``platforms/ihp-sg13g2/lib`` of the flow installation), which sign-off reads
+too, and with the kit's Liberty of the SRAM
+(``RM_IHPSG13_1P_64x64_c2_bm_bist_<corner>.lib``). The chip must read these
+files with the netlist and SPEF. The kit's own cell Liberty of revision 0.1.4
+reads the block's worst setup path slower than sign-off, as the Culion-CWE
+specification, section Timing closure, shows. The SRAM's fast view is
+characterized at -55 C, against -40 C for the cells of the fast corner.
 
 The timing models are written from an SDC that holds the port budgets of the
 ``func`` mode but no driving cell, clock uncertainty or on-chip variation,
 because the chip applies its own margins to the model's arcs. Each corner is
 written in a session of its own. The models hold no ``shift`` mode, so
 ``scan_en`` and ``test_mode`` have no arcs, and the shift is timed at the chip
-on the netlist and SPEF with ``cwe_shift.sdc``. The SRAM's fast view is
-characterized at -55 C, against -40 C for the cells of the fast corner.
+on the netlist and SPEF with ``cwe_shift_<corner>.sdc``.
 
-The kit's extraction rules hold one nominal model, so the three SPEF files
-carry the same wires and the corners differ in their cells alone. Sign-off
-takes the slow corner's wires at 1.12 times and the fast corner's at 0.88 times
-the nominal capacitance.
+Each SDC stands alone and reads no procedures of the sign-off command. It
+holds the clocks with their uncertainty, 5% on-chip variation, the driving
+cell and loads, the case analysis of its mode, the port budgets and the reset
+and crossing exceptions, and it sets every clock propagated. Every port
+budget counts from the clock arrival at a reference register (see `Port
+budgets`_) and is written as a number that includes that corner's arrival.
+A comment above the budgets names the reference register of each clock and
+gives its early and late arrival. The numbers hold at their own corner only.
 
-The SDC files read the sign-off command's procedures (``source
-/opt/signoff/sdc.tcl``) to place the port budgets at the mean clock arrival
-of the block's registers. A chip team without that command replaces those
-lines as given in `Port budgets`_.
+``make views`` also times each revision's views as the chip reads them. For
+every mode and corner the open timer (``sta``) reads only ``cwe.v``, the
+SPEF and the SDC of the views with the Liberty above. The check fails where a
+name in the SDC matches nothing, where an endpoint is unconstrained or a port
+has no budget (``rst_n`` is timed by its ``set_max_delay`` alone), or where
+the worst setup or hold slack lies more than 20 ps from the flow's final
+figure of the same mode and corner. The typical corner, for which the flow has
+no final figure, is checked for names and endpoints only. Each result is the
+last line of ``check_<mode>_<corner>.log`` in the views folder. The check can
+be run by hand from the repository, here for A0 in ``func`` at the slow
+corner:
+
+.. code-block:: sh
+
+   CHECK_TOP=cwe CHECK_NETLIST=build/views/a0/cwe.v \
+   CHECK_SPEF=build/views/a0/cwe_slow_1p08V_125C.spef \
+   CHECK_SDC=build/views/a0/cwe_func_slow_1p08V_125C.sdc \
+   CHECK_LIBS="$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib" \
+   CHECK_ASYNC_INPUTS=rst_n CHECK_SCENE=func_slow CHECK_FIGURES=build/pnr/final_slack.csv CHECK_TOLERANCE=0.020 \
+   sta -no_splash -exit scripts/check_handoff_sdc.tcl
+
+.. list-table:: Worst slack of the views in the open timer (ns, run r12)
+   :header-rows: 1
+
+   * - mode, corner
+     - A0 setup
+     - A0 hold
+     - A1 setup
+     - A1 hold
+   * - ``func``, slow_1p08V_125C
+     - 1.0098
+     - 0.1367
+     - 1.0098
+     - 0.1368
+   * - ``func``, typ_1p20V_25C
+     - 2.0625
+     - 0.0814
+     - 2.0634
+     - 0.0814
+   * - ``func``, fast_1p32V_m40C
+     - 2.6349
+     - 0.0225
+     - 2.6354
+     - 0.0225
+   * - ``shift``, slow_1p08V_125C
+     - 27.1188
+     - 0.1367
+     - 27.1188
+     - 0.1368
+   * - ``shift``, typ_1p20V_25C
+     - 28.1707
+     - 0.0937
+     - 28.1707
+     - 0.0937
+   * - ``shift``, fast_1p32V_m40C
+     - 28.7652
+     - 0.0640
+     - 28.7652
+     - 0.0640
+
+At the slow and fast corners every figure lies within 2 ps of the flow's final
+figure. Sign-off times the layout with the block's own constraints, which
+these files resolve, and does not read the hand-off SDCs.
 
 Some figures rest on the SRAM's abstract, in which the macro is a set of pins
 and obstructions, or on the typical corner alone. They are estimates.
@@ -123,11 +201,13 @@ TopMetal2 only. The table is the same for A0 and A1.
 Port budgets
 ============
 
-The block is signed off with the port budgets below, counted from the mean
-clock arrival at the block's registers. The chip's part of every port path
-must fit in the budget. Every input is driven as from sg13g2_buf_4, and every
-output carries 20 fF. A stronger driver or a smaller load is allowed, and a
-weaker driver or a larger load leaves the block's timing unchecked.
+The block is signed off with the port budgets below. Each budget counts from
+the clock arrival at a reference register, the register whose arrival lies
+nearest the mean arrival of the block's registers at that corner. The chip's
+part of every port path must fit in the budget. Every input is driven as from
+sg13g2_buf_4, and every output carries 20 fF. A stronger driver or a smaller
+load is allowed, and a weaker driver or a larger load leaves the block's
+timing unchecked.
 
 .. list-table:: Port budgets by mode
    :header-rows: 1
@@ -179,84 +259,47 @@ weaker driver or a larger load leaves the block's timing unchecked.
      - high, static
      -
 
-The mean clock arrival moves with the corner. It is the same in both modes.
+The reference register and its arrival move with the corner and the
+revision, and are the same in both modes. An input delay adds the late
+arrival to its maximum and the early arrival to its minimum. An output delay
+takes the early arrival from its maximum and the late arrival from its
+minimum, and both output delays give back the spread of early and late
+arrival on the clock path that every register shares with the reference,
+which the comment gives. For example, the snapshot inputs of A0 in ``func``
+at the slow corner have ``set_input_delay -max 4.5327``, that is 3.3 ns after
+a ``clk`` arrival of 1.2327 ns.
 
-.. list-table:: Mean clock arrival at the block's registers (ns)
+.. list-table:: Clock arrival at the reference register, early and late (ns, run r12)
    :header-rows: 1
 
    * - clock
      - corner
      - A0
      - A1
-     - run
    * - ``clk``
      - slow_1p08V_125C
-     - 1.211
-     - 1.211
-     - r08, r09
+     - 1.1153, 1.2327
+     - 1.1154, 1.2328
    * - ``clk``
      - typ_1p20V_25C
-     - 0.774
-     - 0.774
-     - r08, r09
+     - 0.7153, 0.7906
+     - 0.7153, 0.7906
    * - ``clk``
      - fast_1p32V_m40C
-     - 0.524
-     - 0.524
-     - r08, r09
+     - 0.4891, 0.5405
+     - 0.4891, 0.5405
    * - ``hclk``
      - slow_1p08V_125C
-     - 0.871
-     - 0.872
-     - r08, r09
+     - 0.7508, 0.8298
+     - 0.7510, 0.8301
    * - ``hclk``
      - typ_1p20V_25C
-     - 0.567
-     - 0.567
-     - r08, r09
+     - 0.4793, 0.5298
+     - 0.4794, 0.5299
    * - ``hclk``
      - fast_1p32V_m40C
-     - 0.397
-     - 0.398
-     - r08, r09
-
-Without the sign-off command, the lines of ``cwe_func.sdc`` from ``source
-/opt/signoff/sdc.tcl`` to the two ``at_mean_arrival`` lines are replaced by
-the arrivals of the corner that is timed, and every ``{*}$sample_edge`` and
-``{*}$fabric_edge`` delay is written against the ideal clock edge with the
-arrival added. An input delay adds the arrival and an output delay subtracts
-it. For the ``func`` mode at the slow corner:
-
-.. code-block:: tcl
-
-   set_propagated_clock [all_clocks]
-   set clk_arrival 1.211
-   set hclk_arrival 0.871
-
-   set snapshot_inputs [get_ports {snap_data[*] snap_valid snap_clip}]
-   set_input_delay -clock clk -max [expr {$clk_arrival + 3.3}] $snapshot_inputs
-   set_input_delay -clock clk -min $clk_arrival $snapshot_inputs
-
-   set combined_outputs [get_ports {out_valid out_i[*] out_q[*]}]
-   set_output_delay -clock clk -max [expr {3.7 - $clk_arrival}] $combined_outputs
-   set_output_delay -clock clk -min [expr {-$clk_arrival}] $combined_outputs
-
-   set fabric_inputs [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hready ahb_hwdata[*]}]
-   set_input_delay -clock hclk -max [expr {$hclk_arrival + 4.5}] $fabric_inputs
-   set_input_delay -clock hclk -min $hclk_arrival $fabric_inputs
-
-   set fabric_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
-   set_output_delay -clock hclk -max [expr {4.5 - $hclk_arrival}] $fabric_outputs
-   set_output_delay -clock hclk -min [expr {-$hclk_arrival}] $fabric_outputs
-
-The scan ports follow the same pattern with the budgets of the table. The
-driving cell and the loads are those of the block's own lines:
-
-.. code-block:: tcl
-
-   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-   set_load 0.010 [all_outputs]
-   set_load 0.020 [get_ports {out_valid out_i[*] out_q[*] ahb_hrdata[*] ahb_hreadyout ahb_hresp scan_out[*]}]
+     - 0.3287, 0.3633
+     - 0.3288, 0.3634
 
 Crossings and resets at the chip
 --------------------------------
@@ -284,8 +327,8 @@ instance and ``$clk`` and ``$hclk`` are the chip's clocks at its ``clk`` and
    set_false_path -through [get_pins $cwe/rst_n]
 
 When the chip times the block flat from ``cwe.v`` and the SPEF, the block's
-own crossings are timed as chip paths, and the chip applies the bounds of
-``cwe_func.sdc`` to them:
+own crossings are timed as chip paths, and the chip applies the bounds of the
+``func`` SDCs to them:
 
 .. code-block:: tcl
 
@@ -302,9 +345,9 @@ of its own between them restricts the lines to the block's paths. A
 from timing, and must not replace the bounds. In ``shift`` every bound takes
 the 40 ns period.
 
-The SRAM inputs need up to 1.22 ns of hold at the slow corner. Every SRAM pin
-is reached only from registers inside the block, which carry their own hold
-repair, so no port has an SRAM hold requirement.
+The SRAM inputs need up to 1.22 ns of hold at the slow corner (run r08).
+Every SRAM pin is reached only from registers inside the block, which carry
+their own hold repair, so no port has an SRAM hold requirement.
 
 Clocks and resets
 =================
@@ -398,62 +441,62 @@ so the chains, their lengths and their order are those of A0.
    * - 0
      - ``clk``
      - ``scan_in[0]``, ``scan_out[0]``
-     - 790
+     - 789
      - 18
-     - 0, 1, 138, 139, 335, 354, 387, 395, 455, 459, 465, 520, 532, 546,
-       668, 687, 787, 788
-     - r08
+     - 1, 2, 125, 129, 268, 276, 400, 406, 479, 483, 487, 553, 567, 579, 608,
+       634, 786, 787
+     - r12
    * - 1
      - ``clk``
      - ``scan_in[1]``, ``scan_out[1]``
      - 790
-     - 10
-     - 5, 7, 165, 168, 320, 331, 536, 543, 744, 750
-     - r08
+     - 15
+     - 1, 13, 14, 253, 258, 260, 299, 301, 307, 467, 481, 496, 759, 760, 761
+     - r12
    * - 2
      - ``clk``
      - ``scan_in[2]``, ``scan_out[2]``
      - 790
-     - 12
-     - 35, 52, 124, 262, 281, 441, 456, 542, 551, 591, 766, 768
-     - r08
+     - 7
+     - 5, 86, 252, 409, 513, 632, 766
+     - r12
    * - 3
      - ``clk``
      - ``scan_in[3]``, ``scan_out[3]``
      - 790
      - 17
-     - 16, 20, 61, 62, 105, 123, 264, 277, 280, 363, 370, 388, 468, 469,
-       537, 722, 750
-     - r08
+     - 0, 1, 137, 162, 231, 246, 319, 345, 350, 487, 492, 493, 555, 562, 579,
+       727, 749
+     - r12
    * - 4
      - ``clk``
      - ``scan_in[4]``, ``scan_out[4]``
      - 790
-     - 10
-     - 5, 157, 337, 376, 541, 578, 585, 692, 701, 755
-     - r08
+     - 9
+     - 0, 228, 349, 359, 416, 558, 571, 573, 760
+     - r12
    * - 5
      - ``clk``
      - ``scan_in[5]``, ``scan_out[5]``
      - 790
-     - 10
-     - 0, 1, 172, 198, 377, 392, 569, 594, 735, 749 (A1 uses 749)
-     - r08, r09
+     - 5
+     - 0, 169, 346, 542, 720
+     - r12
    * - 6
      - ``clk``
      - ``scan_in[6]``, ``scan_out[6]``
      - 790
-     - 18
-     - 0, 1, 86, 89, 106, 111, 124, 129, 133, 144, 148, 151, 237, 241, 448,
-       453, 717, 736 (A1 uses 717)
-     - r08, r09
+     - 23
+     - 0, 1, 2, 108, 109, 116, 133, 134, 145, 149, 153, 159, 163, 168, 233,
+       234, 235, 447, 455, 463, 706, 724, 739 (A1 uses 706 and 724)
+     - r12
    * - 7
      - ``hclk``
      - ``scan_in[7]``, ``scan_out[7]``
      - 270
      - 8
-     - 59, 68, 132, 139, 146, 172, 178, 188 (A1 uses 132 and 188)
-     - r08, r09
+     - 61, 69, 140, 145, 152, 174, 181, 188 (A1 uses 69 and 152)
+     - r12
 
 The test sequence is:
 
@@ -461,7 +504,7 @@ The test sequence is:
    high, and static, for the whole test.
 #. Set ``scan_en`` high and shift with ``clk`` and ``hclk`` at 25 MHz
    (40 ns). A full shift of the longest chain takes 790 cycles, 31.6 us
-   (run r08).
+   (run r12).
 #. Set ``scan_en`` low for the capture cycles, then high again to shift out.
 
 ``test_mode`` bypasses the reset synchronizer, so ``rst_n`` reaches the
@@ -473,7 +516,7 @@ enable of every clock gate, so every gated clock runs during the shift.
 The signed-off modes are ``func`` and ``shift``. The capture cycles, with
 ``test_mode`` high and ``scan_en`` low, are not a signed-off mode and their
 timing is not checked. The shift through all eight chains of the routed
-netlist was simulated for both revisions (runs r08 and r09). The logic of A1
+netlist was simulated for both revisions (run r12). The logic of A1
 differs from that of A0 in the clip skip and the saturation flag, so capture
 patterns are made from the netlist of each revision.
 
@@ -509,15 +552,15 @@ points to the cell rails, and the chip 1.5% down to the feed points.
      - block budget
      - run
    * - VDD
-     - 0.112% (1.35 mV)
-     - 0.113% (1.35 mV)
+     - 0.097% (1.17 mV)
+     - 0.097% (1.16 mV)
      - 1.5%
-     - r08, r09
+     - r12
    * - VSS
-     - 0.099% (1.19 mV)
-     - 0.099% (1.19 mV)
+     - 0.107% (1.29 mV)
+     - 0.108% (1.29 mV)
      - 1.5%
-     - r08, r09
+     - r12
 
 Power is computed at the typical corner (1.20 V, 25 C) in the ``func`` mode,
 from the activity of the testbench's workload run with ``clk`` at 7.352 ns and
@@ -537,36 +580,36 @@ reads of the workload.
      - A1
      - run
    * - total
-     - 64.6 mW
-     - 64.8 mW
-     - r08, r09
+     - 66.2 mW
+     - 66.3 mW
+     - r12
    * - clock network
-     - 11.6 mW
-     - 11.6 mW
-     - r08, r09
+     - 13.1 mW
+     - 13.1 mW
+     - r12
    * - SRAMs
      - 13.3 mW
      - 13.3 mW
-     - r08, r09
+     - r12
    * - leakage
      - 0.01 mW
      - 0.01 mW
-     - r08, r09
+     - r12
    * - length of the workload run
      - 71.0 us
      - 71.0 us
-     - r08, r09
+     - r12
 
 Spares
 ======
 
-A0 carries 103 spare groups. Each holds one scan flip-flop
+A0 carries 102 spare groups (run r12). Each holds one scan flip-flop
 (sg13g2_sdfrbp_1) and one each of sg13g2_and2_1, sg13g2_or2_1,
 sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_inv_1, sg13g2_mux2_1, sg13g2_xor2_1 and
 sg13g2_a21oi_1, with a tie-low and a tie-high cell that hold every input. The
 gates are ``dont_touch``, and each flip-flop is clocked by the tree of its
 group's clock and stitched into a scan chain. A metal change cuts a tie and
-connects a net. Group numbers 0 to 31 are the dense groups and 32 to 102 the
+connects a net. Group numbers 0 to 30 are the dense groups and 31 to 101 the
 grid, in the order of the table.
 
 .. list-table:: Spare groups of A0
@@ -579,27 +622,27 @@ grid, in the order of the table.
    * - over the capture control
      - 8
      - ``clk``
-     - r08
+     - r12
    * - over the integration control
      - 8
      - ``clk``
-     - r08
+     - r12
    * - over the combiner
-     - 8
+     - 7
      - ``clk``
-     - r08
+     - r12
    * - over the AHB register file
      - 8
      - ``hclk``
-     - r08
-   * - grid of 157.6 um over the open core
+     - r12
+   * - grid of 161.2 um over the open core
      - 71
      - ``clk``
-     - r08
+     - r12
    * - spare area, share of the cell area
-     - 15,324 um\ :sup:`2`, 2.24%
+     - 15,176 um\ :sup:`2`, 2.22%
      -
-     - r08
+     - r12
 
 .. list-table:: Spares used by A1 and left for a later change
    :header-rows: 1
@@ -611,53 +654,53 @@ grid, in the order of the table.
      - left after A1
      - run
    * - MUX2
-     - 103
+     - 102
      - 1
+     - 5
+     - 96
+     - r12
+   * - AND2
+     - 102
+     - 0
      - 5
      - 97
-     - r09
-   * - AND2
-     - 103
-     - 0
-     - 5
-     - 98
-     - r09
+     - r12
    * - NOR2
-     - 103
+     - 102
      - 0
      - 4
-     - 99
-     - r09
+     - 98
+     - r12
    * - OR2
-     - 103
+     - 102
      - 0
      - 2
-     - 101
-     - r09
+     - 100
+     - r12
    * - inverter
-     - 103
+     - 102
      - 0
      - 1
-     - 102
-     - r09
+     - 101
+     - r12
    * - NAND2, XOR2, AOI21
-     - 103 each
+     - 102 each
      - 0
      - 0
-     - 103 each
-     - r09
+     - 102 each
+     - r12
    * - scan flip-flop on ``clk``
-     - 95
+     - 94
      - 0
      - 2
-     - 93
-     - r09
+     - 92
+     - r12
    * - scan flip-flop on ``hclk``
      - 8
      - 0
      - 2
      - 6
-     - r09
+     - r12
 
 A change may use at most 30 spare gates. Each spare is taken nearest to the
 net that it joins, and a used spare flip-flop keeps its place in its chain.
@@ -691,8 +734,10 @@ the register map.
        ``hresetn`` alone sets it again when DONE rises.
 
 The timing of ``ahb_hrdata[6]`` changes in A1, because SAT is ORed into it
-ahead of its output buffer. The worst ``hclk`` setup path runs from the bus
-address register to ``ahb_hrdata[15]`` (see `Sign-off results`_).
+ahead of its output buffer. In both revisions the worst ``hclk`` setup path
+runs from the bus address register to ``ahb_hrdata[3]``, and it keeps
+0.16 ns less slack in A1, where the STATUS decode also loads the bus address
+register (see `Sign-off results`_).
 
 The clip skip follows the flag timing of the Culion-CWE interface document,
 section Snapshot input, in which ``snap_clip`` is sampled in the same cycle as
@@ -703,8 +748,9 @@ timing makes A1 skip the wrong snapshots.
 Sign-off results
 ================
 
-Both revisions passed the sign-off at the same limits. The timing figures are
-the worst over both modes, unless named.
+Run r12, ``make signoff`` from a fresh clone, gave SIGNOFF PASS for both
+revisions at the same limits, and every own check of both passed. The timing
+figures are the worst over both modes, unless named.
 
 .. list-table::
    :header-rows: 1
@@ -714,49 +760,55 @@ the worst over both modes, unless named.
      - A1
      - run
    * - setup slack, ``func``, slow corner
-     - +0.609 ns
-     - +0.609 ns
-     - r08, r09
+     - +1.076 ns
+     - +1.076 ns
+     - r12
    * - worst ``hclk`` setup slack
-     - +1.055 ns
-     - +0.979 ns
-     - r09
+     - +1.474 ns
+     - +1.315 ns
+     - r12
    * - hold slack, slow and fast corners
-     - +0.092 ns
-     - +0.092 ns
-     - r08, r09
+     - +0.023 ns
+     - +0.023 ns
+     - r12
    * - ``clk`` latency and clock skew, slow corner
-     - 1.21 ns, 0.293 ns
-     - 1.21 ns, 0.293 ns
-     - r08, r09
+     - 1.16 ns, 0.289 ns
+     - 1.16 ns, 0.289 ns
+     - r12
    * - clock-pin slew, typical corner
-     - 60 ps
-     - 60 ps
-     - r08, r09
+     - 54 ps
+     - 54 ps
+     - r12
    * - placed cells, cell area
-     - 48,009, 764,828 um\ :sup:`2`
-     - 48,009, 764,828 um\ :sup:`2`
-     - r08, r09
+     - 48,329, 774,618 um\ :sup:`2`
+     - 48,329, 774,618 um\ :sup:`2`
+     - r12
    * - wire, vias
-     - 3.75 m, 386,491
-     - 3.76 m, 386,748
-     - r08, r09
+     - 3.64 m, 374,248
+     - 3.65 m, 374,479
+     - r12
    * - DRC, LVS
      - 0 markers, clean
      - 0 markers, clean
-     - r08, r09
+     - r12
    * - latency at delay 0, output interval (testbench)
      - 14 cycles, 8 cycles
      - 14 cycles, 8 cycles
-     - r08, r09
+     - r12
    * - layers below Metal1, cells added or moved
      -
      - as A0, none
-     - r09
+     - r12
+
+The open timer on the views reads the ``func`` setup slack at the slow corner
+as 1.010 ns on both revisions (run r12), 66 ps below sign-off. The views' SPEF
+comes from the router's extraction, which reads a few percent more
+capacitance on the long nets of the worst path than sign-off's extraction, as
+the Culion-CWE specification, section Timing closure, describes.
 
 The equivalence checks compare the netlists with ``scan_en`` at 0 only, and
-the shift is covered by the scan shift simulation. In A0, 231 of 19,391
+the shift is covered by the scan shift simulation. In A0, 232 of 19,391
 compare points of the check against the RTL rest on 20,000 random cycles.
 A1's layout is compared with its ECO netlist, which is proven equivalent to
-the A1 RTL, and 234 of 19,406 compare points of its check against the A1 RTL
-rest on random cycles.
+the A1 RTL, and 232 of 19,406 compare points of its check against the A1 RTL
+rest on random cycles (run r12).
