@@ -174,26 +174,24 @@ views: $(VIEW_FILES)
 
 # The whole sign-off of both revisions: A0, then A1 by its change script on A0's routed database, each by the
 # sign-off command and then the project's own checks. Both layouts and their views are built first, and the
-# two runs of the sign-off command then go side by side, each with its log beside its report. Every step
-# runs, and the target fails if any step failed.
+# two runs of the sign-off command then go side by side, each with its log beside its report. They are
+# called directly, not as make targets, because two makes at once would both rewrite the stamps of the
+# stages that they share. Every step runs, and the target fails if any step failed.
 SIGNOFF_OUT := build/signoff/cwe
 SIGNOFF_FLAGS ?=
-SIGNOFF_RUNS := signoff-a0 signoff-a1
 SIGNOFF_CHECKS := own-checks-a0 own-checks-a1
-.PHONY: $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
+.PHONY: $(SIGNOFF_CHECKS)
 signoff:
 	@echo "signoff: both layouts and their views"; \
 	$(MAKE) --no-print-directory layout views a1-layout a1-synth a1-eco-netlist || { echo "signoff: the build failed"; exit 1; }; \
 	mkdir -p build/signoff; passed=0; failed=0; \
-	for step in $(SIGNOFF_RUNS); do \
-	  echo "signoff: $$step, log in build/signoff/$$step.log"; \
-	  $(MAKE) --no-print-directory $$step > build/signoff/$$step.log 2>&1 & \
-	  eval "pid_$${step//-/_}=$$!"; \
-	done; \
-	for step in $(SIGNOFF_RUNS); do \
-	  eval "pid=\$$pid_$${step//-/_}"; \
-	  if wait $$pid; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
-	  grep -E "^(PASS|FAIL|N/A|SIGNOFF)" build/signoff/$$step.log; \
+	echo "signoff: cwe and cwe_a1 side by side, logs in build/signoff"; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/cwe.log 2>&1 & a0=$$!; \
+	signoff run $(A1_SIGNOFF_CONFIG) --out $(A1_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/cwe_a1.log 2>&1 & a1=$$!; \
+	for run in "cwe $$a0" "cwe_a1 $$a1"; do \
+	  set -- $$run; \
+	  if wait $$2; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$1 failed"; fi; \
+	  grep -E "^(PASS|FAIL|N/A|SIGNOFF)" build/signoff/$$1.log; \
 	done; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: $$step"; \
