@@ -855,7 +855,9 @@ tap's flip-flops lies as near as these steps allow to that of the latest tap,
 without passing it. The steps are coarse at the slow corner: a smaller tap
 buffer moves a median by 7 to 66 ps and a delay buffer by about 90 ps. In run
 r08 the tap medians lie within 43 ps of each other, against 48 ps before
-balancing.
+balancing. In run r12 they lie within 61 ps, against 140 ps before balancing,
+because the tap at 714 um stays 54 ps early: its smallest step would pass the
+latest tap.
 
 Each SRAM's clock pin must not arrive later than the clock of its read
 flip-flops, because the read data leaves the macro 5.15 to 5.35 ns after the
@@ -1217,6 +1219,9 @@ address nets stay short, and the OR that adds SAT to ``ahb_hrdata[6]`` is
 placed ahead of the pin's output buffer. Spare inputs leave their tie cells and the loads of
 ``accept`` move to ``accept_clean``. Only the nets whose pins changed are
 routed again, and the script stops if a change takes more than 30 gates.
+A net that already drives eight loads, the Liberty's fanout limit, gives a
+new load to the net ahead of its buffer, which carries the same signal. On
+the layout of run r12 the ``hclk`` reset taken from ``res_ack`` was such a net.
 
 .. list-table:: Spares that A1 uses
    :header-rows: 1
@@ -1245,8 +1250,8 @@ routed again, and the script stops if a change takes more than 30 gates.
      - 0
      - ``ahb_hrdata[6]`` = A0 bit 6 OR (address = STATUS AND read)
 
-The saturation change therefore takes 17 gates and the clip skip one (run
-r09). The
+The saturation change therefore takes 17 gates and the clip skip one (runs
+r09 and r12). The
 flow writes the used spares, with each one's distance from the net that it
 joins, beside the A1 spare-cell map.
 

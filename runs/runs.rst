@@ -104,11 +104,20 @@ router's checker or the kit's deck as noted in the record.
      - 0 (router)
      - 774,618 (layout D)
 
+   * - `r12 <r12_release.rst>`_
+     - d13ef94, A0 and A1, release 1.0
+     - ``make signoff`` from a fresh clone, SIGNOFF PASS for ``cwe`` and ``cwe_a1``
+     - +1.076 (slow corner, all clocks), both revisions
+     - 0
+     - +0.023, both revisions
+     - 480 gcell edges over the adjusted capacity, all with free tracks
+     - 0 (kit deck), LVS clean, both revisions
+     - 774,618 (A1: no cell added)
+
 Records without a layout: `r10 <r10_mutant_proofs.rst>`_ (proofs of the three surviving mutants, all
 undecided), `r04 <r04_mutation_reader.rst>`_ (the RTL reader of the mutation check lost
 the delay writes, and the survivors' tests) and `r05 <r05_own_checks.rst>`_ (each of the project's own
 checks seen to fail).
 
-``signoff.csv`` holds the main figures of r08 (rows ``cwe``) and r09 (rows ``cwe_a1``), written by the
-sign-off command's ``--record`` (``make signoff SIGNOFF_FLAGS=--record``, ``make a1-signoff
-SIGNOFF_FLAGS=--record``), which later runs are compared with.
+``signoff.csv`` holds the main figures of r12 (rows ``cwe`` and ``cwe_a1``), written by the sign-off
+command's ``--record`` in ``make signoff SIGNOFF_FLAGS=--record``, which later runs are compared with.

@@ -1,31 +1,31 @@
 name,figure,value
 cwe,bench_out_interval_cycles,8
 cwe,bench_out_latency_cycles,14
-cwe,cell_area_um2,764828
+cwe,cell_area_um2,774618
 cwe,core_area_um2,2.24042e+06
 cwe,die_area_um2,2.30541e+06
 cwe,excepted_endpoints,2854
 cwe,exceptions,10
-cwe,hold_slack_ns,0.09209
+cwe,hold_slack_ns,0.022649
 cwe,max_delays_ns,57.3529
 cwe,period_ns,7.3529
-cwe,power_mw,64.6477
-cwe,setup_slack_ns,0.608558
+cwe,power_mw,66.1688
+cwe,setup_slack_ns,1.07583
 cwe,synth_cells,38122
-cwe,timed_endpoints,26343
-cwe,wire_length_um,3.75159e+06
+cwe,timed_endpoints,26341
+cwe,wire_length_um,3.64062e+06
 cwe_a1,bench_out_interval_cycles,8
 cwe_a1,bench_out_latency_cycles,14
-cwe_a1,cell_area_um2,764828
+cwe_a1,cell_area_um2,774618
 cwe_a1,core_area_um2,2.24042e+06
 cwe_a1,die_area_um2,2.30541e+06
 cwe_a1,excepted_endpoints,2860
 cwe_a1,exceptions,10
-cwe_a1,hold_slack_ns,0.09209
+cwe_a1,hold_slack_ns,0.022649
 cwe_a1,max_delays_ns,57.3529
 cwe_a1,period_ns,7.3529
-cwe_a1,power_mw,64.7583
-cwe_a1,setup_slack_ns,0.608558
-cwe_a1,synth_cells,38158
-cwe_a1,timed_endpoints,26357
-cwe_a1,wire_length_um,3.75915e+06
+cwe_a1,power_mw,66.2743
+cwe_a1,setup_slack_ns,1.07584
+cwe_a1,synth_cells,38159
+cwe_a1,timed_endpoints,26355
+cwe_a1,wire_length_um,3.64959e+06
