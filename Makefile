@@ -179,6 +179,8 @@ views: $(VIEW_FILES)
 # stages that they share. Every step runs, and the target fails if any step failed.
 SIGNOFF_OUT := build/signoff/cwe
 SIGNOFF_FLAGS ?=
+SIGNOFF_A0 = signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+SIGNOFF_A1 = signoff run $(A1_SIGNOFF_CONFIG) --out $(A1_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 SIGNOFF_CHECKS := own-checks-a0 own-checks-a1
 .PHONY: $(SIGNOFF_CHECKS)
 signoff:
@@ -186,8 +188,8 @@ signoff:
 	$(MAKE) --no-print-directory layout views a1-layout a1-synth a1-eco-netlist || { echo "signoff: the build failed"; exit 1; }; \
 	mkdir -p build/signoff; passed=0; failed=0; \
 	echo "signoff: cwe and cwe_a1 side by side, logs in build/signoff"; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/cwe.log 2>&1 & a0=$$!; \
-	signoff run $(A1_SIGNOFF_CONFIG) --out $(A1_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > build/signoff/cwe_a1.log 2>&1 & a1=$$!; \
+	$(SIGNOFF_A0) > build/signoff/cwe.log 2>&1 & a0=$$!; \
+	$(SIGNOFF_A1) > build/signoff/cwe_a1.log 2>&1 & a1=$$!; \
 	for run in "cwe $$a0" "cwe_a1 $$a1"; do \
 	  set -- $$run; \
 	  if wait $$2; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$1 failed"; fi; \
@@ -201,7 +203,7 @@ signoff:
 	[ $$failed -eq 0 ]
 
 signoff-a0: layout views
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_A0)
 
 own-checks-a0: layout
 	$(MAKE) --no-print-directory check-floorplan
@@ -212,7 +214,7 @@ own-checks-a0: layout
 	$(MAKE) --no-print-directory bench-widths
 
 signoff-a1: a1-layout a1-synth a1-eco-netlist a1-views
-	signoff run $(A1_SIGNOFF_CONFIG) --out $(A1_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_A1)
 
 own-checks-a1: a1-own-checks
 

@@ -60,7 +60,7 @@ proc scene_slack {scene delay} {
 proc write_scene_slack {file} {
     set out [open $file w]
     puts $out "scene,setup_ns,hold_ns"
-    foreach scene {func_slow func_fast shift_slow shift_fast} {
+    foreach {scene corner} [scene_corners] {
         set row [format "%s,%.4f,%.4f" $scene [scene_slack $scene max] [scene_slack $scene min]]
         puts $out $row
         puts "final slack $row"
