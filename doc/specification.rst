@@ -900,7 +900,9 @@ the same libraries and the same corners:
    * - 4 to 9 (placement, repair, clock tree)
      - estimated from the placement
      - layer values fitted to sign-off's slow-corner extraction of the routed
-       layout of run r08 (table below), in every scene
+       layout of run r08 (table below), with the capacitance scaled by
+       0.88 / 1.12 in the fast scenes; stages 4 to 8 time the slow corner
+       alone
    * - 10 and 11 (global and detailed route)
      - estimated from the global routes
      - the same fitted values
@@ -941,8 +943,8 @@ matches the technology LEF's 20 ohm a cut.
      - 0.177
 
 The layout stages read the platform's cell Liberty rather than the kit's
-revision 0.1.4, which reads the worst setup path 0.15 ns slower than sign-off
-on the same parasitics. Synthesis still maps with the kit's cell Liberty.
+revision 0.1.4, which read the worst setup path 0.137 ns slower than the
+platform's copy on the same parasitics (layout C of run r11). Synthesis still maps with the kit's cell Liberty.
 
 Repair margins
 --------------

@@ -58,8 +58,9 @@ the LEF's 20). On the routed layout of r08, before its last repair, the worst ``
      - +0.46 ns
 
 With values set for each scene, the global-route estimate put the launching register's clock 0.4 ns
-later than the extraction did (1.67 against about 1.25 ns), so the estimates take the slow corner's
-values in every scene.
+later than the extraction did (1.67 against about 1.25 ns). The flow still sets values for each scene,
+the fast scenes' capacitance scaled by 0.88 / 1.12, and the margins below were measured with them; the
+late clock of that reading was not traced further.
 
 Layouts A to D
 --------------

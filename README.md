@@ -11,7 +11,9 @@ flag (STATUS bit 6) using spare cells and new wiring on Metal1 to Metal5 only.
 
 This commit is release 1.0 of revision A0 and revision A1. Its figures come from one `make signoff`
 (both revisions, `--record`) on commit d13ef94, run from a fresh clone with an empty build folder and
-HOME (record r12); the commits after d13ef94 change documents and run records only. The chip team's
+HOME (record r12). The commits after d13ef94 change documents, run records and the pending list, and
+one tidies `make signoff` and the final slack report without changing what they do (the rebuilt layouts
+were compared with r12's). The chip team's
 hand-off is described in `doc/integration.rst`.
 
 ![routed layout](runs/img/r12_routed.png)
@@ -46,7 +48,9 @@ Every figure is from record r12 unless the row names another run.
 
 Release 1.0: `make signoff` on commit d13ef94, from a fresh clone, gave SIGNOFF PASS for `cwe` (A0) and
 for `cwe_a1` (A1) at the same limits, and every own check of both revisions passed (record r12). The A1
-frozen check held A1 to the A0 layout of the same run. `signoff/pending` is empty and not present.
+frozen check held A1 to the A0 layout of the same run. `signoff/pending`, added after that run, lists two
+project misses under keys of the project's own: the undecided mutant proofs and the flow's setup slack
+reading more than 50 ps from sign-off's. No check of the sign-off command is pending.
 
 Closed: the specification, the RTL of every unit (frozen at commit b515711), the reference model and the
 testbench (nine runs for A0 and eleven for A1, 100% of lines and 99.7% of branches, 29 of 30 and 18 of 20
