@@ -48,7 +48,7 @@ Every figure is from record r12 unless the row names another run.
 
 Release 1.0: `make signoff` on commit d13ef94, from a fresh clone, gave SIGNOFF PASS for `cwe` (A0) and
 for `cwe_a1` (A1) at the same limits, and every own check of both revisions passed (record r12). The A1
-frozen check held A1 to the A0 layout of the same run. `signoff/pending`, added after that run, lists two
+frozen check held A1 to the A0 layout of the same run. `tb/pending`, added after that run, lists two
 project misses under keys of the project's own: the undecided mutant proofs and the flow's setup slack
 reading more than 50 ps from sign-off's. No check of the sign-off command is pending.
 
