@@ -6,7 +6,12 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 file mkdir $out
 
 # libraries, the SRAM last because the first sets the units
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Release 1.0 maps with the kit's cell Liberty; B0 names the copy that its layout and sign-off read.
+set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+if {[info exists ::env(SYNTH_CELL_LIB)] && $::env(SYNTH_CELL_LIB) ne ""} {
+    set cell_lib $::env(SYNTH_CELL_LIB)
+}
+read_liberty $cell_lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
@@ -36,7 +41,11 @@ if {$defines ne "-"} {
 read_rtl {*}$read_options $sources
 
 set_reset_inputs {rst_n hresetn}
-read_sdc -read_dir /opt/signoff constraints/cwe_func.sdc
+set sdc_file constraints/cwe_func.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+    set sdc_file $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # The clock gates are instantiated in cwe_clock_gate as u_cell. One whose enable is constant in some
 # configuration would otherwise become a plain wire, and the capture register needs every gate in A1.

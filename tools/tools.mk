@@ -21,8 +21,9 @@ LINT_MODELS := tools/lint_cells.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64
 lint_rtl = gatesyn lint --rules chip --top $(TOP) -I rtl --empty-blackboxes $(addprefix --ours ,$(LINT_MODELS)) \
 	$(RTL_FILES) > $(1) 2>&1 || { cat $(1); exit 1; }
 
-# $(call synthesize,OUT_DIR,DEFINES), DEFINES as name=value,name=value or -
-synthesize = gatesyn tools/synth.tcl $(1) $(2) $(RTL_FILES) > $(1)/synth.log 2>&1 || { tail -n 40 $(1)/synth.log; exit 1; }
+# $(call synthesize,OUT_DIR,DEFINES), DEFINES as name=value,name=value or -; SYNTH_SDC and SYNTH_CELL_LIB
+# name another revision's constraints and cell Liberty
+synthesize = SYNTH_SDC=$(SYNTH_SDC) SYNTH_CELL_LIB=$(SYNTH_CELL_LIB) gatesyn tools/synth.tcl $(1) $(2) $(RTL_FILES) > $(1)/synth.log 2>&1 || { tail -n 40 $(1)/synth.log; exit 1; }
 
 # $(call simulate,LOG,PLUSARGS,SEED)
 simulate = poppy sim --top $(BENCH_TOP) -I rtl -I tb $(BENCH_DEFINES) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
