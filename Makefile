@@ -62,8 +62,10 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.sha256
 SYNTH_DIR ?= build/synth
 SYNTH_DEFINES := $(if $(MAC_COUNT),CWE_MAC_COUNT=$(MAC_COUNT),-)
 SYNTH_NETLIST := $(SYNTH_DIR)/cwe_synth.v
+SYNTH_SDC ?=
+SYNTH_CELL_LIB ?=
 synth: $(SYNTH_NETLIST)
-$(eval $(call stamp,$(SYNTH_DIR)/inputs.sha256,$(RTL_FILES) $(RTL_INCLUDES) $(SDC_FILES) tools/synth.tcl,$(SYNTH_DEFINES) $(TOOL_VERSIONS)))
+$(eval $(call stamp,$(SYNTH_DIR)/inputs.sha256,$(RTL_FILES) $(RTL_INCLUDES) $(SDC_FILES) $(SYNTH_CELL_LIB) tools/synth.tcl,$(SYNTH_DEFINES) $(TOOL_VERSIONS)))
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call synthesize,$(SYNTH_DIR),$(SYNTH_DEFINES))
 
@@ -71,14 +73,16 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 include flow/flow.mk
 include flow/views.mk
 include eco/a1.mk
+include b0/b0.mk
 
 # the flow through placement, held to the constraints, macro rules and supply connections
-ci-flow: build/ci/flow_checks.passed
-$(eval $(call stamp,build/ci/inputs.sha256,$(PLACED_DESIGN) $(SDC_FILES) tools/flow_checks.tcl,$(LEGAL_PLACEMENT) $(TOOL_VERSIONS)))
-build/ci/flow_checks.passed: build/ci/inputs.sha256
+CI_DIR ?= build/ci
+ci-flow: $(CI_DIR)/flow_checks.passed
+$(eval $(call stamp,$(CI_DIR)/inputs.sha256,$(PLACED_DESIGN) $(SDC_FILES) tools/flow_checks.tcl,$(LEGAL_PLACEMENT) $(TOOL_VERSIONS)))
+$(CI_DIR)/flow_checks.passed: $(CI_DIR)/inputs.sha256
 	rm -f $@
-	CHECK_LEGAL=$(LEGAL_PLACEMENT) $(call flow_checks,$(PLACED_DESIGN),$(FUNC_SDC),func,build/ci/flow_checks_func.log)
-	CHECK_LEGAL=$(LEGAL_PLACEMENT) $(call flow_checks,$(PLACED_DESIGN),$(SHIFT_SDC),shift,build/ci/flow_checks_shift.log)
+	CHECK_LEGAL=$(LEGAL_PLACEMENT) $(call flow_checks,$(PLACED_DESIGN),$(FUNC_SDC),func,$(CI_DIR)/flow_checks_func.log)
+	CHECK_LEGAL=$(LEGAL_PLACEMENT) $(call flow_checks,$(PLACED_DESIGN),$(SHIFT_SDC),shift,$(CI_DIR)/flow_checks_shift.log)
 	touch $@
 
 # equivalence of the placed netlist with the RTL
@@ -88,16 +92,18 @@ $(eval $(call stamp,$(REF_DIR)/inputs.sha256,$(RTL_FILES) $(RTL_INCLUDES),$(TOOL
 $(REF_DIR)/cwe_ref.v: $(REF_DIR)/inputs.sha256
 	$(call reference,$@)
 
-equiv: build/equiv/passed
-$(eval $(call stamp,build/equiv/inputs.sha256,build/ref/cwe_ref.v $(PLACED_NETLIST) tools/equiv.tcl,$(TOOL_VERSIONS)))
-build/equiv/passed: build/equiv/inputs.sha256 $(SYNTH_NETLIST)
+EQUIV_DIR ?= build/equiv
+equiv: $(EQUIV_DIR)/passed
+$(eval $(call stamp,$(EQUIV_DIR)/inputs.sha256,$(REF_DIR)/cwe_ref.v $(PLACED_NETLIST) tools/equiv.tcl,$(TOOL_VERSIONS)))
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 $(SYNTH_NETLIST)
 	rm -f $@
-	$(call equivalence,build/equiv/work,build/ref/cwe_ref.v,$(PLACED_NETLIST),$(SYNTH_DIR)/stages)
+	$(call equivalence,$(EQUIV_DIR)/work,$(REF_DIR)/cwe_ref.v,$(PLACED_NETLIST),$(SYNTH_DIR)/stages)
 	touch $@
 
 # constraints and taps of the placed design, by the sign-off command
+EARLY_OUT ?= build/signoff-early
 early: $(PLACED_DESIGN)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DESIGN) --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DESIGN) --out $(EARLY_OUT)
 
 # the testbench at the other correlator widths, which synthesis also accepts
 .PHONY: bench-widths

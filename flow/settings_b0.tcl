@@ -1,0 +1,7 @@
+# revision B0: the A1 function at 160 MHz in the A0 outline
+
+# floorplan
+# The outline is A0's, so placed utilization follows from the netlist. The trial synthesis for 6.25 ns
+# placed at 48.64%, and the band is one point either side of it.
+set utilization_min 0.476
+set utilization_max 0.496
