@@ -26,3 +26,19 @@ proc repair_extracted {setup_margin hold_margin rounds route_args} {
         -extract_args [list -exact -ext_model_file [dict get $corner_rules fast]] \
         -route_args $route_args
 }
+
+# The hold round above reads slow-corner setup on the fast corner's wires. This order repairs hold on the
+# fast corner's extraction with setup left out of its choices, and then setup again on the slow corner's,
+# so that setup is only ever judged on slow-corner wires.
+proc repair_extracted_by_corner {setup_margin hold_margin rounds route_args} {
+    global corner_rules repair_slew_margin repair_cap_margin
+    set slow [list -exact -ext_model_file [dict get $corner_rules slow]]
+    set fast [list -exact -ext_model_file [dict get $corner_rules fast]]
+    repair_routed_timing -rounds $rounds -setup_margin $setup_margin -skip_hold -extract_args $slow \
+        -design_args [list -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin] \
+        -route_args $route_args
+    repair_routed_timing -rounds $rounds -hold_margin $hold_margin -skip_design -extract_args $fast \
+        -hold_args {-allow_setup_violations} -route_args $route_args
+    repair_routed_timing -rounds $rounds -setup_margin $setup_margin -skip_hold -skip_design -extract_args $slow \
+        -route_args $route_args
+}

@@ -45,7 +45,7 @@ set sdc_file constraints/cwe_func.sdc
 if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
     set sdc_file $::env(SYNTH_SDC)
 }
-read_sdc -read_dir /opt/signoff $sdc_file
+read_sdc -read_dir /opt/signoff -read_dir constraints $sdc_file
 
 # The clock gates are instantiated in cwe_clock_gate as u_cell. One whose enable is constant in some
 # configuration would otherwise become a plain wire, and the capture register needs every gate in A1.
