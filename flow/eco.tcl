@@ -27,9 +27,13 @@ detailed_placement
 global_route -end_incremental
 
 # setup and hold on extracted wires, the changed nets routed again
-repair_extracted $eco_setup_margin $eco_hold_margin $eco_rounds \
-    [list -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
-        -output_drc $out/12_eco_drc.rpt {*}$route_options]
+set eco_route_args [list -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
+    -output_drc $out/12_eco_drc.rpt {*}$route_options]
+if {$eco_setup_after_hold} {
+    repair_extracted_by_corner $eco_setup_margin $eco_hold_margin $eco_rounds $eco_route_args
+} else {
+    repair_extracted $eco_setup_margin $eco_hold_margin $eco_rounds $eco_route_args
+}
 
 # fill again
 filler_placement $fill_cells

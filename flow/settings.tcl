@@ -150,6 +150,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_rounds 3
 set eco_setup_margin 0.32
 set eco_hold_margin 0.02
+set eco_setup_after_hold 0
 
 # settings of another revision, which replace those above
 if {[info exists ::env(PNR_REVISION_SETTINGS)] && $::env(PNR_REVISION_SETTINGS) ne ""} {

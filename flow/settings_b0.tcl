@@ -5,3 +5,6 @@
 # placed at 48.64%, and the band is one point either side of it.
 set utilization_min 0.476
 set utilization_max 0.496
+
+# repair of the routed layout
+set eco_setup_after_hold 1
