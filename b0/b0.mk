@@ -3,7 +3,8 @@
 # make of its own with the B0 design description, constraints, settings and folders, so that no A0 or A1
 # stamp moves.
 
-.PHONY: b0-rtl b0-lint b0-bench b0-synth b0-place b0-layout b0-views b0-ci-signoff b0-early b0-signoff b0-own-checks
+.PHONY: b0-rtl b0-lint b0-bench b0-synth b0-place b0-layout b0-views b0-ci-signoff b0-early b0-signoff b0-own-checks \
+	b0-bench-cases
 
 B0_DIR := build/b0
 B0_JSON := b0/cwe_b0.json
@@ -29,7 +30,7 @@ $(B0_DIR)/src/applied: $(B0_DIR)/src.inputs
 	for patch in $(B0_PATCHES); do patch -s -p1 -d $(B0_DIR)/src < $$patch || exit 1; done
 	touch $@
 
-b0-lint b0-bench b0-synth: b0-rtl
+b0-lint b0-bench b0-synth b0-bench-cases: b0-rtl
 	$(B0_MAKE) $(patsubst b0-%,%,$@)
 
 # the layout through detailed placement, the whole layout and its views
@@ -68,3 +69,5 @@ b0-own-checks: b0-layout
 ifdef B0_BUILD
 $(eval $(call revision_views,$(VIEWS_DIR)/b0,$(PNR_DIR)))
 endif
+
+include b0/checks.mk

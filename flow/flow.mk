@@ -128,6 +128,7 @@ $(PNR_DIR)/layout_clocks.png: $(PNR_DIR)/final.def flow/picture.tcl
 # floorplan and scan targets of the placed design
 check-floorplan: $(PLACED_DESIGN)
 	python3 scripts/check_floorplan.py --def $(PLACED_DESIGN) --settings flow/settings.tcl \
+	  $(if $(PNR_REVISION_SETTINGS),--settings $(PNR_REVISION_SETTINGS)) \
 	  --chains $(PNR_DIR)/scan_chains.csv --spares $(PNR_DIR)/spares.csv
 
 # sram clocks against their read flip-flops, on the parasitics of the last sign-off timing run

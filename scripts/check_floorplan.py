@@ -177,7 +177,8 @@ def bus_names(pattern):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="flow settings; given again, a later file replaces the values of an earlier one")
     parser.add_argument("--chains", help="chain map written by the stitch stage")
     parser.add_argument("--spares", help="spare map written by the spare stage")
     args = parser.parse_args()
@@ -192,7 +193,12 @@ def main():
         print(f"check_floorplan: {text}")
 
     try:
-        settings = read_settings(args.settings)
+        settings = {}
+        for path in args.settings:
+            values = read_settings(path)
+            if not values:
+                raise Unreadable(f"{path} sets nothing")
+            settings.update(values)
         needed = ["utilization_min", "utilization_max", "macro_keepout", "macro_slots", "pin_groups",
                   "signal_layer_min", "signal_layer_max", "scan_chain_count", "scan_sync_patterns", "sram_cell",
                   "cell_lef", "sram_lef", "south_band_fraction", "north_band_fraction", "snapshot_end_fraction",
@@ -209,6 +215,8 @@ def main():
         print(f"check_floorplan: cannot read the inputs: {error}")
         return 2
 
+    if len(args.settings) > 1:
+        note(f"settings {', then '.join(args.settings)}")
     components = design["components"]
     unknown = sorted({component["master"] for component in components.values()} - set(lef))
     if unknown:
