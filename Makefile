@@ -74,6 +74,7 @@ include flow/flow.mk
 include flow/views.mk
 include eco/a1.mk
 include b0/b0.mk
+include tests/bench_cases.mk
 
 # the flow through placement, held to the constraints, macro rules and supply connections
 CI_DIR ?= build/ci
@@ -164,7 +165,8 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
 
-CI_STEPS := ci-signoff ci-flow equiv early check-floorplan a1-ci-signoff
+CI_STEPS := ci-signoff ci-flow equiv early check-floorplan bench-cases dropin-bad-cases a1-ci-signoff \
+	b0-ci-signoff b0-ci-flow b0-equiv b0-early b0-check-floorplan b0-bench-cases
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
