@@ -25,6 +25,7 @@ SHIFT_SDC := constraints/cwe_shift.sdc
 SIGNOFF_CONFIG := signoff/cwe.toml
 
 include tools/tools.mk
+include tests/mutants.mk
 
 # A stage reruns when the content of its inputs or its settings change, not when a file is only touched:
 # its stamp holds their hashes and is rewritten only when they differ.
@@ -180,25 +181,28 @@ ci:
 views: $(VIEW_FILES)
 	@test -n "$(VIEW_FILES)" || { echo "views: the layout flow names no hand-off views (VIEW_FILES)"; exit 1; }
 
-# The whole sign-off of both revisions: A0, then A1 by its change script on A0's routed database, each by the
-# sign-off command and then the project's own checks. Both layouts and their views are built first, and the
-# two runs of the sign-off command then go side by side, each with its log beside its report. They are
-# called directly, not as make targets, because two makes at once would both rewrite the stamps of the
-# stages that they share. Every step runs, and the target fails if any step failed.
+# The whole sign-off of the three revisions: A0, A1 by its change script on A0's routed database, and B0,
+# each by the sign-off command and then the project's own checks. Every layout and its views are built
+# first, and the three runs of the sign-off command then go side by side, each with its log beside its
+# report. They are called directly, not as make targets, because makes at once would rewrite the stamps
+# of the stages that they share. Every step runs, and the target fails if any step failed.
 SIGNOFF_OUT := build/signoff/cwe
 SIGNOFF_FLAGS ?=
 SIGNOFF_A0 = signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 SIGNOFF_A1 = signoff run $(A1_SIGNOFF_CONFIG) --out $(A1_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-SIGNOFF_CHECKS := own-checks-a0 own-checks-a1
+SIGNOFF_B0 = signoff run $(B0_SIGNOFF_CONFIG) --out $(B0_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+SIGNOFF_CHECKS := own-checks-a0 own-checks-a1 own-checks-b0
 .PHONY: $(SIGNOFF_CHECKS)
 signoff:
-	@echo "signoff: both layouts and their views"; \
-	$(MAKE) --no-print-directory layout views a1-layout a1-synth a1-eco-netlist || { echo "signoff: the build failed"; exit 1; }; \
+	@echo "signoff: every layout and its views"; \
+	$(MAKE) --no-print-directory layout views a1-layout a1-synth a1-eco-netlist b0-layout b0-views \
+	  || { echo "signoff: the build failed"; exit 1; }; \
 	mkdir -p build/signoff; passed=0; failed=0; \
-	echo "signoff: cwe and cwe_a1 side by side, logs in build/signoff"; \
+	echo "signoff: cwe, cwe_a1 and cwe_b0 side by side, logs in build/signoff"; \
 	$(SIGNOFF_A0) > build/signoff/cwe.log 2>&1 & a0=$$!; \
 	$(SIGNOFF_A1) > build/signoff/cwe_a1.log 2>&1 & a1=$$!; \
-	for run in "cwe $$a0" "cwe_a1 $$a1"; do \
+	$(SIGNOFF_B0) > build/signoff/cwe_b0.log 2>&1 & b0=$$!; \
+	for run in "cwe $$a0" "cwe_a1 $$a1" "cwe_b0 $$b0"; do \
 	  set -- $$run; \
 	  if wait $$2; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$1 failed"; fi; \
 	  grep -E "^(PASS|FAIL|N/A|SIGNOFF)" build/signoff/$$1.log; \
@@ -225,6 +229,13 @@ signoff-a1: a1-layout a1-synth a1-eco-netlist a1-views
 	$(SIGNOFF_A1)
 
 own-checks-a1: a1-own-checks
+
+own-checks-b0: b0-own-checks
+	$(MAKE) --no-print-directory b0-dropin
+	$(MAKE) --no-print-directory b0-bench-cases
+
+signoff-b0: b0-layout b0-views
+	$(SIGNOFF_B0)
 
 clean:
 	rm -rf build/rtl build/bench build/synth build/ref build/equiv build/ci build/signoff-ci build/signoff-early $(PNR_DIR) build/a1 build/signoff-ci-a1 $(VIEWS_DIR) $(RULES_DIR)

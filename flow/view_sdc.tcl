@@ -3,7 +3,8 @@ source [file join [file dirname [info script]] settings.tcl]
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
 set views $::env(VIEW_OUT)
-set mode_sdc [file normalize [file join [file dirname [info script]] .. constraints ${top}_$mode.sdc]]
+set source_sdc [expr {$mode eq "func" ? $::env(PNR_SDC) : $::env(PNR_SHIFT_SDC)}]
+set mode_sdc [file normalize $source_sdc]
 
 foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
@@ -23,8 +24,8 @@ proc flatten {path} {
     close $input
     set text ""
     foreach line $lines {
-        if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] ([^\]\s]+)\]\s*$} $line -> name]} {
-            append text "# from $name\n" [flatten [file join [file dirname $path] $name]]
+        if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] ((?:\.\. )*)([^\]\s]+)\]\s*$} $line -> up name]} {
+            append text "# from $name\n" [flatten [file join [file dirname $path] {*}$up $name]]
         } elseif {[regexp {^\s*source\s+/opt/signoff/sdc\.tcl\s*$} $line]} {
             continue
         } elseif {[regexp {(^|[;\[])\s*source\s} $line]} {
@@ -132,5 +133,5 @@ foreach line [split $text \n] {
 }
 
 set output [open $views/${top}_${mode}_$corner.sdc w]
-puts -nonewline $output "# written by flow/view_sdc.tcl from constraints/${top}_$mode.sdc\n\n$text"
+puts -nonewline $output "# written by flow/view_sdc.tcl from $source_sdc\n\n$text"
 close $output

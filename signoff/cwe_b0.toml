@@ -21,5 +21,5 @@ sdc = ["constraints/b0/cwe_b0_shift.sdc"]
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.result_sat"]
-to = ["u_ahb_regs.sat_status", "ahb_hrdata"]
+to = ["u_ahb_regs.sat_status"]
 reason = "the carried saturation bit is held with the result register from the request until the acknowledge and read under the synchronized request"

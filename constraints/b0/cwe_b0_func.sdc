@@ -4,8 +4,7 @@ set hclk_period 10.0
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period $hclk_period [get_ports hclk]
 
-set shared [file join [file dirname [info script]] ..]
-source [file join $shared cwe_clocks.sdc]
+source [file join [file dirname [info script]] .. cwe_clocks.sdc]
 
 # functional mode: no shift, reset synchronizers and SRAMs in use
 set_case_analysis 0 [get_ports scan_en]
@@ -16,8 +15,8 @@ source /opt/signoff/sdc.tcl
 set sample_edge [at_mean_arrival clk]
 set fabric_edge [at_mean_arrival hclk]
 
-source [file join $shared cwe_resets.sdc]
-source [file join $shared cwe_sample_ports.sdc]
-source [file join $shared cwe_ahb_ports.sdc]
-source [file join $shared cwe_scan_ports.sdc]
-source [file join $shared cwe_crossings.sdc]
+source [file join [file dirname [info script]] .. cwe_resets.sdc]
+source [file join [file dirname [info script]] .. cwe_sample_ports.sdc]
+source [file join [file dirname [info script]] .. cwe_ahb_ports.sdc]
+source [file join [file dirname [info script]] .. cwe_scan_ports.sdc]
+source [file join [file dirname [info script]] .. cwe_crossings.sdc]
