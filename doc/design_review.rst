@@ -165,3 +165,158 @@ The schedule in the specification brings the latency at delay 0 to 14
 cycles. The rule that no chain mixes the two clocks makes the ``hclk`` chain
 shorter than the others, and the seven ``clk`` chains come to about 745
 flip-flops.
+
+Revision B0
+===========
+
+Revision B0 changes the architecture, so it was reviewed in the same way. The
+B0 plan and then the Revision B0 section of the Culion-CWE specification were
+each reviewed by a reader with no part in them, who had only the requirements,
+the plan and the B0 limits, and for the second review also the specification
+and the interface. Findings B1 to B5 come from the plan and B6 to B10 from the
+specification. The fix of B10 belongs to the Culion-CWE interface, and every
+other fix is part of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - B1
+     - The plan let the output sum take one more stage, because the latency
+       limit of 17 cycles leaves room for it. The locked reference model
+       expects each output at E14, so an output presented at E15 fails the
+       locked testbench although the limit would accept it.
+     - high
+     - No stage is added to the rotators or the output sum, and outputs stay
+       at E14. The combiner is closed by placing the rotators and the sum in
+       the spine and the output register at the east end. A change that moves
+       an observed cycle is a schedule change and is reviewed with its
+       specification and model change before any RTL.
+     - the locked testbench on the B0 RTL, synthesized and routed netlists
+       (sign-off bench and gatesim of cwe_b0, run r15): latency 14 at delay 0,
+       every output at its due edge
+   * - B2
+     - The plan put the covariance write back 5 cycles after the read and
+       took the end of the pass from CV0 and CV1 alone. CV2 and CV3 read one
+       cycle later, so their last write falls at pass cycle 72, outside the
+       72-cycle window. The scale could then be taken without R(15, 15), so
+       that a source on lane 15 alone reads as EMPTY, and consecutive passes
+       were expected to lose the writes of entries 134 and 135.
+     - high
+     - The spacing from the read address to the write back stays 3 cycles, so
+       the last write of CV2 and CV3 falls at pass cycle 70. The products are
+       formed from the operand register ahead of the read, and only the
+       accumulate lies between the read flip-flops and the write data.
+     - ``+test=lane15`` of the bench patch tests/cases/b0_bench.patch (make
+       bench-cases on B0), which fails on a copy with R(15,15) left out of the
+       largest diagonal
+   * - B3
+     - The plan expected the 144 cycles of two windows to absorb one more
+       power-iteration stage. A product takes 141 cycles in the RTL and its
+       loop has no idle cycle, so with one more stage each product after the
+       first would multiply entry (0, 0) by the previous w\ :sub:`0`.
+     - medium
+     - One more stage needs a 142-cycle product (last slot 141). ``pi_done``
+       then comes 142 I + 4 cycles after the boundary at which the iteration
+       starts, 4,548 cycles at I = 32, which lies within the bound of
+       144 I + 64 cycles (4,672) and the 4,680 cycles before B'.
+     - ``+test=iterations`` of the same patch at ITER 1, 2 and 32, and
+       ``+test=lengths``
+   * - B4
+     - The schedule is counted in cycles, so the longest integration of
+       16,384 passes of 72 cycles takes 7.37 ms at 6.25 ns, while the
+       specification gave 8.67 ms.
+     - low
+     - The Revision B0 section gives 7.37 ms at 6.25 ns against 8.67 ms at
+       136 MHz. INT_LEN keeps its 14 bits.
+     - this specification's Revision B0 section, and the bench's INT_LEN width
+       readback in ``+test=ahb``
+   * - B5
+     - The functional constraints named by the sign-off settings common to
+       every revision set a ``clk`` period of 7.3529 ns, from which the bound
+       on the crossings from ``hclk`` to ``clk`` and the scan budgets in
+       ``func`` also follow. A B0
+       configuration that read them would time B0 at 136 MHz against limits
+       that state 6.25 ns.
+     - low
+     - B0 has its own mode constraints and sign-off settings. Its functional
+       mode sets 6.25 ns, so the crossing bound and the bound on ``rst_n`` are
+       6.25 ns, and its shift mode reads that of A0 unchanged. The files of A0
+       and A1 stay as released.
+     - ``signoff run`` of cwe_b0 reports a 6.25 ns period and its crossing
+       bound (run r15)
+   * - B6
+     - The SRAM read path is budgeted from the Liberty at 0.06 ns of clock
+       slew, 6.01 ns of the 6.25 ns period, and the SRAM clock's lead is said
+       to add to the 0.24 ns left. Two routed layouts of the block read less.
+       In run r08 the read path kept 1.09 ns at 136 MHz with leads of 0.10 to
+       0.20 ns, where that budget predicts at least 1.44 ns, so the same
+       layout would be 0.013 ns short at 6.25 ns. Run r12 kept 1.317 ns
+       against at least 1.39 ns predicted, which leaves 0.21 ns.
+     - medium
+     - The class is budgeted from the routed paths (0.21 ns on run r12) and
+       is stated to bind B0. Every SRAM clock pin of the routed layout is
+       held no later than its earliest read flip-flop at the slow and the
+       fast corner. No slew bound tighter than the sign-off clock checks is
+       set, and run r15 read 0.244 ns at the clock pin of ``u_dl2`` at the
+       slow corner.
+     - run r15 (worst setup path is this class at +0.171 ns) and ``make
+       check-sram-clocks`` on the B0 layout
+   * - B7
+     - The Revision B0 section holds what the ports, the readback and the
+       reference model see to A1 cycle for cycle, and calls a change that moves
+       such a cycle a schedule change. It still leaves room for one more
+       power-iteration stage with 142-cycle products, which sets ``pi_done`` I
+       cycles later than A1. At I = 32 the shadow load, the result load and
+       DONE come 32 cycles later and the swap moves by four frames, so four
+       outputs are formed with the old weights where A1 uses the new ones.
+     - medium
+     - The section states that the end of the power iteration (``pi_done``, the
+       swap, the result load and DONE) is held only within the bound of 144 I +
+       64 cycles from the boundary at which the iteration starts. A B0 with
+       142-cycle products then swaps and posts its result up to I cycles later
+       than A1, and every other observed cycle stays as in A1.
+     - this specification
+   * - B8
+     - The Revision B0 section allows one more stage anywhere between the read
+       data and the vector register, at the cost of a 142-cycle product. A
+       stage inside the accumulate is not such a delay. Row 0 adds its 16 row
+       terms into y\ :sub:`0` on 16 consecutive cycles, and with a register
+       added in the accumulate loop each term is added to the value of two
+       cycles before, so y\ :sub:`0` ends with 8 of the 16 terms at any product
+       length.
+     - medium
+     - The room is limited to a stage ahead of the accumulators (read data,
+       scaling and multipliers) or between the accumulators and the vector
+       register. A stage in the one-cycle accumulate of y is a schedule change.
+     - this specification
+   * - B9
+     - The Revision B0 section gives two consequences of a 5-cycle write back
+       that the pass schedule does not produce. The last writes of CV2 and CV3
+       would fall at cycle 72, which is cycle 0 of the next window, where these
+       banks are idle because they read on odd cycles, and an iteration that
+       starts in that cycle reads CV0 first. No access meets the writes of
+       entries 134 and 135, and whether the scale lacks R(15, 15) depends on
+       the cycle in which the iteration samples ``max_diag``, which is not
+       stated.
+     - low
+     - The section keeps the 3-cycle spacing because a pass must end within its
+       window, and it states the cycle in which the iteration takes
+       ``max_diag``. The claimed loss of the writes of entries 134 and 135 is
+       removed.
+     - this specification
+   * - B10
+     - The Revision B0 section refers to the Culion-CWE interface for the ports
+       and registers of B0, but that document gives ``clk`` as 7.3529 ns (136
+       MHz) and names only A0 and A1 for STATUS bit 6 and the clip skip. A
+       testbench or gate-level run set up from it clocks B0 at 7.3529 ns, and
+       so passes a netlist that misses 6.25 ns by up to 1.1 ns.
+     - low
+     - The interface gives the ``clk`` period of B0 (6.25 ns, 160 MHz) and
+       names B0 with A1 wherever B0 behaves as A1.
+     - the Culion-CWE interface document

@@ -12,10 +12,11 @@ covariance by power iteration and combines the aligned streams with the
 conjugate of the eigenvector into one complex output. The output therefore
 follows the stronger of the sources that the subarray sees.
 
-A snapshot of 16 complex 8-bit samples arrives every 8 cycles of the 136 MHz
-sample clock (17 Msps), and one 16-bit complex output leaves every 8 cycles.
-The covariance is accumulated over up to 16,384 passes (8.7 ms), after which
-up to 32 matrix-vector products give the new weights. The weights swap in
+A snapshot of 16 complex 8-bit samples arrives every 8 cycles of the sample
+clock, and one 16-bit complex output leaves every 8 cycles. The sample clock
+runs at 136 MHz (17 Msps) in A0 and A1 and at 160 MHz (20 Msps) in B0. The
+covariance is accumulated over up to 16,384 passes (8.7 ms at 136 MHz), after
+which up to 32 matrix-vector products give the new weights. The weights swap in
 between two outputs. Configuration and results are reached through a 32-bit
 AHB-Lite slave on a 100 MHz fabric clock that is asynchronous to the sample
 clock.
@@ -24,7 +25,10 @@ The block is one flat layout in IHP SG13G2 with about 32,000 cells and eight
 RM_IHPSG13_1P_64x64_c2_bm_bist SRAMs. Revision A0 is the base layout with
 spare cells. Revision A1 is a metal-only respin of A0 with two changes, for
 which A0 carries the provisions described in `Provisions for revision A1`_.
-The ports and registers are specified in the Culion-CWE interface document.
+Revision B0 is a full-layer revision for 160 MHz that carries the A1 function
+in its RTL and keeps the outline, pins and supply straps of A0, as described
+in `Revision B0`_. The ports and registers are specified in the Culion-CWE
+interface document.
 
 Size parameter
 --------------
@@ -96,10 +100,10 @@ The wrapper ties the BIST inputs low and ``A_DLY`` and ``A_BM`` high, and
 drives ``A_MEN`` with the enable ANDed with the inverse of ``test_mode``. Its
 read data is registered in 64 flip-flops placed next to the macro pins, with
 no logic between pin and flip-flop, because the access time is 5.15 to
-5.35 ns at the slow corner against a 7.353 ns period. These flip-flops have
-no reset and load every cycle. A read whose address is presented in cycle c
-(and sampled by the macro at the end of cycle c) is in the wrapper's read data
-during cycle c + 2.
+5.35 ns at the slow corner against a 7.353 ns period (6.25 ns in B0). These
+flip-flops have no reset and load every cycle. A read whose address is
+presented in cycle c (and sampled by the macro at the end of cycle c) is in the
+wrapper's read data during cycle c + 2.
 
 Schedules
 =========
@@ -301,7 +305,7 @@ The iteration ends within 144 I + 64 cycles, and 2I + 1 windows last at least
 72(2I + 1) = 144 I + 72 cycles, so it always ends before B'. The correlator
 is idle while the iteration runs, and the two never use a bank in the same
 cycle. At L = 16,384 an integration captures 16,384 windows of 72 cycles,
-8.67 ms.
+8.67 ms at 136 MHz and 7.37 ms at 160 MHz.
 
 An integration starts at the next boundary when CTRL.ENABLE is in effect and
 no integration or iteration is in progress. Two events abandon an integration
@@ -701,8 +705,8 @@ The outline is frozen with the RTL at these 280 rows. With the die margins of
 between 2,300,000 and 2,310,000 um\ :sup:`2`. The floorplan script no longer
 sizes the core. It prints the placed utilization that the netlist gives in the
 frozen core (48.49% for the netlist of run r03) and stops when that leaves
-47.5% to 49.5%, so a netlist that has grown or shrunk is caught before
-placement.
+47.5% to 49.5% (47.9% to 49.9% in B0), so a netlist that has grown or shrunk
+is caught before placement.
 
 SRAM strips
 -----------
@@ -754,8 +758,10 @@ edge that faces open core.
 Sizes
 -----
 
-The spine is the core width less two strips, 2,116.8 - 2 x 784.48 = 547.5
-um. It gives about 1,140 vertical tracks on each of Metal2 and Metal4 at
+The spine is the core width less two strips. The east strips stand on the
+0.48 um site grid, 0.32 um inside the east core edge, so the spine is
+2,116.8 - 2 x 784.48 - 0.32 = 547.5 um, the width that the floorplan prints.
+It gives about 1,140 vertical tracks on each of Metal2 and Metal4 at
 0.48 um, and the operand crossbar, the capture registers and the north-south
 routes of every band use about half of them at the strip rows.
 
@@ -823,7 +829,7 @@ Clocking
      - setup uncertainty
      - hold uncertainty
    * - ``clk``
-     - 7.3529 ns (136 MHz)
+     - 7.3529 ns (136 MHz), 6.25 ns (160 MHz) in B0
      - 40 ns
      - 0.22 ns
      - 0.05 ns
@@ -874,9 +880,10 @@ the fast corner.
 
 The ``hclk`` tree starts at its pin at the east end. It feeds the AHB front
 end there and reaches the register file and transfer registers in the spine
-through the gap under DL2. The capture and operand registers each load 512
-flip-flops on one enable through clock gates, which are placed with their
-flip-flops.
+through the gap under DL2. The capture and operand registers hold K x 256
+flip-flops each, 256 at MAC_COUNT 2. The capture register loads through one
+clock gate per slot and lane, and the operand register through gates on one
+enable. The gates are placed with their flip-flops.
 
 Timing closure
 ==============
@@ -944,7 +951,9 @@ matches the technology LEF's 20 ohm a cut.
 
 The layout stages read the platform's cell Liberty rather than the kit's
 revision 0.1.4, which read the worst setup path 0.137 ns slower than the
-platform's copy on the same parasitics (layout C of run r11). Synthesis still maps with the kit's cell Liberty.
+platform's copy on the same parasitics (layout C of run r11). Synthesis of A0
+and A1 still maps with the kit's cell Liberty, and B0 synthesizes with the
+platform's copy.
 
 Repair margins
 --------------
@@ -1012,10 +1021,10 @@ r11 the same reading gives a wider spread for setup than on layout B, and the
 flow still ends with 1.01 ns of setup slack, because stage 12 repairs on the
 extraction.
 
-Slew is repaired to 40% below the Liberty limit of 2.507 ns, that is to about
-1.0 ns or 14% of the ``clk`` period. The worst setup paths of run r08 and of
-layout B ran through drive-1 cells whose long wires gave slews of 0.9 to
-1.3 ns. Such a stage met the repair margin, but cost up to 1 ns of delay.
+Slew is repaired to 40% of the Liberty limit of 2.507 ns (a margin of 60%),
+that is to about 1.0 ns or 14% of the ``clk`` period. The worst setup paths of
+run r08 and of layout B ran through drive-1 cells whose long wires gave slews
+of 0.9 to 1.3 ns. Such a stage met the repair margin, but cost up to 1 ns of delay.
 
 Flow against sign-off
 ---------------------
@@ -1164,9 +1173,9 @@ Clip skip
   counter, the filled flags, the zeroing of unfilled slots and the single
   ``accept`` net, kept through synthesis. A1 ANDs ``accept`` with the inverse
   of ``aligned_clip`` using one to three spare gates, which changes which of
-  the 2 x 256 capture flip-flops load in each frame. The per-slot clock-gate
-  enables are not touched. The change waits on the approval of the clip flag's
-  timing by the owner of the down-converter.
+  the K x 256 capture flip-flops (256 at MAC_COUNT 2) load in each frame.
+  The per-slot clock-gate enables are not touched. The change waits on the
+  approval of the clip flag's timing by the owner of the down-converter.
 
 Output saturation
   In A1, STATUS bit 6 (SAT) is a sticky bit in the AHB domain. The sample
@@ -1257,8 +1266,515 @@ r09 and r12). The
 flow writes the used spares, with each one's distance from the net that it
 joins, beside the A1 spare-cell map.
 
+Revision B0
+===========
+
+Revision B0 is the 160 MHz speed grade of the block. It is a full-layer
+revision whose RTL carries the A1 function, the clip skip and STATUS bit 6
+(SAT) of `Provisions for revision A1`_, and whose sample clock ``clk`` runs at
+6.25 ns. At one snapshot in 8 cycles the block takes 20 Msps. B0 drops into
+the place of A0 and A1 in the chip. The die is the A0 outline of 2,147.52 x
+1,073.52 um, every pin stands at the same position on the same layer and in
+the same order, and the TopMetal1 straps are those of A0, so the chip's
+TopMetal2 straps and the feed points of `Power grid`_ hold unchanged.
+
+What the ports, the registers and the reference model see in B0 stays as in
+A1, cycle for cycle. The frame, window, pass and integration schedules of
+`Schedules`_ are unchanged, outputs are loaded at E14 (latency 14 at delay 0),
+the weights swap at an E3 as described in `Combiner`_, and one output leaves
+every 8 cycles. Status and readback follow `Configuration and results`_, and
+the ports and registers are those of A1 in the Culion-CWE interface document.
+``hclk`` stays at 100 MHz and the shift at 25 MHz. The uncertainties, the 5%
+on-chip variation, the corners, the port budgets in nanoseconds, the 3% limit
+on static IR drop per rail, the spare share of at least 2% and the eight scan
+chains are those of A0. The clip skip rests on the same ``snap_clip`` timing as
+in A1, whose approval by the owner of the down-converter is still open.
+
+Times that the schedule gives in cycles shrink with the period. The longest
+integration, 16,384 passes of 72 cycles, lasts 7.37 ms at 6.25 ns against
+8.67 ms at 136 MHz, and INT_LEN keeps its 14 bits. The minimum reset length of
+`Minimum length`_ stays 40 ns, because 4 ``hclk`` cycles remain longer than 4
+``clk`` cycles.
+
+.. list-table:: Revision B0 against A0 and A1
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - A0 and A1
+     - B0
+   * - ``clk`` period in ``func``
+     - 7.3529 ns (136 MHz)
+     - 6.25 ns (160 MHz)
+   * - snapshot rate
+     - 17 Msps
+     - 20 Msps
+   * - longest integration
+     - 8.67 ms
+     - 7.37 ms
+   * - clip skip and SAT
+     - A0 has the provisions, A1 adds the function in metal
+     - in the RTL
+   * - layers
+     - A1 differs from A0 in Metal1 and above only
+     - all layers new
+   * - outline, pins, TopMetal1 straps
+     - A0
+     - as A0
+   * - sign-off level
+     - ``cwe``, ``cwe_a1``
+     - ``cwe_b0``
+   * - ``func`` constraints
+     - ``constraints/cwe_func.sdc``
+     - ``constraints/b0/cwe_b0_func.sdc``
+   * - ``shift`` constraints
+     - ``constraints/cwe_shift.sdc``
+     - ``constraints/b0/cwe_b0_shift.sdc``, which reads the A0 file
+   * - cell Liberty of synthesis
+     - the kit's, revision 0.1.4
+     - the platform's copy, revision 0.1.3
+   * - placed utilization band
+     - 47.5% to 49.5%
+     - 47.9% to 49.9%
+
+The sign-off level is ``cwe_b0``, with the mode, clock and port names of A0.
+Its configuration ``signoff/cwe_b0.toml`` includes the locked B0 limits and
+the block settings that every revision shares (``signoff/cwe_block.toml``,
+which also holds the feed points), and names its own mode constraints.
+``constraints/b0/cwe_b0_func.sdc`` sets the 6.25 ns period and reads the
+shared clock, reset, port, scan and crossing constraints, so the bound on the
+crossings from ``hclk`` to ``clk`` and the bound on ``rst_n`` are 6.25 ns, and
+the scan ports get 1.5625 ns in ``func``. ``constraints/b0/cwe_b0_shift.sdc``
+reads the A0 shift mode unchanged, because the shift clocks and budgets do
+not depend on the functional period. The constraints and sign-off settings of
+A0 and A1 stay as released.
+
+Sources
+-------
+
+``rtl/`` stays the frozen A0 RTL, and the A1 function stays the patch
+``eco/cwe_a1.patch``. ``b0/b0.mk`` makes the sources of B0 in the build
+folder as a copy of ``rtl/`` with ``eco/cwe_a1.patch`` applied and, only where
+a timing report of B0 calls for one, the B0 timing patch ``b0/cwe_b0.patch``
+applied on top. No B0 timing patch exists at present, so the B0 RTL is the A1
+RTL. A0 and A1 are rebuilt from files that B0 does not touch. The testbench
+and the reference model are not changed for B0, so every cycle that they
+observe is fixed.
+
+Timing changes
+--------------
+
+A B0 timing patch may restructure logic and move it between existing
+registers. It must not move a cycle that the ports, the register readback or
+the reference model observe, except that a reviewed change may move the end
+of the power iteration within the bound that `Integration`_ states. The table
+gives the cycles that bind such a patch and the room that each leaves.
+
+.. list-table:: Cycles that a timing patch keeps
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - unit
+     - fixed cycle
+     - room for a timing change
+   * - combiner
+     - ``out_*`` loaded at E14
+     - None. One more stage in the rotators or the output sum presents every
+       output at E15, which the reference model fails although the limit of
+       17 cycles would allow it (finding B1 of the Culion-CWE design review).
+   * - correlator
+     - write back 3 cycles after the read address, one cycle after the read
+       data is in the wrapper
+     - Only the accumulate lies between the read flip-flops and the write
+       data (B2).
+   * - power iteration
+     - ``pi_done`` 141 I + 4 cycles after the boundary at which the iteration
+       starts, which sets the swap, the result load and DONE
+     - One stage ahead of the accumulators or between the accumulators and the
+       vector register, with a 142-cycle product. It moves the end of the
+       iteration by up to I cycles within the bound of `Integration`_, and is
+       reviewed before use (B3, B7, B8). B0 has none.
+   * - capture
+     - last lane at E11, operand copy at W
+     - None. The copy of a snapshot accepted in frame 8 has no spare stage.
+
+A bank of the covariance alternates between reads and writes on consecutive
+cycles of a pass (`Covariance pass`_), so the spacing from the read address to
+the write back must be odd. At 3 cycles the last write of CV2 and CV3 falls at
+pass cycle 67 + 3 = 70 of the 72 that the shortest window gives, and the pass
+ends inside its window. ``max_diag`` takes each diagonal in the cycle in which
+that diagonal is written back, so R(15, 15), written by CV3 at cycle 70, is in
+``max_diag`` from cycle 71. The power iteration decides EMPTY and takes the
+scale s from ``max_diag`` at the edge that ends the first cycle after boundary
+B + L + 1, which is pass cycle 72 of the last pass when its window lasts 72
+cycles. At 5 cycles the last write of CV2 and CV3 would fall in that same cycle
+72, the first of the next window, and the scale would be taken without
+R(15, 15), so that a source on lane 15 alone would read as EMPTY. The spacing
+therefore stays 3 cycles, and the products are formed from the operand
+register ahead of the read.
+
+The RTL takes 141 cycles for each product (slots 0 to 140): 136 reads, one
+flush slot that completes row 15, and four idle slots in which the last row
+reaches its accumulator and the renormalized vector reaches the weight
+register. The next product
+reads the weight of entry (0, 0) in the cycle after the new vector is written,
+so the loop has no spare cycle. Counted from the window boundary at which the
+iteration starts (B + L + 1), ``pi_done`` is set 141 I + 4 cycles later, which
+is 4,516 cycles at I = 32. B0 keeps this count.
+
+A further stage can stand only ahead of the accumulators (read data, scaling
+and multipliers) or between the accumulators and the vector register. Either
+place delays the new vector by one cycle, so every product must then take
+142 cycles (last slot 141), because otherwise each product after the first
+multiplies entry (0, 0) by the old w\ :sub:`0`. A register inside the
+one-cycle accumulate of y is not such a delay. Row 0 adds its 16 row terms
+into y\ :sub:`0` on 16 consecutive cycles, and with a register in that loop
+each term is added to the value of two cycles before, so y\ :sub:`0` ends
+with 8 of its 16 terms at any product length. A stage there is a schedule
+change.
+
+With 142-cycle products ``pi_done`` is set 142 I + 4 cycles after the
+boundary, 4,548 cycles at I = 32. The shadow load, the swap, the result load
+and DONE then come up to I cycles later than in A1. At I = 32 the swap moves
+by four frames, and four outputs are formed with the old weights where A1
+already uses the new ones. The specification holds the end of the iteration
+only within the bound of 144 I + 64 cycles from that boundary that
+`Integration`_ states (4,672 at I = 32), which lies inside the 2I + 1 windows
+of at least 72 cycles before B' (4,680 cycles at I = 32). The reference model
+accepts the swap and the result load anywhere inside that bound, and every
+other observed cycle stays as in A1. A 142-cycle product therefore changes
+observed cycles within the bound, and it must be reviewed with its
+specification change before it is used. B0 uses none.
+
+Any other change that moves one of these cycles, or any other cycle that is
+seen at the ports, in the readback or by the reference model, is a schedule
+change and not a timing change. Its review, its change to this specification and its change
+to the reference model come before any RTL.
+
+Budgets at 6.25 ns
+------------------
+
+Setup is budgeted as for A0, at the slow corner (1.08 V, 125 C) with 0.22 ns of
+setup uncertainty and 5% on-chip variation. A path whose delays stay as they
+were loses 7.3529 - 6.25 = 1.103 ns of slack, so every class whose worst slack
+at 136 MHz lies below 1.103 ns needs repair in B0. After the scan swap every
+register is a scan flip-flop, whose setup is about 0.34 ns at the slow corner
+(sg13g2_sdfrbpq_1 at slews below 0.1 ns) and whose clock-to-output is about
+0.41 ns. Hold does not depend on the period and keeps the A0 budgets.
+
+The SRAM figures below are read from the kit's slow-corner Liberty of
+RM_IHPSG13_1P_64x64_c2_bm_bist. The middle column is taken at 0.06 ns of slew
+on ``A_CLK``, which the leaves of the ``clk`` tree give, at 0.11 ns of slew on
+the input and at 5 fF on ``A_DOUT`` (one read flip-flop at the pin).
+
+.. list-table:: SRAM timing at the slow corner
+   :header-rows: 1
+
+   * - arc
+     - at the slews above (ns)
+     - over the Liberty's tables (ns)
+   * - ``A_CLK`` to ``A_DOUT`` (access)
+     - 5.19 rise, 5.08 fall
+     - 5.04 to 5.46
+   * - setup of ``A_MEN`` and ``A_WEN``
+     - 0.49
+     - -0.22 to 0.97
+   * - setup of ``A_REN``
+     - 0.17
+     - -0.61 to 0.65
+   * - setup of ``A_ADDR``
+     - -0.55
+     - -1.27 to -0.07
+   * - setup of ``A_DIN``
+     - -0.75
+     - -1.10 to -0.31
+   * - hold of ``A_MEN``, ``A_WEN`` and ``A_REN``
+     - 0.33 to 0.37
+     - -0.17 to 0.94
+   * - hold of ``A_ADDR``
+     - 0.80
+     - 0.17 to 1.38
+   * - hold of ``A_DIN``
+     - 0.98
+     - 0.41 to 1.22
+
+From the Liberty alone the read path needs 5.19 x 1.05 + 0.34 + 0.22 =
+6.01 ns, which would leave 0.24 ns of the 6.25 ns period at equal clock
+arrival. Routed layouts read less than that figure. In run r08 the class kept
+1.09 ns at 136 MHz with SRAM clock leads of 0.10 to 0.20 ns, where the Liberty
+figure gives at least 1.44 ns, and in run r12 it kept 1.317 ns against at
+least 1.39 ns. The read-path budget of B0 is therefore taken from the routed
+paths. Run r12's 1.317 ns less 1.103 ns leaves 0.21 ns, and run r15, the
+first routed B0 layout, keeps +0.171 ns on this class
+(``u_correlator.u_cv0.u_macro/A_DOUT[39]`` to
+``u_correlator.u_cv0.rdata[39]``). That path is the worst setup path of B0,
+so the SRAM read class binds B0. Run r15 also reads 0.244 ns of slew on the
+``A_CLK`` pin of ``u_dl2`` at the slow corner, so the Liberty figure at
+0.06 ns of slew does not describe the routed SRAM clocks.
+
+The read flip-flops stay at the SRAM pins, and no SRAM clock pin may arrive
+later than the clock of its read flip-flops, because any lag comes straight
+off this slack. ``make check-sram-clocks`` holds that rule on the routed
+layout at the slow and fast corners, on sign-off's parasitics.
+
+At the SRAM inputs the enables must arrive within 6.25 - 0.22 - 0.49 =
+5.54 ns of the launching edge, less the SRAM clock's lead, and the address and
+write data have more time because their setup is negative. The pins that need the most hold are the ones
+with negative setup, so hold delay on the input side costs little of that
+window.
+
+.. list-table:: Setup budgets at 6.25 ns, slow corner
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - path class
+     - worst slack at 136 MHz (run r12)
+     - budget at 160 MHz
+     - how it is met
+   * - SRAM read data to read flip-flop
+     - 1.317 ns (``u_cv2``)
+     - 0.21 ns from the routed paths (run r12 less 1.103 ns). Run r15 keeps
+       +0.171 ns, the worst setup path of B0.
+     - Read flip-flops at the SRAM pins. The SRAM clock never later than its
+       read flip-flops (``make check-sram-clocks``).
+   * - SRAM inputs (address, write data, enables)
+     - 1.771 ns (``A_DIN`` of ``u_dl3`` from ``u_snap_in.frame_valid``)
+     - 5.54 ns from the launching edge for the enables. The long write-data
+       wires set the class, and run r12 less 1.103 ns gives 0.67 ns.
+     - Launching flip-flops in the pin band, hold cells on the input side
+       only, between the launching flip-flop and the pin.
+   * - power-iteration multiply and accumulate
+     - 1.076 ns (``u_power_iter.scaled_re`` to ``row_product_re``), the worst
+       of the block
+     - 6.277 ns with setup and uncertainty against 6.25 ns, 0.027 ns short
+       before repair.
+     - Synthesized and sized for 6.25 ns first (run r14). A further stage only
+       with the 142-cycle product of `Timing changes`_.
+   * - correlator read-add-write
+     - 1.180 ns (``u_correlator.product_im`` to ``bank_din``)
+     - 0.077 ns spare.
+     - Products formed from the operand register ahead of the read, so only
+       the accumulate lies between read flip-flop and write data.
+   * - combiner and output sum
+     - 1.220 ns (frame phase to ``u_combiner.sum_im``), 1.273 ns (weight to
+       rotator term)
+     - 0.118 and 0.170 ns spare.
+     - No added stage. Rotators and sum placed in the spine, the output
+       register at the east end.
+   * - capture
+     - 1.373 ns (delay-line valid flag to the capture register), 4.479 ns
+       (filled flag)
+     - 0.270 and 3.376 ns spare.
+     - The accept net placed with the clock-gate enables of the capture
+       register. In B0 the clip qualifier is RTL logic on that net, and the
+       flow builds the enables' buffer tree.
+   * - snapshot inputs
+     - 1.095 ns (``snap_valid`` to the delay-line enable registers), 2.465 ns
+       (``snap_data`` to the input register)
+     - 6.25 - 3.3 - 0.22 = 2.73 ns inside the block. The ``snap_valid`` path
+       is 0.008 ns short.
+     - Input register next to its pins. The frame-start decode of
+       ``snap_valid`` is placed at the centre pins and sized for 2.73 ns as
+       well.
+   * - combined outputs
+     - 2.396 ns (``out_valid``)
+     - 6.25 - 3.7 - 0.22 = 2.33 ns inside the block, 1.293 ns spare.
+     - Output register next to its pins at the east end.
+   * - ``hclk`` and AHB ports
+     - 1.474 ns in A0, 1.315 ns in A1 (``ahb_hrdata``)
+     - unchanged, ``hclk`` stays at 10 ns
+     - As A1, whose STATUS read B0 carries in its RTL.
+
+The 136 MHz figures are the worst setup slack of each class in sign-off's
+timing of the A0 layout of run r12. The budgets at 160 MHz were estimated
+from those paths and the Liberty. In the routed B0 layout of run r15 every
+class meets 6.25 ns, and the SRAM read class keeps the least (`Results`_). The
+snapshot inputs are not all registered at their pins, because ``snap_valid``
+also decides the frame start in the cycle that samples it. Its paths to the
+delay-line enable and delay registers came second only to the power iteration
+in A0, so B0 closes them as a class of their own.
+
+Trial synthesis
+---------------
+
+Run r14 synthesized the B0 RTL for 6.25 ns with the cell Liberty that layout
+and sign-off read, the platform's copy of revision 0.1.3 described in
+`Parasitics and libraries`_. Release 1.0 synthesizes with the kit's own
+revision 0.1.4 and lays out with the platform's copy, and B0 does not carry
+that split.
+
+.. list-table:: Size in the frozen core, 280 rows of 2,116.80 x 1,058.40 um (2,240,421 um\ :sup:`2`)
+   :header-rows: 1
+
+   * - item
+     - A0 (run r12)
+     - B0 (run r14)
+   * - synthesis
+     - 7.3529 ns, the kit's cell Liberty
+     - 6.25 ns, the platform's cell Liberty
+   * - cells, registers
+     - 38,130, 5,697
+     - 38,693, 5,701
+   * - cells as synthesized
+     - 585,124 um\ :sup:`2`
+     - 593,176 um\ :sup:`2`
+   * - with every flip-flop at its scan area
+     - 667,817 um\ :sup:`2`
+     - 675,928 um\ :sup:`2`
+   * - spares, groups of 148.8 um\ :sup:`2`
+     - 99, 14,729 um\ :sup:`2`
+     - 100, 14,878 um\ :sup:`2`
+   * - eight SRAMs
+     - 403,913 um\ :sup:`2`
+     - 403,913 um\ :sup:`2`
+   * - placed total
+     - 1,086,459 um\ :sup:`2`
+     - 1,094,719 um\ :sup:`2`
+   * - placed utilization before repair
+     - 48.49%
+     - 48.86%
+
+The outline is fixed, so the placed utilization follows from the netlist. One
+point of the core is 22,404 um\ :sup:`2`, about 3% of the cell area with scan
+flip-flops. The band of B0 is one point either side of its trial, 47.9% to
+49.9%, and the floorplan settings of B0 (``flow/settings_b0.tcl``) and the
+floorplan check hold it. The A1 function, the shorter period and the other
+Liberty together add 0.37 points over A0, and their shares were not
+separated.
+
+Synthesis's own estimate, with ideal clocks and wires by fan-out, read a worst
+slack of -0.73 ns at 6.25 ns (run r14). The placed and routed figures of B0
+are those of run r15 (`Results`_).
+
+Power and IR drop
+-----------------
+
+Before B0 was laid out, power and static IR drop at 160 MHz were estimated
+from the A0 figures of run r12. The dynamic part was scaled by 160 / 136 on
+the same workload, with the same activity per cycle, and the leakage of
+0.01 mW was kept as it is. Run r15 measured both on the B0 layout. Its power
+rests on the typical corner alone and its IR drop on the SRAM abstract, so
+both remain estimates in the sense of the Culion-CWE integration notes.
+
+.. list-table:: Power on the workload (typical corner) and static IR drop
+   :header-rows: 1
+
+   * - figure
+     - A0 at 136 MHz (run r12)
+     - B0 at 160 MHz, scaled
+     - B0 at 160 MHz (run r15)
+     - limit
+   * - total power
+     - 66.2 mW
+     - about 78 mW
+     - 78.75 mW
+     -
+   * - clock network
+     - 13.1 mW
+     - about 15.4 mW
+     - 15.25 mW
+     -
+   * - SRAMs
+     - 13.3 mW
+     - about 15.6 mW
+     - 15.84 mW
+     -
+   * - leakage
+     - 0.01 mW
+     - 0.01 mW
+     - 0.011 mW
+     -
+   * - static IR drop, VDD
+     - 0.097% (1.17 mV)
+     - about 0.11% (1.38 mV)
+     - 0.1165% (1.40 mV)
+     - 1.5% for the block, 3% in all
+   * - static IR drop, VSS
+     - 0.107% (1.29 mV)
+     - about 0.13% (1.52 mV)
+     - 0.1037% (1.24 mV)
+     - 1.5% for the block, 3% in all
+
+The scaled power of about 78 mW was met by the 78.75 mW that run r15 measured,
+and the IR drop of about 0.13% by 0.117% on the worse rail (VDD).
+
+Results
+-------
+
+Run r15 is the first whole sign-off run of ``cwe_b0``, on the layout of the
+B0 RTL without a timing patch. The table holds its figures against the
+locked limits of B0. Timing is the worst over both modes unless a scene is
+named.
+
+.. list-table:: Revision B0 against its limits (run r15)
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - figure
+     - limit
+     - B0 (run r15)
+   * - setup slack, ``func``, slow corner, 5% OCV, 0.22 / 0.30 ns
+       uncertainty
+     - at least 0
+     - +0.171 ns (``u_correlator.u_cv0.u_macro/A_DOUT[39]`` to
+       ``u_correlator.u_cv0.rdata[39]``)
+   * - hold slack, slow and fast corners, 50 ps uncertainty
+     - at least 0
+     - +0.018 ns (fast corner)
+   * - port budgets (3.3 ns in, 3.7 ns out, 4.5 ns AHB, 10 ns scan in
+       ``shift``)
+     - as stated
+     - met, port skew 0.115 ns
+   * - ``clk`` latency and skew at the slow corner, clock slew at the
+       typical corner
+     - none set
+     - 1.265 ns, 0.362 ns, 53 ps
+   * - static IR drop per rail (estimate)
+     - 3%
+     - VDD 0.1165%, VSS 0.1037%
+   * - DRC (862 rules of the kit's decks) and LVS
+     - clean, no waiver
+     - 0 markers, LVS clean
+   * - die area
+     - 2,300,000 to 2,310,000 um\ :sup:`2`
+     - 2,305,406 um\ :sup:`2`, the A0 outline
+   * - placed utilization before repair and the clock tree
+     - 47.9% to 49.9%
+     - 48.86%
+   * - spare cells
+     - at least 2% of cell area
+     - 2.20% (102 groups)
+   * - cells
+     - ceiling 64,000
+     - 38,685 synthesized, 49,777 placed, 787,050 um\ :sup:`2`
+   * - routing
+     - none set
+     - 3.92 m of wire, 0 router violations
+   * - latency at delay 0 (testbench)
+     - 17 cycles
+     - 14 cycles
+   * - output interval (testbench)
+     - 8 cycles
+     - 8 cycles
+   * - power on the workload, typical corner, ``clk`` at 6.25 ns (estimate)
+     - none set
+     - 78.75 mW (clock 15.25 mW, SRAMs 15.84 mW, leakage 0.011 mW)
+
+The flow's own final figures of the same layout agree with sign-off within
+5 ps in ``func``. The flow reads the setup at the slow corner as 0.167 ns
+against sign-off's 0.171 ns and the hold at the fast corner as 0.0207 ns
+against 0.0182 ns. In ``shift`` it reads the setup at the slow corner as
+27.05 ns against 27.03 ns.
+
+Every check of run r15 passed except two, so B0 is not signed off by that
+run. The crossings check failed because one crossing entry of
+``signoff/cwe_b0.toml`` named a port that an earlier entry had already taken,
+and the configuration has been corrected since. The record check failed
+because the run table ``runs/signoff.csv`` had no row for ``cwe_b0``, which
+only a run with ``--record`` writes.
+
 Integration notes
 =================
 
 The views, pins, constraints, supplies, test and spares that a chip needs to
-take in either revision are given in the Culion-CWE integration notes.
+take in each revision are given in the Culion-CWE integration notes.
