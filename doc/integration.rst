@@ -9,13 +9,15 @@ signal pin is on the south edge. Signals are routed on Metal1 to Metal5, the
 supply grid ends in TopMetal1 straps, and TopMetal2 belongs to the chip.
 Revision A0 is the base layout with spare cells. Revision A1 is its metal-only
 respin, which keeps the outline, the pins, the placement and the clock tree of
-A0 and differs in Metal1 to Metal5 and their vias only. The ports and
-registers are specified in the Culion-CWE interface document, and the
-behaviour behind them in the Culion-CWE specification.
+A0 and differs in Metal1 to Metal5 and their vias only. Revision B0 is a
+full-layer revision with ``clk`` at 160 MHz that drops into the place of A0
+and A1, as described in `Revision B0`_. The ports and registers are specified
+in the Culion-CWE interface document, and the behaviour behind them in the
+Culion-CWE specification.
 
 Every measured figure below is given with the run that made it. Run r12
-built both revisions, signed them off and wrote their views. A few figures
-come from earlier runs and name them.
+built A0 and A1, signed them off and wrote their views. Run r15 signed off
+the B0 layout. A few figures come from earlier runs and name them.
 
 Views
 =====
@@ -65,6 +67,9 @@ the spares that it uses besides.
    * - A1
      - the metal-only change of the A0 routed layout
      - r12
+   * - B0
+     - the routed layout of the B0 sign-off, written by ``make b0-views``
+     - r15
 
 Each corner's SPEF is extracted with the kit's nominal extraction rules, with
 every capacitance scaled by 1.12 at the slow corner, 1.0 at the typical corner
@@ -194,7 +199,7 @@ order with lane 0 at the west, and the output and AHB pins follow the
 demodulator's and the fabric's order. The north, east and west edges carry no
 signal pin. The abstract obstructs every layer up to TopMetal1 over the whole
 block outside the pin openings, so the chip can route over the block on
-TopMetal2 only. The table is the same for A0 and A1.
+TopMetal2 only. The table is the same for A0, A1 and B0.
 
 .. include:: pins.rst
 
@@ -812,3 +817,125 @@ compare points of the check against the RTL rest on 20,000 random cycles.
 A1's layout is compared with its ECO netlist, which is proven equivalent to
 the A1 RTL, and 232 of 19,406 compare points of its check against the A1 RTL
 rest on random cycles (run r12).
+
+Revision B0
+===========
+
+B0 is the 160 MHz speed grade of the block. It carries the A1 function in its
+RTL, runs ``clk`` at 6.25 ns, and takes the place of A0 or A1 in the chip
+floorplan without a change there. Its cells are synthesized, placed and
+routed afresh, so every view of B0 is its own. ``make b0-views`` writes them
+into ``build/views/b0`` with the file names and contents of `Views`_. B0 has
+no list of used spares, because it uses none. As for A0, ``make b0-views``
+times every mode and corner of these views in the open timer and holds the
+worst slack within 20 ps of the flow's final figures of the B0 layout.
+
+What changes
+------------
+
+.. list-table:: B0 against A0 and A1 at the chip
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - item
+     - A0 and A1
+     - B0
+   * - ``clk`` period in ``func``
+     - 7.3529 ns (136 MHz)
+     - 6.25 ns (160 MHz)
+   * - timing models
+     - ``cwe_<corner>.lib`` of ``build/views/a0`` and ``build/views/a1``
+     - ``cwe_<corner>.lib`` of ``build/views/b0``
+   * - ``func`` constraints of the views
+     - ``cwe_func_<corner>.sdc`` with ``clk`` at 7.3529 ns
+     - ``cwe_func_<corner>.sdc`` of ``build/views/b0`` with ``clk`` at
+       6.25 ns, and the ``func`` scan ports of ``clk`` at 1.5625 ns
+   * - bound on the crossings from ``hclk`` to ``clk`` and on ``rst_n``
+     - 7.3529 ns
+     - 6.25 ns
+   * - clock arrival at the reference registers
+     - as in `Port budgets`_
+     - B0's own, given in the comment of each SDC of ``build/views/b0``
+   * - power on the workload, typical corner (estimate)
+     - 66.2 mW and 66.3 mW (run r12)
+     - 78.75 mW (run r15)
+   * - static IR drop from the feed points (estimate)
+     - VDD 0.097%, VSS 0.107% in A0 (run r12)
+     - VDD 0.1165%, VSS 0.1037% (run r15), against the block's 1.5%
+   * - spare-cell map
+     - ``cwe_spares.csv`` of A0
+     - ``build/views/b0/cwe_spares.csv``, 102 groups (run r15), because the
+       spares are placed afresh
+
+The port budgets keep their values in nanoseconds, so the chip's share of
+each ``clk`` port path is unchanged while the block's share shrinks with the
+period. The timing models give these ``clk`` to ``out_valid`` delays:
+
+.. list-table:: ``clk`` to ``out_valid`` in the B0 timing models (run r15)
+   :header-rows: 1
+
+   * - corner
+     - delay
+   * - fast_1p32V_m40C
+     - 0.774 ns
+   * - typ_1p20V_25C
+     - 1.227 ns
+   * - slow_1p08V_125C
+     - 2.040 ns
+
+When the chip times B0 flat from ``cwe.v`` and the SPEF, the lines of
+`Crossings and resets at the chip`_ take the B0 period on the paths into
+``clk``:
+
+.. code-block:: tcl
+
+   set_max_delay -ignore_clock_latency -from [get_clocks $clk] -to [get_clocks $hclk] 10.0
+   set_max_delay -ignore_clock_latency -from [get_clocks $hclk] -to [get_clocks $clk] 6.25
+   set_false_path -hold -from [get_clocks $clk] -to [get_clocks $hclk]
+   set_false_path -hold -from [get_clocks $hclk] -to [get_clocks $clk]
+   set_max_delay -ignore_clock_latency -through [get_pins $cwe/rst_n] 6.25
+   set_false_path -hold -through [get_pins $cwe/rst_n]
+
+The lines for the timing model and the bound of 10 ns from the result
+register to ``ahb_hrdata`` stay as given there.
+
+What stays
+----------
+
+.. list-table:: B0 as A0 and A1 at the chip
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - in B0
+   * - pins
+     - The names, layers, positions and order of `Pins`_. ``make b0-dropin``
+       compares the pins and outline of B0's LEF and the TopMetal1 straps of
+       its routed layout with those of A0, and fails on any difference.
+   * - outline
+     - 2,147.52 x 1,073.52 um
+   * - supply straps and feed points
+     - The TopMetal1 straps of A0, so the chip's TopMetal2 straps and the feed
+       points of `Power`_ hold unchanged.
+   * - port budgets, drivers and loads
+     - as in `Port budgets`_ in nanoseconds
+   * - ``hclk``
+     - 10 ns (100 MHz)
+   * - resets
+     - As in `Clocks and resets`_. Each reset lasts at least 40 ns with both
+       clocks running, because 4 ``hclk`` cycles remain longer than 4 ``clk``
+       cycles.
+   * - scan
+     - Eight chains, no chain mixing the clocks, the test sequence of
+       `Scan`_ and the shift at 25 MHz (40 ns). The chain lengths and the
+       positions of the spare flip-flops follow from B0's own placement, and
+       capture patterns are made from B0's netlist.
+   * - spare-cell map format
+     - the columns of ``cwe_spares.csv`` in `Views`_
+   * - registers
+     - The register map and behaviour of A1, with SAT in STATUS bit 6 and the
+       clip skip (Culion-CWE interface document).
+
+Run r15 passed every sign-off check of B0 except the crossing and record
+checks, so B0 is not yet signed off. The Culion-CWE specification, section
+Results, gives its figures.
