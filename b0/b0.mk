@@ -18,7 +18,8 @@ B0_MAKE = $(MAKE) --no-print-directory B0_BUILD=1 DESIGN_FILE=$(B0_JSON) SDC_FIL
 	FUNC_SDC=constraints/b0/cwe_b0_func.sdc SHIFT_SDC=constraints/b0/cwe_b0_shift.sdc \
 	SYNTH_DIR=$(B0_DIR)/synth SYNTH_SDC=constraints/b0/cwe_b0_func.sdc SYNTH_CELL_LIB=$(B0_CELL_LIB) \
 	PNR_DIR=$(B0_PNR_DIR) PNR_REVISION_SETTINGS=flow/settings_b0.tcl SIGNOFF_CONFIG=$(B0_SIGNOFF_CONFIG) \
-	LINT_DIR=$(B0_DIR)/lint BENCH_DIR=$(B0_DIR)/bench REF_DIR=$(B0_DIR)/ref VERIF_DIR=$(B0_DIR)/verif
+	LINT_DIR=$(B0_DIR)/lint BENCH_DIR=$(B0_DIR)/bench REF_DIR=$(B0_DIR)/ref VERIF_DIR=$(B0_DIR)/verif \
+	VIEW_SDC=constraints/views/cwe_b0_views.sdc
 
 # the patched sources
 b0-rtl: $(B0_DIR)/src/applied
@@ -64,6 +65,11 @@ b0-own-checks: b0-layout
 	$(B0_MAKE) check-sram-clocks SIGNOFF_PARASITICS=$(B0_SIGNOFF_OUT)/parasitics
 	$(B0_MAKE) power-sources
 	$(B0_MAKE) bench-widths
+
+# setup slack by path class on the parasitics of B0's sign-off run, for the run records
+.PHONY: b0-path-classes
+b0-path-classes:
+	$(B0_MAKE) path-classes SIGNOFF_PARASITICS=$(B0_SIGNOFF_OUT)/parasitics
 
 # the views of B0, defined in the make that builds its layout
 ifdef B0_BUILD

@@ -1,7 +1,7 @@
 # hand-off views of each revision's routed layout, in a folder of its own
 
 VIEWS_DIR ?= build/views
-VIEW_SDC := constraints/views/cwe_views.sdc
+VIEW_SDC ?= constraints/views/cwe_views.sdc
 VIEW_CORNERS := fast_1p32V_m40C typ_1p20V_25C slow_1p08V_125C
 VIEW_MODES := func shift
 # the routed layout of A0; A1's is named in eco/a1.mk

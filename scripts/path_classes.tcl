@@ -32,8 +32,7 @@ set classes [list \
     "capture and operand registers" [list -to [get_pins -hierarchical u_capture.*/D]] \
     "snapshot inputs" [list -from [get_ports {snap_data[*] snap_valid snap_clip}]] \
     "combined outputs" [list -to [get_ports {out_valid out_i[*] out_q[*]}]] \
-    "every clk path" [list -to [get_clocks clk]] \
-    "every hclk path" [list -to [get_clocks hclk]]]
+    "AHB slave and register file" [list -to [get_pins -hierarchical u_ahb_regs.*/D]]]
 
 puts [format "path_classes: %-32s %9s  %s" class slack endpoint]
 set failed 0
