@@ -114,8 +114,29 @@ router's checker or the kit's deck as noted in the record.
      - 0 (kit deck), LVS clean, both revisions
      - 774,618 (A1: no cell added)
 
-Records without a layout: `r10 <r10_mutant_proofs.rst>`_ (proofs of the three surviving mutants, all
-undecided), `r04 <r04_mutation_reader.rst>`_ (the RTL reader of the mutation check lost
+   * - `r14 <r14_b0_trial.rst>`_
+     - 9731dd2 to 66348a3, B0 layouts 1 to 3
+     - routed B0 layouts at 6.25 ns, ``signoff run --only timing`` on layout 1
+     - +0.238 at sign-off (layout 1), +0.167 in the flow (layout 3)
+     - 0
+     - +0.041 (layout 1), +0.021 in the flow (layout 3)
+     - 1,051 gcell edges over the adjusted capacity, all with free tracks (layout 3)
+     - 0 (router)
+     - 787,050 (layout 3)
+
+   * - `r15 <r15_b0_signoff.rst>`_
+     - 66348a3, B0 layout 3
+     - whole sign-off of ``cwe_b0``, SIGNOFF FAIL on two configuration items
+     - +0.171 (slow corner, all clocks)
+     - 0
+     - +0.018 (fast corner)
+     - 1,051 gcell edges over the adjusted capacity, all with free tracks
+     - 0 (kit deck, 862 rules), LVS clean
+     - 787,050
+
+Records without a layout: `r13 <r13_mutant_methods.rst>`_ (unit miters with invariants for the three
+surviving mutants: 90 and 91 proven, 9 undecided), `r10 <r10_mutant_proofs.rst>`_ (proofs of the three
+surviving mutants, all undecided), `r04 <r04_mutation_reader.rst>`_ (the RTL reader of the mutation check lost
 the delay writes, and the survivors' tests) and `r05 <r05_own_checks.rst>`_ (each of the project's own
 checks seen to fail).
 
