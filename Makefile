@@ -166,7 +166,7 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
 
-CI_STEPS := ci-signoff ci-flow equiv early check-floorplan bench-cases dropin-bad-cases a1-ci-signoff \
+CI_STEPS := ci-signoff ci-flow equiv early check-floorplan floorplan-bad-band bench-cases dropin-bad-cases a1-ci-signoff \
 	b0-ci-signoff b0-ci-flow b0-equiv b0-early b0-check-floorplan b0-bench-cases
 ci:
 	@passed=0; failed=0; \
@@ -238,4 +238,5 @@ signoff-b0: b0-layout b0-views
 	$(SIGNOFF_B0)
 
 clean:
-	rm -rf build/rtl build/bench build/synth build/ref build/equiv build/ci build/signoff-ci build/signoff-early $(PNR_DIR) build/a1 build/signoff-ci-a1 $(VIEWS_DIR) $(RULES_DIR)
+	rm -rf build/rtl build/bench build/synth build/ref build/equiv build/ci build/signoff-ci build/signoff-early $(PNR_DIR) build/a1 build/signoff-ci-a1 $(VIEWS_DIR) $(RULES_DIR) \
+	  build/b0 build/signoff-ci-b0 build/signoff-early-b0 build/bench-cases build/mutant-methods

@@ -34,6 +34,8 @@ Timing by path class
 --------------------
 
 ``make b0-path-classes`` reads the routed B0 layout with the slow-corner parasitics of this run. The
+classes were read there rather than on the placed design, whose estimated wires r11 showed to differ
+from the extraction by up to 0.3 ns at the 95th percentile. The
 136 MHz column is the same report on the release layout of A0 with r12's parasitics, and the middle
 column takes the 1.103 ns of the shorter period off it.
 
