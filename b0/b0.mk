@@ -71,6 +71,11 @@ b0-own-checks: b0-layout
 b0-path-classes:
 	$(B0_MAKE) path-classes SIGNOFF_PARASITICS=$(B0_SIGNOFF_OUT)/parasitics
 
+# the same on the placed design behind the clock tree, on the flow's estimate of its wires
+.PHONY: b0-placed-path-classes
+b0-placed-path-classes:
+	$(B0_MAKE) path-classes CLASS_DB=$(B0_PNR_DIR)/9_cts.odb CLASS_SPEF=
+
 # the views of B0, defined in the make that builds its layout
 ifdef B0_BUILD
 $(eval $(call revision_views,$(VIEWS_DIR)/b0,$(PNR_DIR)))

@@ -168,8 +168,11 @@ layer-rc:
 	python3 scripts/fit_layer_rc.py --def $(PNR_DIR)/final.def --spef build/signoff/cwe/parasitics/slow_1p08V_125C.spef \
 	  --run $(FIT_RUN) --fast-factor $$(python3 -c 'print(0.88 / 1.12)') --out flow/layer_rc.tcl
 
-# worst setup slack of each path class at the slow corner, on the parasitics of the last sign-off run
+# worst setup slack of each path class at the slow corner, on the parasitics of the last sign-off run, or
+# on the flow's estimate where CLASS_SPEF is empty
 .PHONY: path-classes
-path-classes: $(PNR_DIR)/final.odb
-	CLASS_DB=$(PNR_DIR)/final.odb CLASS_SPEF=$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(PNR_ENV) $(PNR) scripts/path_classes.tcl \
-	  > $(PNR_DIR)/path_classes.log 2>&1; status=$$?; grep "^path_classes" $(PNR_DIR)/path_classes.log; [ $$status -eq 0 ]
+CLASS_DB ?= $(PNR_DIR)/final.odb
+CLASS_SPEF ?= $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
+path-classes: $(CLASS_DB)
+	CLASS_DB=$(CLASS_DB) CLASS_SPEF=$(CLASS_SPEF) $(PNR_ENV) $(PNR) scripts/path_classes.tcl \
+	  > $(basename $(CLASS_DB))_classes.log 2>&1; status=$$?; grep "^path_classes" $(basename $(CLASS_DB))_classes.log; [ $$status -eq 0 ]

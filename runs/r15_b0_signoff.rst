@@ -33,11 +33,11 @@ release run writes with ``--record``. The ``cwe`` and ``cwe_a1`` runs beside it 
 Timing by path class
 --------------------
 
-``make b0-path-classes`` reads the routed B0 layout with the slow-corner parasitics of this run. The
-classes were read there rather than on the placed design, whose estimated wires r11 showed to differ
-from the extraction by up to 0.3 ns at the 95th percentile. The
-136 MHz column is the same report on the release layout of A0 with r12's parasitics, and the middle
-column takes the 1.103 ns of the shorter period off it.
+``make b0-path-classes`` reads the routed B0 layout with the slow-corner parasitics of this run, and
+``make b0-placed-path-classes`` the placed design behind the clock tree (stage 9, with scan flip-flops,
+clock gates, 5% OCV and the uncertainties) on the flow's estimate of its wires. The 136 MHz column is the
+same report on the release layout of A0 with r12's parasitics, and the next column takes the 1.103 ns of
+the shorter period off it.
 
 .. list-table:: Worst ``func`` setup slack at the slow corner (ns)
    :header-rows: 1
@@ -45,38 +45,47 @@ column takes the 1.103 ns of the shorter period off it.
    * - class
      - A0 at 7.3529 ns (r12)
      - A0 less 1.103 ns
-     - B0 at 6.25 ns (r15)
+     - B0 placed, after the tree
+     - B0 routed (r15)
    * - SRAM read to read flip-flop
      - +1.316
      - +0.213
+     - +0.093
      - +0.170
    * - SRAM inputs
      - +1.769
      - +0.666
+     - +1.014
      - +0.717
    * - power iteration
      - +1.075
      - -0.028
+     - +0.214
      - +0.532
    * - correlator accumulate
      - +1.181
      - +0.078
+     - +0.356
      - +0.628
    * - combiner
      - +1.220
      - +0.117
+     - +0.250
      - +0.597
    * - capture and operand registers
      - +1.372
      - +0.269
+     - +0.962
      - +1.244
    * - snapshot inputs
      - +1.094
      - -0.009
+     - +0.762
      - +0.732
    * - combined outputs
      - +2.294
      - +1.191
+     - +0.578
      - +0.629
 
 The two classes that the release layout would have missed at 6.25 ns, the power-iteration multipliers

@@ -1,9 +1,11 @@
-# worst func-mode setup slack of each path class of the budget table, at the slow corner on a sign-off extraction
+# worst func-mode setup slack of each path class of the budget table, at the slow corner on a sign-off
+# extraction, or on the placement estimate of the flow where no SPEF is given
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow timing.tcl]
 
 set database $::env(CLASS_DB)
 set spef $::env(CLASS_SPEF)
-foreach path [list $database $spef $sdc_file] {
+foreach path [concat $database [expr {$spef eq "" ? {} : $spef}] $sdc_file] {
     if {![file exists $path]} {
         puts "path_classes: cannot read $path"
         exit 2
@@ -14,7 +16,12 @@ foreach lib $slow_libs {
     read_liberty $lib
 }
 read_db $database
-read_spef $spef
+if {$spef eq ""} {
+    set_estimate_rc
+    estimate_parasitics -placement
+} else {
+    read_spef $spef
+}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
