@@ -134,11 +134,22 @@ router's checker or the kit's deck as noted in the record.
      - 0 (kit deck, 862 rules), LVS clean
      - 787,050
 
+   * - `r16 <r16_release.rst>`_
+     - 2aa2d7b, A0, A1 and B0, release 1.1
+     - ``make signoff`` from a fresh clone, SIGNOFF PASS for ``cwe``, ``cwe_a1`` and ``cwe_b0``
+     - +1.076 (A0, A1), +0.171 (B0), slow corner, all clocks
+     - 0
+     - +0.023 (A0, A1), +0.018 (B0)
+     - as r12 (A0, A1) and r15 (B0)
+     - 0 (kit deck), LVS clean, all three
+     - 774,618 (A0, A1), 787,050 (B0)
+
 Records without a layout: `r13 <r13_mutant_methods.rst>`_ (unit miters with invariants for the three
 surviving mutants: 90 and 91 proven, 9 undecided), `r10 <r10_mutant_proofs.rst>`_ (proofs of the three
 surviving mutants, all undecided), `r04 <r04_mutation_reader.rst>`_ (the RTL reader of the mutation check lost
 the delay writes, and the survivors' tests) and `r05 <r05_own_checks.rst>`_ (each of the project's own
 checks seen to fail).
 
-``signoff.csv`` holds the main figures of r12 (rows ``cwe`` and ``cwe_a1``), written by the sign-off
-command's ``--record`` in ``make signoff SIGNOFF_FLAGS=--record``, which later runs are compared with.
+``signoff.csv`` holds the main figures of r16 (rows ``cwe``, ``cwe_a1`` and ``cwe_b0``; the first two
+equal r12's), written by the sign-off command's ``--record`` in ``make signoff SIGNOFF_FLAGS=--record``,
+which later runs are compared with.

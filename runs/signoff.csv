@@ -29,3 +29,18 @@ cwe_a1,setup_slack_ns,1.07584
 cwe_a1,synth_cells,38159
 cwe_a1,timed_endpoints,26355
 cwe_a1,wire_length_um,3.64959e+06
+cwe_b0,bench_out_interval_cycles,8
+cwe_b0,bench_out_latency_cycles,14
+cwe_b0,cell_area_um2,787050
+cwe_b0,core_area_um2,2.24042e+06
+cwe_b0,die_area_um2,2.30541e+06
+cwe_b0,excepted_endpoints,2860
+cwe_b0,exceptions,10
+cwe_b0,hold_slack_ns,0.018213
+cwe_b0,max_delays_ns,56.25
+cwe_b0,period_ns,6.25
+cwe_b0,power_mw,78.7499
+cwe_b0,setup_slack_ns,0.17061
+cwe_b0,synth_cells,38685
+cwe_b0,timed_endpoints,26363
+cwe_b0,wire_length_um,3.91858e+06
