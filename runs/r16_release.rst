@@ -1,5 +1,5 @@
 r16: release 1.1, three revisions from one clean build
-=====================================================
+======================================================
 
 Commit 2aa2d7b was cloned into a fresh folder beside the locked limits, with an empty build folder and an
 empty HOME, and ``make signoff SIGNOFF_FLAGS="--record -j 6" THREADS=8`` ran there once, starting at
