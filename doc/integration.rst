@@ -16,8 +16,10 @@ in the Culion-CWE interface document, and the behaviour behind them in the
 Culion-CWE specification.
 
 Every measured figure below is given with the run that made it. Run r12
-built A0 and A1, signed them off and wrote their views. Run r15 signed off
-the B0 layout. A few figures come from earlier runs and name them.
+built A0 and A1, signed them off and wrote their views. Run r15 measured the
+B0 layout, and run r16 (release 1.1) signed off all three revisions from one
+clean build, with the A0 and A1 layouts of r12 and the B0 layout of r15
+rebuilt byte for byte. A few figures come from earlier runs and name them.
 
 Views
 =====

@@ -1771,7 +1771,10 @@ run. The crossings check failed because one crossing entry of
 ``signoff/cwe_b0.toml`` named a port that an earlier entry had already taken,
 and the configuration has been corrected since. The record check failed
 because the run table ``runs/signoff.csv`` had no row for ``cwe_b0``, which
-only a run with ``--record`` writes.
+only a run with ``--record`` writes. Run r16, the clean build of release 1.1,
+gave SIGNOFF PASS for ``cwe_b0`` with the corrected entry and wrote that row.
+Its B0 layout is byte-identical to the one of run r15, so every figure above
+holds for it.
 
 Integration notes
 =================
