@@ -27,9 +27,9 @@ proc repair_extracted {setup_margin hold_margin rounds route_args} {
         -route_args $route_args
 }
 
-# The hold round above reads slow-corner setup on the fast corner's wires. This order repairs hold on the
-# fast corner's extraction with setup left out of its choices, and then setup again on the slow corner's,
-# so that setup is only ever judged on slow-corner wires.
+# The hold round above limits its hold repair by slow-corner setup read on the fast corner's wires. This
+# order lets the hold repair on the fast corner's extraction break setup as read there, and then repairs
+# setup again on the slow corner's, so that the last setup repair reads slow-corner wires.
 proc repair_extracted_by_corner {setup_margin hold_margin rounds route_args} {
     global corner_rules repair_slew_margin repair_cap_margin
     set slow [list -exact -ext_model_file [dict get $corner_rules slow]]
