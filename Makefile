@@ -185,7 +185,8 @@ views: $(VIEW_FILES)
 # each by the sign-off command and then the project's own checks. Every layout and its views are built
 # first, and the three runs of the sign-off command then go side by side, each with its log beside its
 # report. They are called directly, not as make targets, because makes at once would rewrite the stamps
-# of the stages that they share. Every step runs, and the target fails if any step failed.
+# of the stages that they share. Every step runs, and the target fails if any step failed. Because the
+# recipe calls $(MAKE), make -n runs it for real: never use it to preview this target.
 SIGNOFF_OUT := build/signoff/cwe
 SIGNOFF_FLAGS ?=
 SIGNOFF_A0 = signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)

@@ -46,7 +46,6 @@ floorplan-bad-band:
 	@for file in $(PLACED_DESIGN) $(PNR_DIR)/scan_chains.csv $(PNR_DIR)/spares.csv; do \
 	  test -f $$file || { echo "floorplan-bad-band: $$file does not exist"; exit 1; }; \
 	done
-	@python3 scripts/check_floorplan.py --def $(PLACED_DESIGN) --settings flow/settings.tcl \
-	  $(if $(PNR_REVISION_SETTINGS),--settings $(PNR_REVISION_SETTINGS)) --settings tests/cases/floorplan/band_missed.tcl --chains $(PNR_DIR)/scan_chains.csv --spares $(PNR_DIR)/spares.csv; \
+	@$(CHECK_FLOORPLAN) --settings tests/cases/floorplan/band_missed.tcl; \
 	status=$$?; [ $$status -eq 1 ] && echo "floorplan-bad-band: PASS, the band is missed" \
 	  || { echo "floorplan-bad-band: FAIL, exit $$status, not 1"; exit 1; }

@@ -126,10 +126,11 @@ $(PNR_DIR)/layout_clocks.png: $(PNR_DIR)/final.def flow/picture.tcl
 	  openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture_clocks.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture_clocks.log; exit 1; }
 
 # floorplan and scan targets of the placed design
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --def $(PLACED_DESIGN) --settings flow/settings.tcl \
+	$(if $(PNR_REVISION_SETTINGS),--settings $(PNR_REVISION_SETTINGS)) \
+	--chains $(PNR_DIR)/scan_chains.csv --spares $(PNR_DIR)/spares.csv
 check-floorplan: $(PLACED_DESIGN)
-	python3 scripts/check_floorplan.py --def $(PLACED_DESIGN) --settings flow/settings.tcl \
-	  $(if $(PNR_REVISION_SETTINGS),--settings $(PNR_REVISION_SETTINGS)) \
-	  --chains $(PNR_DIR)/scan_chains.csv --spares $(PNR_DIR)/spares.csv
+	$(CHECK_FLOORPLAN)
 
 # sram clocks against their read flip-flops, on the parasitics of the last sign-off timing run
 SIGNOFF_PARASITICS ?= build/signoff-timing/parasitics
