@@ -25,7 +25,7 @@ Its layout 1 still met 6.25 ns, and sign-off's timing group on it read setup +0.
 and the B0 utilization band is centred on the corrected trial below.
 
 Layout 2 repaired the routed layout in the new order of stage 12 (setup on the slow extraction, hold on
-the fast one without setup in its choices, setup again on the slow extraction). On the layout-1 netlist
+the fast one with the hold repair free to break setup as read there, setup again on the slow extraction). On the layout-1 netlist
 every round was undone for too little gain, and the final slack did not move.
 
 Trial synthesis with every constraint
