@@ -25,8 +25,11 @@ lint_rtl = gatesyn lint --rules chip --top $(TOP) -I rtl --empty-blackboxes $(ad
 # name another revision's constraints and cell Liberty
 synthesize = SYNTH_SDC=$(SYNTH_SDC) SYNTH_CELL_LIB=$(SYNTH_CELL_LIB) gatesyn tools/synth.tcl $(1) $(2) $(RTL_FILES) > $(1)/synth.log 2>&1 || { tail -n 40 $(1)/synth.log; exit 1; }
 
-# $(call simulate,LOG,PLUSARGS,SEED)
-simulate = poppy sim --top $(BENCH_TOP) -I rtl -I tb $(BENCH_DEFINES) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+# $(call simulate,LOG,PLUSARGS,SEED): the bench on the RTL
+simulate = $(call simulate_design,$(1),$(2),$(3),$(RTL_FILES))
+
+# $(call simulate_design,LOG,PLUSARGS,SEED,DESIGN_FILES): the bench on the given design, the RTL or a netlist
+simulate_design = poppy sim --top $(BENCH_TOP) -I rtl -I tb $(BENCH_DEFINES) $(SIM_MODELS) $(4) $(BENCH_FILES) \
 	--seed $(3) $(2) > $(1) 2>&1; status=$$?; tail -n 1 $(1) | grep -qx 'BENCH PASS' && [ $$status -eq 0 ] || { tail -n 20 $(1); exit 1; }
 
 # $(call reference,FILE): the RTL as the equivalence check reads it, without the scan outputs
