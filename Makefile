@@ -166,8 +166,8 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
 
-CI_STEPS := ci-signoff ci-flow equiv early check-floorplan floorplan-bad-band bench-cases dropin-bad-cases a1-ci-signoff \
-	b0-ci-signoff b0-ci-flow b0-equiv b0-early b0-check-floorplan b0-bench-cases
+CI_STEPS := ci-signoff ci-flow equiv early check-floorplan floorplan-bad-band bench-cases-placed bench-cases-bad-netlist \
+	dropin-bad-cases a1-ci-signoff b0-ci-signoff b0-ci-flow b0-equiv b0-early b0-check-floorplan b0-bench-cases-placed
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -233,7 +233,7 @@ own-checks-a1: a1-own-checks
 
 own-checks-b0: b0-own-checks
 	$(MAKE) --no-print-directory b0-dropin
-	$(MAKE) --no-print-directory b0-bench-cases
+	$(MAKE) --no-print-directory b0-bench-cases-routed
 
 signoff-b0: b0-layout b0-views
 	$(SIGNOFF_B0)

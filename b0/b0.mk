@@ -34,6 +34,13 @@ $(B0_DIR)/src/applied: $(B0_DIR)/src.inputs
 b0-lint b0-bench b0-synth b0-bench-cases: b0-rtl
 	$(B0_MAKE) $(patsubst b0-%,%,$@)
 
+# the bench cases on the RTL and then on the synthesized and the placed or routed netlist
+.PHONY: b0-bench-cases-placed b0-bench-cases-routed
+b0-bench-cases-placed: b0-place
+	$(B0_MAKE) bench-cases BENCH_CASES_NETLISTS="$(B0_DIR)/synth/cwe_synth.v $(B0_PNR_DIR)/7_place_detail.v"
+b0-bench-cases-routed: b0-layout
+	$(B0_MAKE) bench-cases BENCH_CASES_NETLISTS="$(B0_DIR)/synth/cwe_synth.v $(B0_PNR_DIR)/final.v"
+
 # the layout through detailed placement, the whole layout and its views
 b0-place: b0-synth
 	$(B0_MAKE) place

@@ -213,7 +213,9 @@ other fix is part of the specification.
        formed from the operand register ahead of the read, and only the
        accumulate lies between the read flip-flops and the write data.
      - ``+test=lane15`` of the bench patch tests/cases/b0_bench.patch (make
-       bench-cases on B0), which fails on a copy with R(15,15) left out of the
+       b0-bench-cases-placed in CI and b0-bench-cases-routed in make signoff,
+       each on the B0 RTL and its synthesized and placed or routed netlist),
+       which fails on a copy with R(15,15) left out of the
        largest diagonal
    * - B3
      - The plan expected the 144 cycles of two windows to absorb one more

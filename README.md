@@ -80,9 +80,12 @@ Open:
 - The flow's final setup slack of A0 and A1 reads 66 ps below sign-off's at the slow corner in `func`
   mode and 112 ps below it on the `scan_out` ports in `shift` mode (run r11). B0's reads within 5 ps in
   `func` and 21 ps in `shift` (run r15).
-- The bench cases of `tests/cases/b0_bench.patch` run in `make bench-cases` and `make b0-bench-cases`,
-  not in the sign-off command's bench, coverage and mutation checks, because the A1 and B0 benches already
-  hold 11 of the 12 runs that the command allows.
+- The bench cases of `tests/cases/b0_bench.patch` run outside the sign-off command's bench, coverage and
+  mutation checks, because the A1 and B0 benches already hold 11 of the 12 runs that the command allows:
+  CI runs them on the RTL, the synthesized and the placed netlist of A0 and B0 (`make bench-cases-placed`,
+  `make b0-bench-cases-placed`) and shows them failing on a faulty netlist (`make bench-cases-bad-netlist`),
+  and `make signoff` runs them on B0's RTL, synthesized and routed netlist (`make b0-bench-cases-routed`).
+  They give no coverage figures.
 - The `clk` taps are balanced only as far as whole cells allow: their median arrivals lie within 61 ps
   of each other (run r11).
 - Metal5 carries power straps only over the SRAMs, because the grid generator refused Metal5 straps over
@@ -102,8 +105,9 @@ Open:
 The test command is `make ci`, which `.ci/run` calls on a clean clone. For A0 and for B0 it runs the
 sign-off command's lock, design, bench, coverage and mutation checks, the flow through placement with its
 constraint, macro and supply gate, the equivalence check of the placed netlist against the RTL, the early
-sign-off of the placed design, the floorplan and scan check and the bench cases of the B0 review; for A1
-the sign-off command's bench, coverage and mutation checks; and the drop-in check on its failing cases.
+sign-off of the placed design, the floorplan and scan check and the bench cases of the B0 review on the
+RTL and the synthesized and placed netlists; for A1 the sign-off command's bench, coverage and mutation
+checks; and the drop-in check and the bench cases on their failing inputs.
 
 `make layout` builds A0 through the GDS, its last stage repairing on each corner's extraction, and
 `make a1-layout` changes A0's routed database into A1 with spares. `make views` writes the hand-off views
@@ -122,7 +126,7 @@ scan chain of the routed netlist (`make scan-shift`), the SRAM clocks against th
 (`make check-sram-clocks`), the sign-off feed points against the routed straps (`make power-sources`),
 the testbench at the other correlator widths (`make bench-widths`), for A1 the equivalence of the ECO
 netlist with the A1 RTL (`make a1-equiv`), and for B0 the drop-in check against A0 (`make b0-dropin`) and
-the bench cases (`make b0-bench-cases`). It fails if any of them fails. `make a1-signoff` runs the
+the bench cases on the RTL and the synthesized and routed netlists (`make b0-bench-cases-routed`). It fails if any of them fails. `make a1-signoff` runs the
 A1 part alone.
 
 Outside `make signoff`: `make mutant-methods` runs the unit miters of the surviving mutants (run r13),
