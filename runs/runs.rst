@@ -144,7 +144,8 @@ router's checker or the kit's deck as noted in the record.
      - 0 (kit deck), LVS clean, all three
      - 774,618 (A0, A1), 787,050 (B0)
 
-Records without a layout: `r13 <r13_mutant_methods.rst>`_ (unit miters with invariants for the three
+Records without a layout: `r17 <r17_bench_cases_netlists.rst>`_ (the B0 review's bench cases on the
+synthesized, placed and routed netlists, and on a faulty netlist), `r13 <r13_mutant_methods.rst>`_ (unit miters with invariants for the three
 surviving mutants: 90 and 91 proven, 9 undecided), `r10 <r10_mutant_proofs.rst>`_ (proofs of the three
 surviving mutants, all undecided), `r04 <r04_mutation_reader.rst>`_ (the RTL reader of the mutation check lost
 the delay writes, and the survivors' tests) and `r05 <r05_own_checks.rst>`_ (each of the project's own

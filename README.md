@@ -14,11 +14,12 @@ with the same pins and TopMetal1 straps.
 This commit is release 1.1 of revisions A0, A1 and B0. Its figures come from one `make signoff` (all
 three revisions, `--record`) on commit 2aa2d7b, run from a fresh clone with an empty build folder and
 HOME (record r16). The commits after 2aa2d7b change documents, run records and the pending list, let
-`make views` write B0's views too, run the floorplan check's failing band in CI and add a report of B0's
-slack by path class on the placed design; none of them changes a layout, view or sign-off input. One
-of them rewords a comment of the router options, and the A0, A1 and B0 layouts rebuilt after it from
-the clock-tree stage on were compared with r16's and are byte-identical. The
-chip team's hand-off is described in `doc/integration.rst`.
+`make views` write B0's views too, run the floorplan check's failing band in CI, add a report of B0's
+slack by path class on the placed design and run the bench cases of the B0 review on the synthesized,
+placed and routed netlists as well as the RTL (record r17); none of them changes a layout, view or
+sign-off input. One of them rewords a comment of the router options, and the A0, A1 and B0 layouts
+rebuilt after it from the clock-tree stage on were compared with r16's and are byte-identical. The chip
+team's hand-off is described in `doc/integration.rst`.
 
 ![routed layout of B0](runs/img/r16_routed.png)
 
