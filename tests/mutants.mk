@@ -1,6 +1,7 @@
 # surviving mutants by unit miters with stated invariants, proven by k-induction or PDR in the formal tools
 # A job is NAME:PATCH:PROOF:MODULE. PATCH is applied to a copy of rtl/ and MODULE renamed in it, so that
-# the proof (tests/formal/PROOF.sby) can read both copies. A dash stands for no patch.
+# the proof (tests/formal/PROOF.sby) can read both copies. A dash stands for no patch, or for no renaming,
+# which a proof that reads the patched units from the mutant copy under their own names needs.
 METHOD_DIR ?= build/mutant-methods
 METHOD_TIMEOUT ?= 600
 METHOD_JOBS ?= 9:tests/cases/mutants/9.patch:combiner_miter:cwe_combiner \
@@ -9,7 +10,9 @@ METHOD_JOBS ?= 9:tests/cases/mutants/9.patch:combiner_miter:cwe_combiner \
 	91:tests/cases/mutants/91.patch:power_iter_miter:cwe_power_iter
 METHOD_BAD_JOBS ?= combiner_observable:tests/cases/mutants/combiner_observable.patch:combiner_miter:cwe_combiner \
 	capture_observable:tests/cases/mutants/capture_observable.patch:capture_miter:cwe_capture \
-	power_iter_observable:tests/cases/mutants/power_iter_observable.patch:power_iter_miter:cwe_power_iter
+	power_iter_observable:tests/cases/mutants/power_iter_observable.patch:power_iter_miter:cwe_power_iter \
+	ctrl_observable:tests/cases/mutants/ctrl_observable.patch:weight_hold:- \
+	ctrl_observable_case:tests/cases/mutants/ctrl_observable.patch:weight_hold_case:-
 
 # $(call mutant_method,JOB): prints one verdict line, exit code 0 proven, 1 counterexample, 2 undecided
 mutant_method = tests/formal/run_method.sh $(METHOD_DIR) $(METHOD_TIMEOUT) $(1)

@@ -12,6 +12,8 @@ cp -r rtl "$work/orig/rtl"
 cp -r rtl "$work/mutant/rtl"
 if [ "$patch" != "-" ]; then
   patch -s -p1 -d "$work/mutant" < "$patch" || { echo "mutant $name: $patch does not apply"; exit 2; }
+fi
+if [ "$module" != "-" ]; then
   file=$work/mutant/rtl/$module.sv
   grep -q "^module $module\b" "$file" || { echo "mutant $name: $file declares no module $module"; exit 2; }
   sed -i -E "s/^module $module\b/module mutant_$module/" "$file"
@@ -31,5 +33,11 @@ case $status in
   *) verdict="undecided (sby exit $status)"; code=2 ;;
 esac
 grep -q "DONE (PASS, rc=0)" "$work/sby.log" || [ $code -ne 0 ] || { verdict="undecided (no PASS line)"; code=2; }
+
+# A bounded search proves nothing beyond its depth, so its pass is named as such. It keeps exit code 0,
+# which makes a bounded job on an observable mutant fail mutant-methods-bad when it finds nothing.
+if [ $code -eq 0 ] && grep -q "^mode bmc" "tests/formal/$proof.sby"; then
+  verdict="no counterexample to depth $(awk '$1 == "depth" {print $2}' "tests/formal/$proof.sby") (bounded)"
+fi
 echo "mutant $name ($proof): $verdict after $seconds s, log in $work/sby.log"
 exit $code
