@@ -143,14 +143,25 @@ router's checker or the kit's deck as noted in the record.
      - as r12 (A0, A1) and r15 (B0)
      - 0 (kit deck), LVS clean, all three
      - 774,618 (A0, A1), 787,050 (B0)
+   * - `r18 <r18_release_rebuild.rst>`_
+     - 10360aa, A0, A1 and B0, release 1.1 rebuilt
+     - ``make signoff`` from a fresh clone, SIGNOFF PASS for ``cwe``, ``cwe_a1`` and ``cwe_b0``, DEFs as r16
+     - as r16
+     - 0
+     - as r16
+     - as r16
+     - 0 (kit deck), LVS clean, all three
+     - as r16
 
-Records without a layout: `r17 <r17_bench_cases_netlists.rst>`_ (the B0 review's bench cases on the
+Records without a layout: `r19 <r19_weight_hold.rst>`_ (the weight-hold property of mutant 9 proven by
+k-induction with invariants, and a bounded case that fails on a mutated control unit),
+`r17 <r17_bench_cases_netlists.rst>`_ (the B0 review's bench cases on the
 synthesized, placed and routed netlists, and on a faulty netlist), `r13 <r13_mutant_methods.rst>`_ (unit miters with invariants for the three
 surviving mutants: 90 and 91 proven, 9 undecided), `r10 <r10_mutant_proofs.rst>`_ (proofs of the three
 surviving mutants, all undecided), `r04 <r04_mutation_reader.rst>`_ (the RTL reader of the mutation check lost
 the delay writes, and the survivors' tests) and `r05 <r05_own_checks.rst>`_ (each of the project's own
 checks seen to fail).
 
-``signoff.csv`` holds the main figures of r16 (rows ``cwe``, ``cwe_a1`` and ``cwe_b0``; the first two
+``signoff.csv`` holds the main figures of r16, which r18 wrote again unchanged (rows ``cwe``, ``cwe_a1`` and ``cwe_b0``; the first two
 equal r12's), written by the sign-off command's ``--record`` in ``make signoff SIGNOFF_FLAGS=--record``,
 which later runs are compared with.

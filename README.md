@@ -17,9 +17,11 @@ HOME (record r16). The commits after 2aa2d7b change documents, run records and t
 `make views` write B0's views too, run the floorplan check's failing band in CI, add a report of B0's
 slack by path class on the placed design and run the bench cases of the B0 review on the synthesized,
 placed and routed netlists as well as the RTL (record r17); none of them changes a layout, view or
-sign-off input. One of them rewords a comment of the router options, and the A0, A1 and B0 layouts
-rebuilt after it from the clock-tree stage on were compared with r16's and are byte-identical. The chip
-team's hand-off is described in `doc/integration.rst`.
+sign-off input. The same command on commit 10360aa, again from a fresh clone, gave the same verdicts,
+byte-identical DEFs and ECO netlist and an unchanged `runs/signoff.csv` (record r18). The commits after
+10360aa add the proof of the weight-hold property of mutant 9 (record r19) and the records; none of them
+changes a layout, view or sign-off input either. The chip team's hand-off is described in
+`doc/integration.rst`.
 
 ![routed layout of B0](runs/img/r16_routed.png)
 
@@ -54,9 +56,10 @@ Every figure is from record r16 unless the row names another run.
 
 Release 1.1: `make signoff` on commit 2aa2d7b, from a fresh clone, gave SIGNOFF PASS for `cwe` (A0),
 `cwe_a1` (A1) and `cwe_b0` (B0), each at its locked limits, and every own check of the three revisions
-passed (record r16). The A1 frozen check held A1 to the A0 layout of the same run, and the A0 and A1
+passed (record r16), and again on commit 10360aa (record r18). The A1 frozen check held A1 to the A0 layout of the same run, and the A0 and A1
 layouts and the A1 ECO netlist are byte-identical to those of release 1.0 (record r12). `tb/pending`
-lists two project misses under keys of the project's own: the mutant that stays undecided and the flow's
+lists two project items under keys of the project's own: the three mutants that survive the testbench
+and are proven unreachable only by the project's unit miters, and the flow's
 setup slack of A0 and A1 reading more than 50 ps from sign-off's. No check of the sign-off command is
 pending.
 
@@ -74,10 +77,11 @@ Open:
 - The clip skip of A1 and B0 is built for the flag timing that the interface document states
   (`snap_clip` sampled with `snap_valid`). The down-converter owner's approval of that timing is not
   recorded here.
-- Mutants 9, 90 and 91 survive the testbench. `make mutant-methods` proves 90 and 91 unreachable on unit
-  miters with stated invariants (run r13), but 9 is proven unseen only under an assumption on the weight
-  hold that stays undecided, and no test kills it. `make mutant-proofs` (run r10) leaves all three
-  undecided.
+- Mutants 9, 90 and 91 survive the testbench. `make mutant-methods` proves all three unreachable at the
+  ports of their units on miters with stated invariants at MAC_COUNT 2 (runs r13 and r19), so no test
+  can kill them, and shows each miter failing or undecided on a mutant that its units do show. The step
+  from the weight-hold property of mutant 9 to the assumption of its combiner miter is read from the RTL
+  and not checked by a tool. `make mutant-proofs` (run r10) leaves all three undecided.
 - The flow's final setup slack of A0 and A1 reads 66 ps below sign-off's at the slow corner in `func`
   mode and 112 ps below it on the `scan_out` ports in `shift` mode (run r11). B0's reads within 5 ps in
   `func` and 21 ps in `shift` (run r15).
@@ -127,10 +131,11 @@ scan chain of the routed netlist (`make scan-shift`), the SRAM clocks against th
 (`make check-sram-clocks`), the sign-off feed points against the routed straps (`make power-sources`),
 the testbench at the other correlator widths (`make bench-widths`), for A1 the equivalence of the ECO
 netlist with the A1 RTL (`make a1-equiv`), and for B0 the drop-in check against A0 (`make b0-dropin`) and
-the bench cases on the RTL and the synthesized and routed netlists (`make b0-bench-cases-routed`). It fails if any of them fails. `make a1-signoff` runs the
-A1 part alone.
+the bench cases on the RTL and the synthesized and routed netlists (`make b0-bench-cases-routed`). It
+fails if any of them fails. `make a1-signoff` runs the A1 part alone.
 
-Outside `make signoff`: `make mutant-methods` runs the unit miters of the surviving mutants (run r13),
+Outside `make signoff`: `make mutant-methods` runs the unit miters of the surviving mutants (runs r13
+and r19), `make mutant-methods-bad` the same miters on mutants that their units show,
 `make mutant-proofs` their equivalence proofs (run r10), `make b0-path-classes` the setup slack of B0 by
 path class,
 `make estimate-errors` compares the estimated stages with the extraction of the routed layout, and
