@@ -14,12 +14,25 @@ B0_PATCHES := eco/cwe_a1.patch $(wildcard b0/cwe_b0.patch)
 B0_SDC_FILES := $(wildcard constraints/*.sdc) $(wildcard constraints/b0/*.sdc)
 B0_PNR_DIR := $(B0_DIR)/pnr
 B0_CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-B0_MAKE = $(MAKE) --no-print-directory B0_BUILD=1 DESIGN_FILE=$(B0_JSON) SDC_FILES="$(B0_SDC_FILES)" \
-	FUNC_SDC=constraints/b0/cwe_b0_func.sdc SHIFT_SDC=constraints/b0/cwe_b0_shift.sdc \
+B0_SETTINGS = DESIGN_FILE=$(B0_JSON) FUNC_SDC=constraints/b0/cwe_b0_func.sdc SHIFT_SDC=constraints/b0/cwe_b0_shift.sdc \
 	SYNTH_DIR=$(B0_DIR)/synth SYNTH_SDC=constraints/b0/cwe_b0_func.sdc SYNTH_CELL_LIB=$(B0_CELL_LIB) \
 	PNR_DIR=$(B0_PNR_DIR) PNR_REVISION_SETTINGS=flow/settings_b0.tcl SIGNOFF_CONFIG=$(B0_SIGNOFF_CONFIG) \
 	LINT_DIR=$(B0_DIR)/lint BENCH_DIR=$(B0_DIR)/bench REF_DIR=$(B0_DIR)/ref VERIF_DIR=$(B0_DIR)/verif \
 	VIEW_SDC=constraints/views/cwe_b0_views.sdc
+B0_MAKE = $(MAKE) --no-print-directory B0_BUILD=1 $(B0_SETTINGS) SDC_FILES="$(B0_SDC_FILES)"
+
+# A make given B0_BUILD without every B0 setting would write B0's folders with A0's constraints or cell
+# Liberty, so it stops unless the settings are exactly those of B0_MAKE.
+ifdef B0_BUILD
+b0_setting_name = $(firstword $(subst =, ,$(1)))
+b0_setting_value = $(word 2,$(subst =, ,$(1)))
+b0_wrong_settings := $(foreach setting,$(B0_SETTINGS),$(if $(filter-out $(call b0_setting_value,$(setting)),\
+	$($(call b0_setting_name,$(setting)))),$(call b0_setting_name,$(setting)),$(if $($(call b0_setting_name,$(setting))),,\
+	$(call b0_setting_name,$(setting))))) $(if $(filter-out $(B0_SDC_FILES),$(SDC_FILES))$(filter-out $(SDC_FILES),$(B0_SDC_FILES)),SDC_FILES)
+ifneq ($(strip $(b0_wrong_settings)),)
+$(error B0_BUILD is set but $(strip $(b0_wrong_settings)) differ from B0's; use the b0-* targets)
+endif
+endif
 
 # the patched sources
 b0-rtl: $(B0_DIR)/src/applied
@@ -37,9 +50,9 @@ b0-lint b0-bench b0-synth b0-bench-cases: b0-rtl
 # the bench cases on the RTL and then on the synthesized and the placed or routed netlist
 .PHONY: b0-bench-cases-placed b0-bench-cases-routed
 b0-bench-cases-placed: b0-place
-	$(B0_MAKE) bench-cases BENCH_CASES_NETLISTS="$(B0_DIR)/synth/cwe_synth.v $(B0_PNR_DIR)/7_place_detail.v"
+	$(B0_MAKE) bench-cases-placed
 b0-bench-cases-routed: b0-layout
-	$(B0_MAKE) bench-cases BENCH_CASES_NETLISTS="$(B0_DIR)/synth/cwe_synth.v $(B0_PNR_DIR)/final.v"
+	$(B0_MAKE) bench-cases-routed
 
 # the layout through detailed placement, the whole layout and its views
 b0-place: b0-synth

@@ -32,10 +32,12 @@ bench-cases: $(RTL_FILES) $(BENCH_FILES) $(BENCH_CASES_PATCH) $(BENCH_CASES_NETL
 	done; \
 	if [ -n "$$failed" ]; then echo "bench-cases: failed:$$failed"; exit 1; fi
 
-# the same on the RTL, the synthesized and the placed netlist
-.PHONY: bench-cases-placed
+# the same on the RTL, the synthesized and the placed or routed netlist
+.PHONY: bench-cases-placed bench-cases-routed
 bench-cases-placed: $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory bench-cases BENCH_CASES_NETLISTS="$(SYNTH_NETLIST) $(PLACED_NETLIST)"
+bench-cases-routed: $(PNR_DIR)/final.v
+	$(MAKE) --no-print-directory bench-cases BENCH_CASES_NETLISTS="$(SYNTH_NETLIST) $(PNR_DIR)/final.v"
 
 # seen to fail: a copy of the synthesized netlist with every sg13g2_and2_1 made an sg13g2_or2_1
 .PHONY: bench-cases-bad-netlist

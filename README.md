@@ -122,7 +122,8 @@ It then reads each SDC in the open timer with the views alone and holds its wors
 
 `make b0-layout` builds B0 through the GDS with its own constraints (`constraints/b0/`) and settings
 (`flow/settings_b0.tcl`), and `make b0-views` writes its views alone. Every B0 target runs
-a make with the B0 design description, so the A0 and A1 stages are never touched by it.
+a make with the B0 design description, so the A0 and A1 stages are never touched by it, and a make given
+`B0_BUILD` without every B0 setting stops before it writes anything.
 
 `make signoff` rebuilds every result of the three revisions, runs the sign-off command for `cwe`,
 `cwe_a1` and `cwe_b0` side by side and then the project's own checks of each: the floorplan and scan check, the
@@ -135,10 +136,9 @@ the bench cases on the RTL and the synthesized and routed netlists (`make b0-ben
 fails if any of them fails. `make a1-signoff` runs the A1 part alone.
 
 Outside `make signoff`: `make mutant-methods` runs the unit miters of the surviving mutants (runs r13
-and r19), `make mutant-methods-bad` the same miters on mutants that their units show,
-`make mutant-proofs` their equivalence proofs (run r10), `make b0-path-classes` the setup slack of B0 by
-path class,
-`make estimate-errors` compares the estimated stages with the extraction of the routed layout, and
+and r19), `make mutant-methods-bad` the same miters on mutants that their units show, `make
+mutant-proofs` their equivalence proofs (run r10), `make b0-path-classes` the setup slack of B0 by path
+class, `make estimate-errors` compares the estimated stages with the extraction of the routed layout, and
 `make layer-rc` fits the estimated stages' layer values to a sign-off extraction.
 
 The project needs the installed IHP SG13G2 kit (`$PDK_ROOT`), the open flow's platform data
