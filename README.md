@@ -19,8 +19,8 @@ slack by path class on the placed design and run the bench cases of the B0 revie
 placed and routed netlists as well as the RTL (record r17); none of them changes a layout, view or
 sign-off input. The same command on commit 10360aa, again from a fresh clone, gave the same verdicts,
 byte-identical DEFs and ECO netlist and an unchanged `runs/signoff.csv` (record r18). The commits after
-10360aa add the proof of the weight-hold property of mutant 9 (record r19) and the records; none of them
-changes a layout, view or sign-off input either. The chip team's hand-off is described in
+10360aa add the proof of the weight-hold property of mutant 9 (record r19), the records, and a stop for a
+B0 make that lacks any B0 setting; none of them changes a layout, view or sign-off input either. The chip team's hand-off is described in
 `doc/integration.rst`.
 
 ![routed layout of B0](runs/img/r16_routed.png)
