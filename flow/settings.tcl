@@ -40,7 +40,9 @@ set top cwe
 set core_rows 280
 set utilization_min 0.475
 set utilization_max 0.495
-set spare_fraction 0.022
+# Spare groups are counted on the placed cell area, which repair and the clock tree grow by about 13% before
+# closure. A share of 2.5% placed keeps the routed share above 2%.
+set spare_fraction 0.025
 set die_margin_y 7.56
 set die_margin_x 15.36
 set south_band_fraction 0.200
@@ -109,6 +111,9 @@ set scan_tail_budget 500
 set spare_flop sg13g2_sdfrbp_1
 set spare_gates {sg13g2_and2_1 sg13g2_or2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_a21oi_1}
 set spare_dense_units {u_capture u_ctrl u_combiner u_ahb_regs}
+# The dense groups and the grid take the share of release 1.2, so that their places stay as they were. The
+# groups beyond it go to the emptiest open sites over the dense units, where they move the fewest cells.
+set spare_grid_fraction 0.022
 set spare_hclk_units {u_ahb_regs u_cdc}
 set spare_grid_shift 0
 

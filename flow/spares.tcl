@@ -38,7 +38,8 @@ foreach name [concat $group_masters sg13g2_tielo sg13g2_tiehi] {
         set group_area [expr {$group_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     }
 }
-set groups_needed [expr {int(ceil($spare_fraction * $cell_area / $group_area))}]
+set groups_needed [expr {int(ceil($spare_grid_fraction * $cell_area / $group_area))}]
+set groups_total [expr {max($groups_needed, int(ceil($spare_fraction * $cell_area / $group_area)))}]
 
 proc open_site {x y width} {
     global keepouts core_llx core_lly core_urx core_ury
@@ -74,6 +75,7 @@ proc open_site_near {x y width reach} {
 set dense_share 0.3
 set dense_each [expr {int(ceil($dense_share * $groups_needed / [llength $spare_dense_units]))}]
 set sites {}
+set unit_boxes [dict create]
 foreach unit $spare_dense_units {
     set xs {}
     set ys {}
@@ -94,6 +96,7 @@ foreach unit $spare_dense_units {
     set x2 [lindex $xs [expr {4 * $count / 5}]]
     set y1 [lindex $ys [expr {$count / 5}]]
     set y2 [lindex $ys [expr {4 * $count / 5}]]
+    dict set unit_boxes $unit [list $x1 $y1 $x2 $y2]
     set side [expr {int(ceil(sqrt($dense_each)))}]
     set placed 0
     for {set i 0} {$i < $side && $placed < $dense_each} {incr i} {
@@ -135,6 +138,77 @@ while 1 {
 }
 puts "spares: [llength $grid] groups on a [format %.1f $pitch] um grid"
 set sites [concat $sites $grid]
+
+# groups beyond the grid, at the open sites of least placed cell area over the dense units in turn
+set extra_needed [expr {$groups_total - [llength $sites]}]
+if {$extra_needed > 0} {
+    set bin 5.0
+    set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+    set density [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set key [expr {int(([$box xMin] + [$box xMax]) / 2.0 / $dbu / $bin)}],[expr {int(([$box yMin] + [$box yMax]) / 2.0 / $dbu / $row_height)}]
+        dict incr density $key [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+    }
+    set columns [expr {int(ceil(($group_width + 10.0) / $bin))}]
+    set extra 0
+    set turn 0
+    while {$extra < $extra_needed} {
+        set unit [lindex $spare_dense_units [expr {$turn % [llength $spare_dense_units]}]]
+        incr turn
+        if {$turn > 4 * $extra_needed * [llength $spare_dense_units]} {
+            error "spares: only $extra of $extra_needed groups found open sites over the dense units"
+        }
+        lassign [dict get $unit_boxes $unit] x1 y1 x2 y2
+        set best ""
+        set best_area 1e30
+        for {set row [expr {int(ceil(($y1 - $core_lly) / $row_height))}]} {$core_lly + $row * $row_height <= $y2} {incr row} {
+            set y [expr {$core_lly + $row * $row_height}]
+            for {set x [expr {$bin * ceil($x1 / $bin)}]} {$x + $group_width <= $x2} {set x [expr {$x + $bin}]} {
+                if {![open_site $x $y $group_width]} {
+                    continue
+                }
+                set taken 0
+                foreach site $sites {
+                    lassign $site sx sy
+                    if {abs($sx - $x) < $group_width + 10.0 && abs($sy - $y) < 3 * $row_height} {
+                        set taken 1
+                        break
+                    }
+                }
+                if {$taken} {
+                    continue
+                }
+                set area 0.0
+                set first_column [expr {int(floor(($x - 5.0) / $bin))}]
+                set first_row [expr {int(floor($y / $row_height)) - 2}]
+                for {set i 0} {$i <= $columns} {incr i} {
+                    for {set j 0} {$j < 5} {incr j} {
+                        set key [expr {$first_column + $i}],[expr {$first_row + $j}]
+                        if {[dict exists $density $key]} {
+                            set area [expr {$area + [dict get $density $key]}]
+                        }
+                    }
+                }
+                if {$area < $best_area} {
+                    set best [list $x $y $unit]
+                    set best_area $area
+                }
+            }
+        }
+        if {$best ne ""} {
+            lappend sites $best
+            incr extra
+            puts "spares: extra group at [format %.1f [lindex $best 0]] [format %.2f [lindex $best 1]] um over $unit,\
+                [format %.0f $best_area] um2 placed around it"
+        }
+    }
+    puts "spares: $extra groups beyond the grid at the emptiest open sites over the dense units"
+}
 
 # groups
 set scan_enable [[$block findBTerm scan_en] getNet]
