@@ -88,12 +88,25 @@ A1_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 .PHONY: a1-own-checks
 a1-own-checks: a1-rtl
 	$(MAKE) --no-print-directory a1-equiv
+	$(MAKE) --no-print-directory a1-crossing-spares
 	$(MAKE) --no-print-directory xprop XPROP_RTL_FILES="$(A1_RTL_FILES)" \
 	  XPROP_NETLISTS="$(A1_SYNTH_NETLIST) $(A1_PNR_DIR)/final.v" VERIF_DIR=$(A1_DIR)/verif
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(A1_PNR_DIR)/final.v VERIF_DIR=$(A1_DIR)/verif
 	$(MAKE) --no-print-directory check-sram-clocks SRAM_CHECK_DIR=$(A1_PNR_DIR) SIGNOFF_PARASITICS=$(A1_SIGNOFF_OUT)/parasitics
 	$(MAKE) --no-print-directory power-sources POWER_DIR=$(A1_PNR_DIR)
 	$(A1_MAKE) bench-widths BENCH_DIR=$(A1_DIR)/bench
+
+# the crossing entry of A1 against the spare flip-flops that the change took, and against a copy that
+# names others, which must fail
+CROSSING_CHECK = python3 scripts/check_crossing_spares.py --netlist $(A1_PNR_DIR)/final.v \
+	--from-net u_cdc.result_sat_next --to-net u_ahb_regs.sat_status_next
+.PHONY: a1-crossing-spares
+a1-crossing-spares:
+	@test -f $(A1_PNR_DIR)/final.v || { echo "a1-crossing-spares: $(A1_PNR_DIR)/final.v does not exist (make a1-layout)"; exit 1; }
+	$(CROSSING_CHECK) --config $(A1_SIGNOFF_CONFIG)
+	@$(CROSSING_CHECK) --config tests/cases/crossing/a1_spares_moved.toml > $(A1_PNR_DIR)/crossing_bad.log; status=$$?; \
+	[ $$status -eq 1 ] && echo "a1-crossing-spares: a crossing on other spares fails as it must" \
+	  || { cat $(A1_PNR_DIR)/crossing_bad.log; echo "a1-crossing-spares: FAIL, exit $$status on other spares, not 1"; exit 1; }
 
 # routed picture of A1, and its small copy for the run records
 $(A1_PNR_DIR)/layout_routed.png: $(A1_PNR_DIR)/final.def flow/picture.tcl

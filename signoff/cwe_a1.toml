@@ -19,7 +19,8 @@ reason = "A1 changes Metal1 to Metal5 and their vias only, and the power grid on
 
 # The carried saturation bit (result_sat, on spare_92_sdfrbp) is loaded with the result register and read by
 # the SAT flag (spare_25_sdfrbp) and the STATUS read only at the rise of the synchronized request. The spares
-# are those that flow/eco_a1.tcl takes, as its record lists them.
+# are those that flow/eco_a1.tcl takes, as its record lists them, and make a1-crossing-spares checks
+# these names against the routed netlist.
 [[crossing]]
 scheme = "qualified"
 from = ["spare_92_sdfrbp"]
