@@ -47,7 +47,9 @@ c0-pin-table: c0-views
 # bypass must be found not equivalent, and no answer fails the target too. Each case is netlist change,
 # patch of the reference and the exit code that the equivalence check must give.
 FALLBACK_DIR := build/c0/fallback
-FALLBACK_PATCHES := tests/cases/fallback/skip_off.patch tests/cases/fallback/late_clip.patch
+FALLBACK_PATCH_skip_off := tests/cases/fallback/skip_off.patch
+FALLBACK_PATCH_late_clip := eco/cwe_c1.patch
+FALLBACK_PATCHES := $(FALLBACK_PATCH_skip_off) $(FALLBACK_PATCH_late_clip)
 FALLBACK_CASES := skip_off:skip_off:0 late_clip:late_clip:0 late_clip_no_bypass:late_clip:1
 ifeq ($(REVISION),c0)
 .PHONY: fallback-proofs
@@ -59,7 +61,8 @@ fallback-proofs: $(SYNTH_NETLIST) $(FALLBACK_PATCHES) scripts/fallback_netlist.p
 	  rm -rf $$work && mkdir -p $$work || exit 1; \
 	  if [ $$source = $$change ]; then \
 	    cp -r build/b0/src/rtl $$work/rtl || exit 1; \
-	    patch -s -p1 -d $$work < tests/cases/fallback/$$source.patch || { echo "fallback-proofs: $$change: the patch does not apply"; exit 1; }; \
+	    case $$source in skip_off) patch=$(FALLBACK_PATCH_skip_off);; *) patch=$(FALLBACK_PATCH_late_clip);; esac; \
+	    patch -s -p1 -d $$work < $$patch || { echo "fallback-proofs: $$change: the patch does not apply"; exit 1; }; \
 	    $(let RTL_FILES,$(patsubst build/b0/src/%,$$work/%,$(RTL_FILES)),$(call reference,$$reference)); \
 	  fi; \
 	  python3 scripts/fallback_netlist.py $$change $(SYNTH_NETLIST) $$work/net.v > $$work/net.log || { cat $$work/net.log; exit 1; }; \
