@@ -1,0 +1,1 @@
+# the change of C0's routed database
