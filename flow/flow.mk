@@ -31,6 +31,9 @@ LEGAL_PLACEMENT := 1
 # $(call pnr_stage,SCRIPT,ODB)
 pnr_stage = $(PNR_ENV) $(PNR) $(1) > $(basename $(2)).log 2>&1 || { tail -n 30 $(basename $(2)).log; exit 1; }
 
+# A revision made by a change of another's routed database (LAYOUT_FLOW = change) has no stages of its own
+# before the routed layout, only the change stage of its description.
+ifneq ($(LAYOUT_FLOW),change)
 floorplan: $(PNR_DIR)/3_pdn.odb
 place: $(PLACED_DESIGN)
 
@@ -100,6 +103,7 @@ $(PNR_DIR)/12_eco.odb: $(PNR_DIR)/12_eco.inputs
 	$(call pnr_stage,flow/eco.tcl,$@)
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_slack.csv: $(PNR_DIR)/12_eco.odb
 	@test -f $@
+endif
 
 # GDS of the routed block with the kit's cell and SRAM layouts
 KLAYOUT_VERSION := $(shell klayout -v 2>&1 | head -n 1)
