@@ -29,5 +29,23 @@ $(C1_DIR)/bench/applied: $(C1_DIR)/bench.inputs
 	patch -s -p1 -d $(C1_DIR)/bench < eco/cwe_c1_bench.patch
 	touch $@
 
+# the lock, design and bench of C1 by the sign-off command, for CI
+.PHONY: c1-ci-signoff
+c1-ci-signoff: c1-sources
+	signoff run signoff/cwe_c1.toml --only lock,design,bench -j 4 --out build/signoff-ci-c1
+
+# hand-off views of C1, with the list of spares that the change takes
+.PHONY: c1-views
+c1-views: c1-sources
+	$(C1_MAKE) $(VIEWS_DIR)/c1/checks.passed $(VIEWS_DIR)/c1/$(TOP)_spares_used.csv
+
+ifeq ($(REVISION),c1)
+$(eval $(call revision_views,$(VIEWS_DIR)/c1,$(PNR_DIR)))
+VIEW_FILES += $(VIEWS_DIR)/c1/$(TOP)_spares_used.csv
+$(eval $(call stamp,$(VIEWS_DIR)/c1/spares_used.inputs,$(PNR_DIR)/eco_c1.csv,))
+$(VIEWS_DIR)/c1/$(TOP)_spares_used.csv: $(VIEWS_DIR)/c1/spares_used.inputs
+	cp $(PNR_DIR)/eco_c1.csv $@
+endif
+
 include c1/layout.mk
 include c1/bench.mk

@@ -97,7 +97,7 @@ endef
 $(eval $(call revision_views,$(VIEWS_DIR)/a0,$(A0_VIEW_SOURCE)))
 
 .PHONY: check-views
-views check-views: $(VIEWS_DIR)/a0/checks.passed a1-views b0-views c0-views
+views check-views: $(VIEWS_DIR)/a0/checks.passed a1-views b0-views c0-views c1-views
 
 # pin table of the integration notes, from A0's abstract (A1 has the same pins)
 .PHONY: pin-table
