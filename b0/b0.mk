@@ -63,8 +63,10 @@ b0-views: b0-layout
 	$(B0_MAKE) $(VIEWS_DIR)/b0/checks.passed
 
 # the bench, coverage and mutants of B0 by the sign-off command, and its early check of the placed design
-b0-ci-signoff: b0-rtl
-	signoff run $(B0_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci-b0
+# B0's sources are A1's, whose coverage and mutants a1-ci-signoff runs, so CI runs B0's lock, design and bench
+b0-ci-signoff: b0-rtl a1-rtl
+	diff -r $(B0_DIR)/src/rtl $(A1_DIR)/src/rtl > /dev/null || { echo "b0-ci-signoff: B0's sources differ from A1's, so CI must run their coverage and mutants too"; exit 1; }
+	signoff run $(B0_SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff-ci-b0
 b0-early: b0-place
 	$(B0_MAKE) early EARLY_OUT=build/signoff-early-b0
 
