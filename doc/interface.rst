@@ -195,8 +195,28 @@ A snapshot is taken when ``snap_valid`` is high at a frame start. The first
 ``snap_valid`` after reset sets the frame phase, and a snapshot must then
 arrive every 8 cycles or be absent for whole frames. A ``snap_valid`` off the
 frame phase is a framing error. The snapshot is dropped, STATUS.FRAME_ERR is
-set, and the phase moves to it. ``snap_data`` and ``snap_clip`` are sampled in
-the same cycle as ``snap_valid``.
+set, and the phase moves to it. ``snap_data`` is sampled in the same cycle as
+``snap_valid``. ``snap_clip`` is sampled with it in A0, A1, B0 and C0, and one
+cycle later in C1.
+
+.. list-table:: Clip timing of each revision
+   :header-rows: 1
+
+   * - revision
+     - ``snap_clip`` of a frame sampled at
+     - value at the other edge
+   * - A0, A1, B0, C0
+     - the edge that samples ``snap_valid`` (E0)
+     - ignored
+   * - C1
+     - the next edge (E1)
+     - ignored at E0 and after E1
+
+The clip bit keeps its 3.3 ns input budget in every revision, to the edge
+that samples it. A down-converter whose clip bit lags ``snap_valid`` by one
+cycle needs C1, and one whose clip bit comes with ``snap_valid`` needs any of
+the others. No revision serves both, and none serves a clip bit at any other
+edge. In C1 the clip bit of a frame without ``snap_valid`` is masked.
 
 In A0 ``snap_clip`` is only counted: CLIP_COUNT counts the valid aligned
 snapshots of the captured windows in which any of the 16 sources was
