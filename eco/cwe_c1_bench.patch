@@ -2,8 +2,10 @@ Testbench and reference model of revision C1, whose down-converter presents the 
 cycle after its snap_valid. The bench drives snap_clip at E1 of each frame, its complement at E0 and a
 random value at every other edge, and the model takes the bit at E1 before the frame's aligned snapshot
 goes to the capture. The run late_clip covers lanes 0 and 8 at delay 0, every other lane at delays 0, 1
-and 63, framing errors, stretched frames, frames without snap_valid and each reset in every cycle of a
-frame. Applied by c1/c1.mk with patch -p1 to copies of tb/cwe_tb.sv and model/cwe_model_pkg.sv.
+and 63, lanes 0 and 8 each alone at every delay that sets one bit of its zero detector and at 62, one
+of the two at delay 0 while the other is not, framing errors, stretched frames, frames without
+snap_valid and each reset in every cycle of a frame. Applied by c1/c1.mk with patch -p1 to copies of
+tb/cwe_tb.sv and model/cwe_model_pkg.sv.
 
 --- a/tb/cwe_tb.sv
 +++ b/tb/cwe_tb.sv
@@ -47,7 +49,7 @@ frame. Applied by c1/c1.mk with patch -p1 to copies of tb/cwe_tb.sv and model/cw
    end
  
    // ahb master
-@@ -1789,6 +1796,107 @@
+@@ -1789,6 +1796,145 @@
        wait_result($sformatf("random clips, result %0d", n));
    endtask
  
@@ -59,10 +61,19 @@ frame. Applied by c1/c1.mk with patch -p1 to copies of tb/cwe_tb.sv and model/cw
 +    while (!(model.locked && model.cycle == model.frame_e0 + edge_index));
 +  endtask
 +
++  task automatic late_clip_run(int delays[16], string what);
++    cwe_cfg_t cfg;
++    what = {what, $sformatf(", %0d%% of frames clipped", clip_percent)};
++    cfg = make_config(1, 2, 1, 7, delays);
++    set_source_delays(cfg);
++    apply_config(cfg);
++    wait_result({what, ", integration in flight"});
++    wait_result(what);
++  endtask
++
 +  // The lanes under test take one delay and every other lane another, so that a clipped frame reaches
 +  // one aligned snapshot through the lanes under test alone and another through the others.
 +  task automatic late_clip_lanes(int lanes[$], int delay, int others);
-+    cwe_cfg_t cfg;
 +    int delays[16];
 +    string what = "lane";
 +    foreach (lanes[i])
@@ -72,17 +83,28 @@ frame. Applied by c1/c1.mk with patch -p1 to copies of tb/cwe_tb.sv and model/cw
 +      delays[k] = others;
 +    foreach (lanes[i])
 +      delays[lanes[i]] = delay;
-+    cfg = make_config(1, 2, 1, 7, delays);
-+    set_source_delays(cfg);
-+    apply_config(cfg);
-+    wait_result({what, ", integration in flight"});
-+    wait_result(what);
++    late_clip_run(delays, what);
++  endtask
++
++  // A lane that shares its delay with another lane has its flag errors hidden by that lane, so here
++  // lanes 0 and 8 and the rest take three different delays.
++  task automatic late_clip_pair(int delay_0, int delay_8, int others);
++    int delays[16];
++    foreach (delays[k])
++      delays[k] = others;
++    delays[0] = delay_0;
++    delays[8] = delay_8;
++    late_clip_run(delays, $sformatf("lane 0 at delay %0d, lane 8 at %0d, the others at %0d",
++                                    delay_0, delay_8, others));
 +  endtask
 +
 +  task automatic test_late_clip();
 +    cwe_cfg_t cfg;
 +    int delays[16];
 +    int lane_delays[3] = '{0, 1, 63};
++    int bit_delays[6] = '{2, 4, 8, 16, 32, 62};
++    int pair_delays[2] = '{1, 63};
++    int clip_rates[2] = '{25, 0};
 +    random_steering();
 +    source_on = 1;
 +    gap_percent = 10;
@@ -98,6 +120,24 @@ frame. Applied by c1/c1.mk with patch -p1 to copies of tb/cwe_tb.sv and model/cw
 +      for (int k = 0; k < lane_count; k++)
 +        if (lane_delays[i] > 0 || k % 8 != 0)
 +          late_clip_lanes({k}, lane_delays[i], 2);
++
++    // Lane 0 or 8 alone at each delay that sets one bit of its zero detector, and at 62, the rest at 0.
++    // A detector that misses the bit takes the frame's own flags and loses a clip or a gap of the
++    // source; the pass without clips shows the gaps alone.
++    foreach (clip_rates[j]) begin
++      clip_percent = clip_rates[j];
++      foreach (bit_delays[i]) begin
++        late_clip_lanes({0}, bit_delays[i], 0);
++        late_clip_lanes({8}, bit_delays[i], 0);
++      end
++    end
++    clip_percent = 25;
++
++    // one of lanes 0 and 8 at delay 0 and the other not
++    foreach (pair_delays[i]) begin
++      late_clip_pair(0, pair_delays[i], 2);
++      late_clip_pair(pair_delays[i], 0, 2);
++    end
 +
 +    // framing errors at every phase and two in one stretched frame, lanes 0 and 8 at delay 0
 +    foreach (delays[k])
@@ -155,7 +195,7 @@ frame. Applied by c1/c1.mk with patch -p1 to copies of tb/cwe_tb.sv and model/cw
    // saturation status
  
    int watched_results;
-@@ -2039,6 +2147,7 @@
+@@ -2039,6 +2185,7 @@
        "ahb": test_ahb();
        "test_mode": test_test_mode();
        "clip_skip": test_clip_skip();
