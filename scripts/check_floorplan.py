@@ -11,159 +11,11 @@ import os
 import re
 import sys
 
+from layout_files import Unreadable, expand_path, plain_name, read_def, read_lef, read_settings, tcl_words
+
 ORIENT_NAMES = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GRID_LAYERS = {"Metal5", "TopMetal1"}
-
-
-class Unreadable(Exception):
-    pass
-
-
-def tcl_words(text):
-    """Split a Tcl list into words, keeping braced groups whole."""
-    words = []
-    index = 0
-    while index < len(text):
-        char = text[index]
-        if char.isspace():
-            index += 1
-        elif char == "{":
-            depth = 1
-            start = index + 1
-            index += 1
-            while depth:
-                if index >= len(text):
-                    raise Unreadable("unbalanced braces in settings")
-                depth += {"{": 1, "}": -1}.get(text[index], 0)
-                index += 1
-            words.append(text[start:index - 1])
-        else:
-            start = index
-            while index < len(text) and not text[index].isspace():
-                index += 1
-            words.append(text[start:index])
-    return words
-
-
-def read_settings(path):
-    """Read the plain 'set name value' lines of the flow settings."""
-    settings = {}
-    with open(path) as handle:
-        lines = [line.rstrip("\\\n") for line in handle]
-    statement = ""
-    for line in lines:
-        statement += line + "\n"
-        if statement.count("{") != statement.count("}"):
-            continue
-        words = tcl_words(statement.split("#")[0] if statement.lstrip().startswith("#") else statement)
-        statement = ""
-        if len(words) >= 3 and words[0] == "set":
-            settings[words[1]] = words[2] if len(words) == 3 else " ".join(words[2:])
-    return settings
-
-
-def expand_path(value, settings):
-    value = value.replace("$::env(PDK_ROOT)", os.environ.get("PDK_ROOT", "$PDK_ROOT"))
-    for _ in range(4):
-        value = re.sub(r"\$\{?(\w+)\}?", lambda match: settings.get(match.group(1), match.group(0)), value)
-        value = value.replace("$::env(PDK_ROOT)", os.environ.get("PDK_ROOT", "$PDK_ROOT"))
-    return value
-
-
-def read_lef_macros(paths):
-    """Size and pin directions of every macro in the LEF files."""
-    macros = {}
-    for path in paths:
-        if not os.path.isfile(path):
-            raise Unreadable(f"no LEF {path}")
-        name = None
-        pin = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    name = words[1]
-                    macros[name] = {"size": None, "pins": {}}
-                elif name and words[0] == "SIZE":
-                    macros[name]["size"] = (float(words[1]), float(words[3]))
-                elif name and words[0] == "PIN":
-                    pin = words[1]
-                elif name and pin and words[0] == "DIRECTION":
-                    macros[name]["pins"][pin] = words[1]
-                elif name and words[0] == "END" and len(words) > 1 and words[1] == pin:
-                    pin = None
-    if not macros:
-        raise Unreadable("no macros in the LEF files")
-    return macros
-
-
-def def_name(text):
-    return text.replace("\\", "")
-
-
-def read_def(path):
-    """Die, rows, components, pins, net connections and layers of a DEF."""
-    if not os.path.isfile(path):
-        raise Unreadable(f"no DEF {path}")
-    with open(path) as handle:
-        text = handle.read()
-    design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": set(), "text": text}
-    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
-    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
-    if not units or not die:
-        raise Unreadable("DEF lacks UNITS or DIEAREA")
-    scale = float(units.group(1))
-    design["scale"] = scale
-    design["die"] = tuple(int(value) / scale for value in die.groups())
-    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
-        x, y, count, _, step, _ = (int(value) for value in match.groups())
-        design["rows"].append((x / scale, y / scale, (x + count * step) / scale, step / scale))
-    sections = {}
-    for name in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
-        match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.M | re.S)
-        if not match:
-            raise Unreadable(f"DEF lacks its {name} section")
-        sections[name] = match.group(1)
-    for entry in sections["COMPONENTS"].split(";"):
-        words = entry.split()
-        if len(words) < 3 or words[0] != "-":
-            continue
-        component = {"master": words[2], "status": None, "x": None, "y": None, "orient": None}
-        placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
-        if placed:
-            component.update(status=placed.group(1), x=int(placed.group(2)) / scale,
-                             y=int(placed.group(3)) / scale, orient=placed.group(4))
-        design["components"][def_name(words[1])] = component
-    for entry in sections["PINS"].split(";"):
-        words = entry.split()
-        if len(words) < 2 or words[0] != "-":
-            continue
-        use = re.search(r"\+ USE (\w+)", entry)
-        layers = re.findall(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
-        placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
-        pin = {"use": use.group(1) if use else "SIGNAL", "layers": [layer[0] for layer in layers], "box": None}
-        if placed and layers:
-            x, y = int(placed.group(2)), int(placed.group(3))
-            xs = [x + int(layer[1]) for layer in layers] + [x + int(layer[3]) for layer in layers]
-            ys = [y + int(layer[2]) for layer in layers] + [y + int(layer[4]) for layer in layers]
-            pin["box"] = (min(xs) / scale, min(ys) / scale, max(xs) / scale, max(ys) / scale)
-            pin["x"] = x / scale
-        design["pins"][def_name(words[1])] = pin
-    for entry in sections["NETS"].split(";\n"):
-        words = entry.split()
-        if len(words) < 2 or words[0] != "-":
-            continue
-        terminals = [(def_name(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])]
-        wire_layers = set(re.findall(r"(?:ROUTED|NEW) (\w+)", entry))
-        design["nets"][def_name(words[1])] = {"terminals": terminals, "layers": wire_layers}
-    for match in re.finditer(r"(?:ROUTED|NEW) (\w+) (\d+) \+ SHAPE (\w+)", sections["SPECIALNETS"]):
-        layer, width, shape = match.group(1), int(match.group(2)), match.group(3)
-        if width > 0:
-            design["special_layers"].add((layer, shape))
-    return design
 
 
 def bus_names(pattern):
@@ -207,7 +59,7 @@ def main():
         absent = [name for name in needed if name not in settings]
         if absent:
             raise Unreadable(f"settings lack {', '.join(absent)}")
-        lef = read_lef_macros([expand_path(settings["cell_lef"], settings), expand_path(settings["sram_lef"], settings)])
+        lef = read_lef([expand_path(settings["cell_lef"], settings), expand_path(settings["sram_lef"], settings)])
         design = read_def(args.def_path)
         for path in (args.chains, args.spares):
             if path and not os.path.isfile(path):
@@ -218,24 +70,24 @@ def main():
 
     if len(args.settings) > 1:
         note(f"settings {', then '.join(args.settings)}")
-    components = design["components"]
-    unknown = sorted({component["master"] for component in components.values()} - set(lef))
+    components = design.components
+    unknown = sorted({component.master for component in components.values()} - set(lef))
     if unknown:
         print(f"check_floorplan: cannot read the inputs: masters without LEF: {' '.join(unknown)}")
         return 2
-    if not design["rows"]:
+    if not design.rows:
         print("check_floorplan: cannot read the inputs: DEF has no rows")
         return 2
 
     # outline
-    die_llx, die_lly, die_urx, die_ury = design["die"]
-    core_llx = min(row[0] for row in design["rows"])
-    core_lly = min(row[1] for row in design["rows"])
-    core_urx = max(row[2] for row in design["rows"])
-    row_ys = sorted({row[1] for row in design["rows"]})
+    die_llx, die_lly, die_urx, die_ury = design.die
+    core_llx = min(row.x for row in design.rows)
+    core_lly = min(row.y for row in design.rows)
+    core_urx = max(row.x_end for row in design.rows)
+    row_ys = sorted({row.y for row in design.rows})
     row_height = min(upper - lower for lower, upper in zip(row_ys, row_ys[1:]))
-    site_width = design["rows"][0][3]
-    core_ury = max(row[1] for row in design["rows"]) + row_height
+    site_width = design.rows[0].step
+    core_ury = max(row.y for row in design.rows) + row_height
     core_width, core_height = core_urx - core_llx, core_ury - core_lly
     core_area = core_width * core_height
     note(f"die {die_urx - die_llx:.2f} x {die_ury - die_lly:.2f} um, core {core_width:.2f} x {core_height:.2f} um")
@@ -245,14 +97,14 @@ def main():
         miss(f"die is {(die_urx - die_llx) / (die_ury - die_lly):.4f}:1, not 2:1")
 
     # utilization
-    unplaced = [name for name, component in components.items() if component["status"] is None]
+    unplaced = [name for name, component in components.items() if component.x is None]
     if unplaced:
         miss(f"{len(unplaced)} instances are not placed, first {unplaced[0]}")
     sram = settings["sram_cell"]
-    cell_area = sum(lef[c["master"]]["size"][0] * lef[c["master"]]["size"][1]
-                    for c in components.values() if c["master"] != sram)
-    macro_area = sum(lef[c["master"]]["size"][0] * lef[c["master"]]["size"][1]
-                     for c in components.values() if c["master"] == sram)
+    cell_area = sum(lef[c.master].size[0] * lef[c.master].size[1]
+                    for c in components.values() if c.master != sram)
+    macro_area = sum(lef[c.master].size[0] * lef[c.master].size[1]
+                     for c in components.values() if c.master == sram)
     utilization = (cell_area + macro_area) / core_area
     low = float(settings["utilization_min"])
     high = float(settings["utilization_max"])
@@ -262,11 +114,11 @@ def main():
 
     # macros
     slots = dict(zip(tcl_words(settings["macro_slots"])[0::2], (tcl_words(value) for value in tcl_words(settings["macro_slots"])[1::2])))
-    macro_width, macro_height = lef[sram]["size"]
+    macro_width, macro_height = lef[sram].size
     keepout = float(settings["macro_keepout"])
     macros = {}
     for name, component in components.items():
-        if component["master"] != sram:
+        if component.master != sram:
             continue
         match = re.search(r"u_(dl|cv)([0-3])\.", name)
         if not match:
@@ -288,14 +140,14 @@ def main():
     north_band = float(settings["north_band_fraction"]) * core_height
     for role, (name, component) in sorted(macros.items()):
         column, position, orient = slots[role]
-        actual = ORIENT_NAMES.get(component["orient"], component["orient"])
+        actual = ORIENT_NAMES.get(component.orient, component.orient)
         if actual not in ("R0", "MX"):
             miss(f"{role} is {actual}, only R0 and MX are allowed")
         if actual != orient:
             miss(f"{role} is {actual}, its slot wants {orient}")
-        if component["status"] not in ("FIXED", "FIRM"):
-            miss(f"{role} is {component['status']}, not fixed")
-        x, y = component["x"], component["y"]
+        if component.status not in ("FIXED", "FIRM"):
+            miss(f"{role} is {component.status}, not fixed")
+        x, y = component.x, component.y
         if column == "west" and abs(x - core_llx) > 0.001:
             miss(f"{role} at x {x:.2f} is not flush with the west core edge {core_llx:.2f}")
         if column == "east" and not 0 <= core_urx - (x + macro_width) < site_width:
@@ -316,15 +168,15 @@ def main():
     for low, high in pairs.items():
         if low in macros and high in macros:
             below, above = macros[low][1], macros[high][1]
-            gap = above["y"] - (below["y"] + macro_height)
-            if below["x"] != above["x"] or not 0 <= gap < row_height:
+            gap = above.y - (below.y + macro_height)
+            if below.x != above.x or not 0 <= gap < row_height:
                 miss(f"{low} and {high} are not a back-to-back pair (gap {gap:.2f} um)")
 
     # pins of every strip face an open band
-    boxes = [(c["x"], c["y"], c["x"] + macro_width, c["y"] + macro_height, role)
+    boxes = [(c.x, c.y, c.x + macro_width, c.y + macro_height, role)
              for role, (_, c) in macros.items()]
     for x1, y1, x2, y2, role in boxes:
-        facing_south = ORIENT_NAMES.get(macros[role][1]["orient"]) == "R0"
+        facing_south = ORIENT_NAMES.get(macros[role][1].orient) == "R0"
         band = (y1 - 2 * keepout, y1) if facing_south else (y2, y2 + 2 * keepout)
         for ox1, oy1, ox2, oy2, other in boxes:
             if other != role and ox1 < x2 and ox2 > x1 and oy1 < band[1] and oy2 > band[0]:
@@ -333,12 +185,12 @@ def main():
     # keep-outs
     intrusions = 0
     for name, component in components.items():
-        if component["master"] == sram or component["x"] is None:
+        if component.master == sram or component.x is None:
             continue
-        width, height = lef[component["master"]]["size"]
+        width, height = lef[component.master].size
         for x1, y1, x2, y2, role in boxes:
-            if (component["x"] < x2 + keepout - 0.001 and component["x"] + width > x1 - keepout + 0.001
-                    and component["y"] < y2 + keepout - 0.001 and component["y"] + height > y1 - keepout + 0.001):
+            if (component.x < x2 + keepout - 0.001 and component.x + width > x1 - keepout + 0.001
+                    and component.y < y2 + keepout - 0.001 and component.y + height > y1 - keepout + 0.001):
                 intrusions += 1
                 if intrusions <= 5:
                     miss(f"{name} lies within {keepout} um of {role}")
@@ -348,9 +200,9 @@ def main():
     # read flip-flops in the band in front of their strip's pins
     band_depth = float(settings["read_flop_band"])
     for role, (name, component) in sorted(macros.items()):
-        x1, y1 = component["x"], component["y"]
+        x1, y1 = component.x, component.y
         x2, y2 = x1 + macro_width, y1 + macro_height
-        if ORIENT_NAMES.get(component["orient"]) == "R0":
+        if ORIENT_NAMES.get(component.orient) == "R0":
             band = (y1 - keepout - band_depth, y1 - keepout)
         else:
             band = (y2 + keepout, y2 + keepout + band_depth)
@@ -360,8 +212,8 @@ def main():
         if len(flops) != 64:
             miss(f"{role} has {len(flops)} read flip-flops, expected 64")
         outside = [other for other, c in flops.items()
-                   if c["x"] is None or not (x1 <= c["x"] and c["x"] + lef[c["master"]]["size"][0] <= x2
-                                             and band[0] <= c["y"] and c["y"] + lef[c["master"]]["size"][1] <= band[1])]
+                   if c.x is None or not (x1 <= c.x and c.x + lef[c.master].size[0] <= x2
+                                             and band[0] <= c.y and c.y + lef[c.master].size[1] <= band[1])]
         if outside:
             miss(f"{len(outside)} read flip-flops of {role} lie outside its pin band, first {outside[0]}")
         else:
@@ -372,7 +224,7 @@ def main():
     for group, patterns in zip(tcl_words(settings["pin_groups"])[0::2], tcl_words(settings["pin_groups"])[1::2]):
         for pattern in tcl_words(patterns):
             order.extend((group, name) for name in bus_names(pattern))
-    signal_pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    signal_pins = {name: pin for name, pin in design.pins.items() if pin.use not in ("POWER", "GROUND")}
     listed = {name for _, name in order}
     for name in sorted(set(signal_pins) - listed):
         miss(f"pin {name} is not in the pin order")
@@ -383,20 +235,20 @@ def main():
         pin = signal_pins.get(name)
         if not pin:
             continue
-        if pin["box"] is None:
+        if pin.box is None:
             miss(f"pin {name} is not placed")
             continue
-        if abs(pin["box"][1] - die_lly) > 0.001:
-            miss(f"pin {name} is not on the south edge (lowest y {pin['box'][1]:.2f})")
-        for layer in pin["layers"]:
+        if abs(pin.box[1] - die_lly) > 0.001:
+            miss(f"pin {name} is not on the south edge (lowest y {pin.box[1]:.2f})")
+        for layer, *_ in pin.shapes:
             if layer not in SIGNAL_LAYERS:
                 miss(f"pin {name} is on {layer}")
-        if previous and pin["x"] <= previous[1]:
-            miss(f"pin {name} at x {pin['x']:.2f} is not east of {previous[0]} at {previous[1]:.2f}")
-        previous = (name, pin["x"])
+        if previous and pin.x <= previous[1]:
+            miss(f"pin {name} at x {pin.x:.2f} is not east of {previous[0]} at {previous[1]:.2f}")
+        previous = (name, pin.x)
     snapshot_end = float(settings["snapshot_end_fraction"]) * (die_urx - die_llx)
-    lanes = [signal_pins[name]["x"] for group, name in order if group.startswith("lanes") and name in signal_pins and signal_pins[name]["box"]]
-    tail = [signal_pins[name]["x"] for group, name in order if group == "tail" and name in signal_pins and signal_pins[name]["box"]]
+    lanes = [signal_pins[name].x for group, name in order if group.startswith("lanes") and name in signal_pins and signal_pins[name].box]
+    tail = [signal_pins[name].x for group, name in order if group == "tail" and name in signal_pins and signal_pins[name].box]
     if lanes and (min(lanes) > core_llx + site_width or max(lanes) > snapshot_end + 10.0):
         miss(f"snapshot pins span {min(lanes):.1f} to {max(lanes):.1f} um, not the west corner to {snapshot_end:.1f} um")
     if tail and lanes and min(tail) <= max(lanes):
@@ -405,29 +257,32 @@ def main():
     # layers
     if settings["signal_layer_max"] != "Metal5" or settings["signal_layer_min"] not in SIGNAL_LAYERS:
         miss(f"signal layers are {settings['signal_layer_min']} to {settings['signal_layer_max']}")
-    for name, net in design["nets"].items():
-        above = net["layers"] - set(SIGNAL_LAYERS) - {layer for layer in net["layers"] if layer.startswith("Via")}
+    for name, net in design.nets.items():
+        layers = net.layers()
+        above = layers - set(SIGNAL_LAYERS) - {layer for layer in layers if layer.startswith("Via")}
         if above:
             miss(f"net {name} is routed on {' '.join(sorted(above))}")
-    for layer, shape in sorted(design["special_layers"]):
+    special_layers = {(wire.layer, wire.shape) for net in design.special_nets.values() for wire in net.wires()
+                      if wire.width > 0 and wire.shape}
+    for layer, shape in sorted(special_layers):
         if shape == "FOLLOWPIN" and layer == "Metal1":
             continue
         if layer not in GRID_LAYERS:
             miss(f"grid has {shape.lower()} shapes on {layer}")
-    if re.search(r"\bTop(Metal2|Via2)\b", design["text"]):
+    if re.search(r"\bTop(Metal2|Via2)\b", design.text):
         miss("the DEF holds TopMetal2 or TopVia2")
 
     # scan chains, traced through the nets
     pin_direction = {}
     for name, component in components.items():
-        pin_direction[name] = lef[component["master"]]["pins"]
+        pin_direction[name] = {pin: lef_pin.direction for pin, lef_pin in lef[component.master].pins.items()}
     terminal_net = {}
-    for net_name, net in design["nets"].items():
-        for terminal in net["terminals"]:
+    for net_name, net in design.nets.items():
+        for terminal in net.terminals:
             terminal_net[terminal] = net_name
 
     def driver(net_name):
-        for inst, pin in design["nets"][net_name]["terminals"]:
+        for inst, pin in design.nets[net_name].terminals:
             if inst != "PIN" and pin_direction.get(inst, {}).get(pin) == "OUTPUT":
                 return inst
         return None
@@ -437,7 +292,7 @@ def main():
         for _ in range(64):
             if net_name is None:
                 return None
-            for terminal_inst, pin in design["nets"][net_name]["terminals"]:
+            for terminal_inst, pin in design.nets[net_name].terminals:
                 if terminal_inst == "PIN" and pin in ("clk", "hclk"):
                     return pin
             source = driver(net_name)
@@ -446,7 +301,7 @@ def main():
             net_name = terminal_net.get((source, "CLK")) or terminal_net.get((source, "A"))
         return None
 
-    scan_flops = {name for name, component in components.items() if "SCD" in lef[component["master"]]["pins"]}
+    scan_flops = {name for name, component in components.items() if "SCD" in lef[component.master].pins}
     chain_count = int(settings["scan_chain_count"])
     sync_patterns = tcl_words(settings["scan_sync_patterns"])
     chains = []
@@ -456,8 +311,8 @@ def main():
         members = []
         net_name = start
         while net_name is not None:
-            loads = [inst for inst, pin in design["nets"][net_name]["terminals"] if pin == "SCD" and inst in scan_flops]
-            if ("PIN", f"scan_out[{index}]") in design["nets"][net_name]["terminals"] and not loads:
+            loads = [inst for inst, pin in design.nets[net_name].terminals if pin == "SCD" and inst in scan_flops]
+            if ("PIN", f"scan_out[{index}]") in design.nets[net_name].terminals and not loads:
                 break
             if len(loads) != 1 or loads[0] in seen:
                 members = None
@@ -498,15 +353,15 @@ def main():
             rows = [line.split(",") for line in handle.read().splitlines()[1:] if line]
         mapped = {}
         for row in rows:
-            mapped.setdefault(int(row[0]), []).append(def_name(row[2]))
+            mapped.setdefault(int(row[0]), []).append(plain_name(row[2]))
         for index, members, _ in chains:
             if mapped.get(index) != members:
                 miss(f"chain map differs from the DEF in chain {index}")
 
     # spares
     spare_masters = set(tcl_words(settings["spare_gates"])) | {settings["spare_flop"]}
-    spare_area = sum(lef[c["master"]]["size"][0] * lef[c["master"]]["size"][1]
-                     for name, c in components.items() if name.startswith("spare_") and c["master"] in spare_masters)
+    spare_area = sum(lef[c.master].size[0] * lef[c.master].size[1]
+                     for name, c in components.items() if name.startswith("spare_") and c.master in spare_masters)
     note(f"spares {spare_area:.0f} um2, {100 * spare_area / cell_area:.2f}% of cell area")
     if spare_area < 0.02 * cell_area:
         miss(f"spares are {100 * spare_area / cell_area:.2f}% of cell area, under 2%")
@@ -522,15 +377,15 @@ def main():
             if covered > 2.0 / 3.0 * tile_width * tile_height:
                 continue
             groups = [name for name, c in components.items() if name.startswith("spare_")
-                      and c["master"] == settings["spare_flop"] and tx1 <= c["x"] < tx2 and ty1 <= c["y"] < ty2]
+                      and c.master == settings["spare_flop"] and tx1 <= c.x < tx2 and ty1 <= c.y < ty2]
             if not groups:
                 miss(f"no spare group in the open tile at ({tx1:.0f}, {ty1:.0f}) to ({tx2:.0f}, {ty2:.0f}) um")
-    spare_flops = {name for name in components if name.startswith("spare_") and components[name]["master"] == settings["spare_flop"]}
+    spare_flops = {name for name in components if name.startswith("spare_") and components[name].master == settings["spare_flop"]}
     if not spare_flops or spare_flops - seen:
         miss(f"{len(spare_flops - seen)} of {len(spare_flops)} spare flops are in no chain")
     if args.spares:
         with open(args.spares) as handle:
-            mapped = {def_name(line.split(",")[1]) for line in handle.read().splitlines()[1:] if line}
+            mapped = {plain_name(line.split(",")[1]) for line in handle.read().splitlines()[1:] if line}
         spares_in_def = {name for name in components if name.startswith("spare_")}
         if mapped != spares_in_def:
             miss(f"spare map lists {len(mapped)} cells, the DEF holds {len(spares_in_def)}")

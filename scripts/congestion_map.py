@@ -7,27 +7,23 @@ import re
 import subprocess
 import sys
 
+from layout_files import Unreadable, read_def
+
 SRAM = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 SRAM_SIZE = (784.48, 64.36)
 MOUTH = 40.0
 
 
-def read_def(path):
-    with open(path) as handle:
-        text = handle.read()
-    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
-    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
-    if not units or not die:
-        raise ValueError("no units or die area")
-    scale = float(units.group(1))
+def read_layout(path):
+    design = read_def(path, ("COMPONENTS",))
     macros = {}
-    for name, x, y in re.findall(rf"^\s+- (\S+) {SRAM} \+ (?:FIXED|FIRM|PLACED) \( (-?\d+) (-?\d+) \)", text, re.M):
+    for name, component in design.components.items():
         role = re.search(r"u_(dl|cv)(\d)\.", name)
-        if role:
-            macros[role.group(1) + role.group(2)] = (int(x) / scale, int(y) / scale)
+        if component.master == SRAM and component.x is not None and role:
+            macros[role.group(1) + role.group(2)] = (component.x, component.y)
     if len(macros) != 8:
         raise ValueError(f"found {len(macros)} of the eight SRAMs")
-    return [int(value) / scale for value in die.groups()], macros
+    return list(design.die), macros
 
 
 def slabs(die, macros):
@@ -81,10 +77,10 @@ def main():
     args = parser.parse_args()
 
     try:
-        die, macros = read_def(args.def_path)
+        die, macros = read_layout(args.def_path)
         with open(args.report) as handle:
             report = handle.read()
-    except (OSError, ValueError) as error:
+    except (OSError, ValueError, Unreadable) as error:
         print(f"congestion_map: cannot read the inputs: {error}")
         return 2
     regions, _ = slabs(die, macros)

@@ -3,60 +3,31 @@
 
 import argparse
 import csv
-import re
 import subprocess
 import sys
 
+from layout_files import Unreadable, read_def
+
 SRAM_SIZE = (784.5, 64.4)
 COLOURS = {"clip_skip": "#d01c1c", "saturation": "#1f4fd0"}
-POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
 
 
-def read_def(path, used):
-    die = None
-    macros = []
-    wires = {}
-    net = None
-    change = None
-    in_nets = False
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                dbu = float(line.split()[3])
-            elif line.startswith("DIEAREA"):
-                values = [float(v) for v in re.findall(r"-?\d+", line)]
-                die = [v / dbu for v in values]
-            elif "RM_IHPSG13" in line and "FIXED" in line:
-                x, y = [float(v) / dbu for v in re.search(r"FIXED \( (\d+) (\d+) \)", line).groups()]
-                macros.append((x, y))
-            elif line.startswith("NETS "):
-                in_nets = True
-            elif line.startswith("END NETS"):
-                in_nets = False
-            elif in_nets and line.startswith("    - "):
-                net = line.split()[1]
-                change = None
-                for instance in re.findall(r"\( (\S+) \S+ \)", line):
-                    if instance in used:
-                        change = used[instance]
-            elif in_nets and net and "(" in line and ("ROUTED" in line or line.lstrip().startswith("NEW")):
-                if change is None:
-                    continue
-                points = POINT.findall(line)
-                if len(points) < 2:
-                    continue
-                (x1, y1), (x2, y2) = points[0], points[1]
-                x2 = x1 if x2 == "*" else x2
-                y2 = y1 if y2 == "*" else y2
-                segment = tuple(float(v) / dbu for v in (x1, y1, x2, y2))
-                wires.setdefault(change, []).append(segment)
-            elif in_nets and net and "(" in line and change is None:
-                for instance in re.findall(r"\( (\S+) \S+ \)", line):
-                    if instance in used:
-                        change = used[instance]
-    if die is None:
-        sys.exit("eco_picture: no DIEAREA in the DEF")
-    return die, macros, wires
+def read_layout(path, used):
+    try:
+        design = read_def(path, ("COMPONENTS", "NETS"))
+        macros = [(component.x, component.y) for component in design.components.values()
+                  if component.master.startswith("RM_IHPSG13") and component.status == "FIXED"]
+        wires = {}
+        for net in design.nets.values():
+            changes = [used[instance] for instance, _ in net.terminals if instance in used]
+            if not changes:
+                continue
+            for wire in net.wires():
+                for (x1, y1), (x2, y2) in zip(wire.points, wire.points[1:]):
+                    wires.setdefault(changes[-1], []).append((x1, y1, x2, y2))
+    except Unreadable as error:
+        sys.exit(f"eco_picture: {error}")
+    return list(design.die), macros, wires
 
 
 def main():
@@ -74,7 +45,7 @@ def main():
         sys.exit("eco_picture: the change record lists no spare")
     with open(args.spares) as handle:
         spares = [row for row in csv.DictReader(handle)]
-    die, macros, wires = read_def(args.def_file, used)
+    die, macros, wires = read_layout(args.def_file, used)
     for change in set(used.values()):
         if change not in wires:
             sys.exit(f"eco_picture: no routed wire joins the spares of {change}")

@@ -7,6 +7,8 @@ import re
 import subprocess
 import sys
 
+from layout_files import Unreadable, read_def
+
 SRAM_SIZE = (784.5, 64.4)
 SCAN_PINS = {"SCD", "SCE"}
 
@@ -59,55 +61,20 @@ def pattern_regex(pattern):
     return re.compile(text + r"\Z")
 
 
-def read_def(path):
-    dbu = None
-    die = None
-    cells = {}
-    nets = {}
-    section = None
-    statement = ""
+def read_layout(path):
     try:
-        handle = open(path)
-    except OSError as error:
-        fail(f"cannot read {path}: {error.strerror}")
-    with handle:
-        for line in handle:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "UNITS" and len(words) >= 4:
-                dbu = float(words[3])
-            elif words[0] == "DIEAREA":
-                die = [float(value) for value in re.findall(r"-?\d+", line)]
-            elif words[0] in ("COMPONENTS", "NETS") and section is None:
-                section = words[0]
-            elif words[0] == "END" and len(words) > 1 and words[1] == section:
-                section = None
-            elif section:
-                statement = (statement + " " + line.strip()) if statement else line.strip()
-                if not statement.endswith(";"):
-                    continue
-                if section == "COMPONENTS":
-                    match = re.match(r"- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
-                    if not match:
-                        fail(f"{path}: component not placed or not read: {statement[:100]}")
-                    name = match.group(1).replace("\\", "")
-                    cells[name] = (match.group(2), int(match.group(3)), int(match.group(4)))
-                else:
-                    match = re.match(r"- (\S+)", statement)
-                    if match:
-                        net = match.group(1).replace("\\", "")
-                        head = statement.split("+", 1)[0]
-                        nets[net] = [(cell.replace("\\", ""), pin)
-                                     for cell, pin in re.findall(r"\( (\S+) (\S+) \)", head) if cell != "PIN"]
-                statement = ""
-    if dbu is None or die is None or len(die) < 4:
-        fail(f"{path} has no UNITS or DIEAREA")
+        design = read_def(path, ("COMPONENTS", "NETS"))
+    except Unreadable as error:
+        fail(str(error))
+    cells = {}
+    for name, component in design.components.items():
+        if component.x is None:
+            fail(f"{path}: component {name} is not placed")
+        cells[name] = (component.master, component.x, component.y)
     if not cells:
         fail(f"{path} has no placed components")
-    scale = 1.0 / dbu
-    cells = {name: (master, x * scale, y * scale) for name, (master, x, y) in cells.items()}
-    return [value * scale for value in die[:4]], cells, nets
+    nets = {name: [(cell, pin) for cell, pin in net.terminals if cell != "PIN"] for name, net in design.nets.items()}
+    return list(design.die), cells, nets
 
 
 def read_groups(path, cells):
@@ -184,7 +151,7 @@ def main():
     if args.reach <= 0:
         fail("the reach must be positive")
 
-    die, cells, nets = read_def(args.def_file)
+    die, cells, nets = read_layout(args.def_file)
     groups = read_groups(args.spares, cells)
     centres = {group: group_centre(members) for group, members in groups.items()}
 

@@ -1,19 +1,18 @@
 #!/usr/bin/env python3
-"""Track budget of the horizontal cuts and band mouths of a floorplan, estimated from the netlist's nets."""
+"""Track budget of the horizontal cuts and band mouths of a floorplan, counted on the cells of a placed DEF."""
 
 import argparse
 import collections
 import os
 import re
+import shlex
 import sys
 import time
 from pathlib import Path
 
-# the solver is bound by memory, and threaded dot products only load the shared machine
-for variable in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
-    os.environ[variable] = "1"
-
 import numpy as np
+
+from layout_files import Unreadable, read_def, read_lef, read_settings
 
 ROOT = Path(__file__).resolve().parent.parent
 PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
@@ -22,30 +21,17 @@ CELL_LEF = f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.le
 SRAM_COUNT = 8
 ORIENTATIONS = ("N", "FS")
 PIN_MARGIN = 0.5
+TRACK_LAYERS = (("Metal2", "X"), ("Metal4", "X"), ("Metal3", "Y"), ("Metal5", "Y"))
 
 
 class InputError(Exception):
     pass
 
 
-class SolveError(Exception):
-    pass
-
-
-def read_text(path):
-    try:
-        return Path(path).read_text()
-    except (OSError, UnicodeDecodeError) as error:
-        raise InputError(f"cannot read {path}: {error}")
-
-
-def read_settings(paths):
+def read_budget_settings(paths):
     values = {}
     for path in paths:
-        text = read_text(path)
-        for name in ("macro_keepout", "route_adjustments"):
-            for match in re.finditer(rf"^\s*set\s+{name}\s+(\{{[^}}]*\}}|\S+)", text, re.M):
-                values[name] = match.group(1).strip("{}")
+        values.update(read_settings(path))
     if "macro_keepout" not in values or "route_adjustments" not in values:
         raise InputError(f"no macro_keepout or route_adjustments in {', '.join(map(str, paths))}")
     words = values["route_adjustments"].split()
@@ -60,153 +46,23 @@ def read_settings(paths):
     return keepout, {layer: 1.0 - value for layer, value in adjustments.items()}
 
 
-def read_lef(path):
-    macros = {}
-    macro = pin = None
-    block = None
-    for number, line in enumerate(read_text(path).splitlines(), 1):
-        words = line.split()
-        if not words or words[0].startswith("#"):
-            continue
-        if macro is None:
-            if words[0] == "MACRO" and len(words) == 2:
-                macro = macros.setdefault(words[1], {"name": words[1], "size": None, "pins": {}})
-            continue
-        if pin is None:
-            if words[0] == "SIZE":
-                try:
-                    macro["size"] = (float(words[1]), float(words[3]))
-                except (ValueError, IndexError):
-                    raise InputError(f"{path}:{number}: cannot parse the SIZE of {macro['name']}")
-            elif words[0] == "PIN" and len(words) == 2:
-                pin = macro["pins"].setdefault(words[1], {"direction": None, "use": "SIGNAL", "rects": []})
-                pin_name = words[1]
-            elif words[0] == "OBS":
-                block = "OBS"
-            elif words[0] == "END" and block == "OBS":
-                block = None
-            elif words[0] == "END" and len(words) == 2 and words[1] == macro["name"]:
-                macro = None
-            continue
-        if words[0] == "DIRECTION":
-            pin["direction"] = words[1]
-        elif words[0] == "USE":
-            pin["use"] = words[1]
-        elif words[0] == "PORT":
-            block = "PORT"
-        elif words[0] == "RECT" and block == "PORT":
-            try:
-                pin["rects"].append(tuple(float(value) for value in words[-5:-1]))
-            except ValueError:
-                raise InputError(f"{path}:{number}: cannot parse a RECT of {macro['name']}/{pin_name}")
-        elif words[0] == "END" and len(words) == 1:
-            block = None
-        elif words[0] == "END" and len(words) == 2 and words[1] == pin_name:
-            pin = None
-    if not macros:
-        raise InputError(f"{path}: no MACRO")
-    return macros
-
-
-def parse_error(text, path, section, statement, offset):
-    line = text.count("\n", 0, offset) + 1
-    return InputError(f"{path}:{line}: cannot parse the {section} entry '{' '.join(statement.split())[:80]}'")
-
-
-def def_section(text, name, path):
-    match = re.search(rf"^\s*{name}\s+(\d+)\s*;(.*?)^\s*END\s+{name}\b", text, re.M | re.S)
-    if not match:
-        raise InputError(f"{path}: no {name} section")
-    start = match.start(2)
-    entries = []
-    for item in re.finditer(r"\s*([^;]*);", match.group(2)):
-        statement = item.group(1).strip()
-        offset = start + item.start(1)
-        if not statement:
-            continue
-        if not statement.startswith("-"):
-            raise parse_error(text, path, name, statement, offset)
-        entries.append((statement, offset))
-    return entries
-
-
-PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
-COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)\s*(\+.*)?$", re.S)
-PIN = re.compile(r"^-\s+(\S+)\s+\+\s*NET\s+(\S+)(.*)$", re.S)
-NET = re.compile(r"^-\s+(\S+)((?:\s*\(\s*[^()\s]+\s+[^()\s]+(?:\s+\+\s*SYNTHESIZED)?\s*\))*)\s*(\+.*)?$", re.S)
-CONNECTION = re.compile(r"\(\s*([^()\s]+)\s+([^()\s]+)")
-
-
-def read_def(path):
-    text = read_text(path)
-    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
-    if not units:
-        raise InputError(f"{path}: no UNITS DISTANCE MICRONS")
-    scale = float(units.group(1))
-
-    rows = re.findall(r"^\s*ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+\d+\s+STEP\s+(\d+)\s+\d+",
-                      text, re.M)
-    if not rows:
-        raise InputError(f"{path}: no ROW")
-    row_y = sorted({int(y) for _, y, _, _ in rows})
-    row_height = min(b - a for a, b in zip(row_y, row_y[1:])) / scale if len(row_y) > 1 else 0.0
-    core = (min(int(x) for x, _, _, _ in rows) / scale, row_y[0] / scale,
-            max(int(x) + int(count) * int(step) for x, _, count, step in rows) / scale,
-            row_y[-1] / scale + row_height)
-
-    pitches = {}
-    tracks = re.findall(r"^\s*TRACKS\s+([XY])\s+-?\d+\s+DO\s+\d+\s+STEP\s+(\d+)\s+LAYER\s+(\S+)", text, re.M)
-    for axis, step, layer in tracks:
-        pitches[(layer, axis)] = int(step) / scale
-    for key in (("Metal2", "X"), ("Metal4", "X"), ("Metal3", "Y"), ("Metal5", "Y")):
-        if key not in pitches:
-            raise InputError(f"{path}: no TRACKS {key[1]} for {key[0]}")
-
-    components = {}
-    for statement, offset in def_section(text, "COMPONENTS", path):
-        match = COMPONENT.match(statement)
-        if not match:
-            raise parse_error(text, path, "COMPONENTS", statement, offset)
-        place = PLACEMENT.search(match.group(3) or "")
-        components[match.group(1)] = {
-            "master": match.group(2),
-            "origin": (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None,
-            "orient": place.group(4) if place else None,
-        }
-
-    pins = {}
-    for statement, offset in def_section(text, "PINS", path):
-        match = PIN.match(statement)
-        if not match:
-            raise parse_error(text, path, "PINS", statement, offset)
-        use = re.search(r"\+\s*USE\s+(\w+)", match.group(3))
-        direction = re.search(r"\+\s*DIRECTION\s+(\w+)", match.group(3))
-        place = PLACEMENT.search(match.group(3))
-        pins[match.group(1)] = {
-            "net": match.group(2),
-            "use": use.group(1) if use else "SIGNAL",
-            "direction": direction.group(1) if direction else "INPUT",
-            "position": (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None,
-        }
-
-    nets = []
-    for statement, offset in def_section(text, "NETS", path):
-        match = NET.match(statement)
-        if not match:
-            raise parse_error(text, path, "NETS", statement, offset)
-        use = re.search(r"\+\s*USE\s+(\w+)", match.group(3) or "")
-        nets.append((match.group(1), CONNECTION.findall(match.group(2)), use.group(1) if use else "SIGNAL"))
-    if not nets:
-        raise InputError(f"{path}: the NETS section is empty")
-
-    return {"core": core, "row_height": row_height, "pitches": pitches,
-            "components": components, "pins": pins, "nets": nets}
+def core_and_pitches(design):
+    if not design.rows:
+        raise InputError(f"{design.path}: no ROW")
+    row_y = sorted({row.y_dbu for row in design.rows})
+    row_height = min(b - a for a, b in zip(row_y, row_y[1:])) / design.scale if len(row_y) > 1 else 0.0
+    core = (min(row.x for row in design.rows), row_y[0] / design.scale,
+            max(row.x_end for row in design.rows), row_y[-1] / design.scale + row_height)
+    for key in TRACK_LAYERS:
+        if key not in design.tracks:
+            raise InputError(f"{design.path}: no TRACKS {key[1]} for {key[0]}")
+    return core, design.tracks
 
 
 def pin_centre(pin, macro, port):
-    if not pin["rects"]:
+    if not pin.rects:
         raise InputError(f"{macro}/{port} has no PORT shape in the LEF")
-    rects = np.array(pin["rects"])
+    rects = np.array([rect[1:] for rect in pin.rects])
     return ((rects[:, 0].min() + rects[:, 2].max()) / 2, (rects[:, 1].min() + rects[:, 3].max()) / 2)
 
 
@@ -217,22 +73,21 @@ def strip_label(name):
 
 # strips, keep-out regions, columns, bands and pockets
 
-def build_floorplan(design, sram, keepout):
-    core = design["core"]
-    width, height = sram["size"]
+def build_floorplan(design, core, sram, keepout):
+    width, height = sram.size
     strips = []
-    for name, component in design["components"].items():
-        if component["master"] != sram["name"]:
+    for name, component in design.components.items():
+        if component.master != sram.name:
             continue
-        if component["origin"] is None:
+        if component.x is None:
             raise InputError(f"SRAM {name} is not placed")
-        if component["orient"] not in ORIENTATIONS:
-            raise InputError(f"SRAM {name} has orientation {component['orient']}, not R0 (N) or MX (FS)")
-        x, y = component["origin"]
-        strips.append({"name": name, "label": strip_label(name), "orient": component["orient"],
+        if component.orient not in ORIENTATIONS:
+            raise InputError(f"SRAM {name} has orientation {component.orient}, not R0 (N) or MX (FS)")
+        x, y = component.x, component.y
+        strips.append({"name": name, "label": strip_label(name), "orient": component.orient,
                        "box": (x, y, x + width, y + height)})
     if len(strips) != SRAM_COUNT:
-        raise InputError(f"the DEF places {len(strips)} instances of {sram['name']}, not {SRAM_COUNT}")
+        raise InputError(f"the DEF places {len(strips)} instances of {sram.name}, not {SRAM_COUNT}")
 
     # merge the keep-outs of back-to-back strips
     boxes = []
@@ -331,45 +186,45 @@ def build_floorplan(design, sram, keepout):
 
 # netlist as index arrays
 
-def build_netlist(design, sram, cells, max_pins):
-    components = design["components"]
+def build_netlist(design, sram, cells):
+    components = design.components
     fixed = []
     fixed_label = []
     fixed_driver = []
     pin_index = {}
-    for name, pin in design["pins"].items():
-        if pin["use"] in ("POWER", "GROUND"):
+    for name, pin in design.pins.items():
+        if pin.use in ("POWER", "GROUND"):
             continue
-        if pin["position"] is None:
+        if pin.x is None:
             raise InputError(f"block pin {name} is not placed")
         pin_index[name] = len(fixed)
-        fixed.append(pin["position"])
+        fixed.append((pin.x, pin.y))
         fixed_label.append("port " + (name.split("_")[0] + "_" if "_" in name else name))
-        fixed_driver.append(pin["direction"] == "INPUT")
+        fixed_driver.append((pin.direction or "INPUT") == "INPUT")
 
     cell_names = []
     cell_areas = []
     cell_index = {}
     sram_fixed = {}
     for name, component in components.items():
-        if component["master"] == sram["name"]:
-            x0, y0 = component["origin"]
-            height = sram["size"][1]
-            for port, pin in sram["pins"].items():
-                if pin["use"] not in ("SIGNAL", "CLOCK"):
+        if component.master == sram.name:
+            x0, y0 = component.x, component.y
+            height = sram.size[1]
+            for port, pin in sram.pins.items():
+                if pin.use not in ("SIGNAL", "CLOCK"):
                     continue
-                px, py = pin_centre(pin, sram["name"], port)
-                y = y0 + py if component["orient"] == "N" else y0 + height - py
+                px, py = pin_centre(pin, sram.name, port)
+                y = y0 + py if component.orient == "N" else y0 + height - py
                 sram_fixed[(name, port)] = len(fixed)
                 fixed.append((x0 + px, y))
                 fixed_label.append(name.split(".")[0])
-                fixed_driver.append(pin["direction"] == "OUTPUT")
+                fixed_driver.append(pin.direction == "OUTPUT")
         else:
-            if component["master"] not in cells:
-                raise InputError(f"component {name} has master {component['master']}, which neither LEF holds")
+            if component.master not in cells:
+                raise InputError(f"component {name} has master {component.master}, which neither LEF holds")
             cell_index[name] = len(cell_names)
             cell_names.append(name)
-            width, height = cells[component["master"]]["size"] or (0.0, 0.0)
+            width, height = cells[component.master].size or (0.0, 0.0)
             cell_areas.append(width * height)
 
     net_names = []
@@ -377,13 +232,13 @@ def build_netlist(design, sram, cells, max_pins):
     pin_cell = []
     pin_fixed = []
     drivers = []
-    for name, connections, use in design["nets"]:
-        if use in ("POWER", "GROUND"):
+    for name, design_net in design.nets.items():
+        if design_net.use in ("POWER", "GROUND"):
             continue
         net = len(net_names)
         net_names.append(name)
         driver = None
-        for instance, port in connections:
+        for instance, port in design_net.terminals:
             if instance == "PIN":
                 if port not in pin_index:
                     raise InputError(f"net {name} names block pin {port}, which the PINS section lacks")
@@ -404,8 +259,8 @@ def build_netlist(design, sram, cells, max_pins):
                 pin_net.append(net)
                 pin_cell.append(cell_index[instance])
                 pin_fixed.append(-1)
-                master = cells[components[instance]["master"]]
-                if master["pins"].get(port, {}).get("direction") == "OUTPUT" and driver is None:
+                master = cells[components[instance].master]
+                if port in master.pins and master.pins[port].direction == "OUTPUT" and driver is None:
                     driver = ("cell", cell_index[instance])
             else:
                 raise InputError(f"net {name} names {instance}/{port}, "
@@ -425,140 +280,19 @@ def build_netlist(design, sram, cells, max_pins):
         "pin_fixed": np.array(pin_fixed, dtype=np.int64),
         "pins_per_net": pins_per_net,
         "drivers": drivers,
-        "skipped": np.flatnonzero(pins_per_net > max_pins),
     }
 
 
-# quadratic placement, star model
-
-def conjugate_gradient(diagonal, rows, cols, weights, rhs, start, tolerance, limit):
-    size = len(diagonal)
-
-    def product(vector):
-        result = diagonal * vector
-        result -= np.bincount(rows, weights * vector[cols], minlength=size)
-        result -= np.bincount(cols, weights * vector[rows], minlength=size)
-        return result
-
-    solution = start.copy()
-    residual = rhs - product(solution)
-    norm = np.linalg.norm(rhs)
-    search = residual / diagonal
-    inner = residual @ search
-    for iteration in range(1, limit + 1):
-        image = product(search)
-        step = inner / (search @ image)
-        solution += step * search
-        residual -= step * image
-        if np.linalg.norm(residual) <= tolerance * norm:
-            true_residual = np.linalg.norm(rhs - product(solution)) / norm
-            return solution, iteration, true_residual
-        preconditioned = residual / diagonal
-        following = residual @ preconditioned
-        search = preconditioned + (following / inner) * search
-        inner = following
-    raise SolveError(f"conjugate gradient stopped at {limit} iterations with relative residual "
-                     f"{np.linalg.norm(residual) / norm:.2e}, above {tolerance:.0e}")
-
-
-def place(netlist, core, regions, tolerance, limit):
-    cell_count = len(netlist["cell_names"])
-    pins_per_net = netlist["pins_per_net"]
-    pin_net = netlist["pin_net"]
-    pin_cell = netlist["pin_cell"]
-    pin_fixed = netlist["pin_fixed"]
-
-    used = (pins_per_net >= 2)
-    used[netlist["skipped"]] = False
-    movable_pins = np.bincount(pin_net[pin_cell >= 0], minlength=len(pins_per_net))
-    used &= movable_pins > 0
-    star = np.full(len(pins_per_net), -1, dtype=np.int64)
-    star[used] = cell_count + np.arange(used.sum())
-    size = cell_count + int(used.sum())
-
-    # star edges weighted k/(k-1), the same optimum as a clique of 1/(k-1) per pin pair
-    keep = used[pin_net]
-    weight = pins_per_net[pin_net[keep]] / (pins_per_net[pin_net[keep]] - 1.0)
-    stars = star[pin_net[keep]]
-    cells = pin_cell[keep]
-    fixed_ids = pin_fixed[keep]
-    to_cell = cells >= 0
-    rows, cols, weights = stars[to_cell], cells[to_cell], weight[to_cell]
-    anchor_star, anchor_id, anchor_weight = stars[~to_cell], fixed_ids[~to_cell], weight[~to_cell]
-
-    diagonal = np.bincount(rows, weights, minlength=size) + np.bincount(cols, weights, minlength=size)
-    diagonal += np.bincount(anchor_star, anchor_weight, minlength=size)
-    fixed = netlist["fixed"]
-    rhs_x = np.bincount(anchor_star, anchor_weight * fixed[anchor_id, 0], minlength=size)
-    rhs_y = np.bincount(anchor_star, anchor_weight * fixed[anchor_id, 1], minlength=size)
-
-    # nodes with no path to a fixed pin stay at the core centre
-    reached = np.zeros(size, dtype=bool)
-    reached[anchor_star] = True
-    while True:
-        grow = reached[rows] != reached[cols]
-        if not grow.any():
-            break
-        reached[rows[grow]] = True
-        reached[cols[grow]] = True
-    inside = reached[rows]
-    rows, cols, weights = rows[inside], cols[inside], weights[inside]
-    centre = ((core[0] + core[2]) / 2, (core[1] + core[3]) / 2)
-    diagonal[~reached] = 1.0
-    rhs_x[~reached] = centre[0]
-    rhs_y[~reached] = centre[1]
-
-    start_x = np.full(size, centre[0])
-    start_y = np.full(size, centre[1])
-    began = time.time()
-    x, iterations_x, residual_x = conjugate_gradient(diagonal, rows, cols, weights, rhs_x, start_x, tolerance, limit)
-    y, iterations_y, residual_y = conjugate_gradient(diagonal, rows, cols, weights, rhs_y, start_y, tolerance, limit)
-    elapsed = time.time() - began
-    positions = np.column_stack([x[:cell_count], y[:cell_count]])
-    positions[:, 0] = positions[:, 0].clip(core[0], core[2])
-    positions[:, 1] = positions[:, 1].clip(core[1], core[3])
-    moved = push_out(positions, core, regions)
-    return positions, {
-        "stars": size - cell_count, "floating": int((~reached[:cell_count]).sum()),
-        "iterations": (iterations_x, iterations_y), "residuals": (residual_x, residual_y),
-        "seconds": elapsed, "moved": moved,
-    }
-
-
-def push_out(positions, core, regions):
-    moved = 0
-    for region in regions:
-        x0, y0, x1, y1 = region["box"]
-        inside = ((positions[:, 0] > x0) & (positions[:, 0] < x1) & (positions[:, 1] > y0) & (positions[:, 1] < y1))
-        if not inside.any():
-            continue
-        points = positions[inside]
-        options = []
-        if y0 > core[1] + 1e-6:
-            options.append((points[:, 1] - y0, 1, y0))
-        if y1 < core[3] - 1e-6:
-            options.append((y1 - points[:, 1], 1, y1))
-        if x0 > core[0] + 1e-6:
-            options.append((points[:, 0] - x0, 0, x0))
-        if x1 < core[2] - 1e-6:
-            options.append((x1 - points[:, 0], 0, x1))
-        distance = np.array([option[0] for option in options])
-        nearest = distance.argmin(axis=0)
-        for choice, (_, axis, edge) in enumerate(options):
-            points[nearest == choice, axis] = edge
-        positions[inside] = points
-        moved += int(inside.sum())
-    return moved
-
+# cell centres of the placement
 
 def placed_positions(design, netlist, cells):
     positions = np.zeros((len(netlist["cell_names"]), 2))
     for index, name in enumerate(netlist["cell_names"]):
-        component = design["components"][name]
-        if component["origin"] is None:
-            raise InputError(f"--placed: component {name} is not placed")
-        width, height = cells[component["master"]]["size"]
-        positions[index] = (component["origin"][0] + width / 2, component["origin"][1] + height / 2)
+        component = design.components[name]
+        if component.x is None:
+            raise InputError(f"component {name} is not placed, and the budget needs a placed DEF")
+        width, height = cells[component.master].size
+        positions[index] = (component.x + width / 2, component.y + height / 2)
     return positions
 
 
@@ -656,9 +390,7 @@ def channel_name(channel, channels, core):
     return f"x {channel[0]:.0f}"
 
 
-def budget(design, netlist, positions, strips, regions, bands, usable):
-    core = design["core"]
-    pitches = design["pitches"]
+def budget(core, pitches, netlist, positions, strips, regions, bands, usable):
     pin_net = netlist["pin_net"]
     pin_xy = np.where((netlist["pin_cell"] >= 0)[:, None], positions[netlist["pin_cell"].clip(0)],
                       netlist["fixed"][netlist["pin_fixed"].clip(0)])
@@ -827,8 +559,8 @@ def rst_table(title, header, rows):
     return lines + [""]
 
 
-def rst_report(name, source, cuts, mouths, jogs):
-    lines = [f".. generated by scripts/track_budget.py from {source}", ""]
+def rst_report(name, source, command, cuts, mouths, jogs):
+    lines = [f".. generated by scripts/track_budget.py from {source} with", f"   {command}", ""]
     lines += rst_table(
         f"Horizontal cuts of the {name} arrangement",
         ["cut", "y (um)", "open width (um)", "nets", "Metal2 tracks", "Metal4 tracks", "usable tracks",
@@ -882,43 +614,31 @@ def main():
     parser.add_argument("--settings", action="append", default=None)
     parser.add_argument("--name", default="column")
     parser.add_argument("--rst")
-    parser.add_argument("--max-pins", type=int, default=1000)
-    parser.add_argument("--tolerance", type=float, default=1e-7)
-    parser.add_argument("--iterations", type=int, default=20000)
-    parser.add_argument("--placed", action="store_true",
-                        help="take the cell positions from the DEF's placement instead of the estimate")
     args = parser.parse_args()
     began = time.time()
 
     try:
-        keepout, usable = read_settings(args.settings or [ROOT / "flow" / "settings.tcl"])
-        design = read_def(args.def_path)
-        srams = read_lef(args.sram_lef)
+        keepout, usable = read_budget_settings(args.settings or [ROOT / "flow" / "settings.tcl"])
+        design = read_def(args.def_path, ("COMPONENTS", "PINS", "NETS"))
+        core, pitches = core_and_pitches(design)
+        srams = read_lef([args.sram_lef])
         sram_name = next(iter(srams))
         sram = srams[sram_name]
-        if sram["size"] is None or not any(pin["rects"] for pin in sram["pins"].values()):
+        if sram.size is None or not any(pin.rects for pin in sram.pins.values()):
             raise InputError(f"{args.sram_lef}: no SIZE or pin shapes for {sram_name}")
-        cells = read_lef(args.cell_lef)
-        strips, regions, bands = build_floorplan(design, sram, keepout)
-        netlist = build_netlist(design, sram, cells, args.max_pins)
-        if args.placed:
-            positions = placed_positions(design, netlist, cells)
-            solve = None
-        else:
-            positions, solve = place(netlist, design["core"], regions, args.tolerance, args.iterations)
-    except InputError as error:
+        cells = read_lef([args.cell_lef])
+        strips, regions, bands = build_floorplan(design, core, sram, keepout)
+        netlist = build_netlist(design, sram, cells)
+        positions = placed_positions(design, netlist, cells)
+    except (InputError, Unreadable) as error:
         print(f"track_budget: {error}")
         return 2
-    except SolveError as error:
-        print(f"track_budget: placement estimate failed: {error}")
-        return 1
 
-    cuts, mouths, jogs = budget(design, netlist, positions, strips, regions, bands, usable)
+    cuts, mouths, jogs = budget(core, pitches, netlist, positions, strips, regions, bands, usable)
     units = cell_units(netlist)
     labels = net_units(netlist, units)
     stems = [net_stem(name) for name in netlist["net_names"]]
 
-    core = design["core"]
     print(f"track_budget: {args.name} arrangement, {args.def_path}")
     print(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um at ({core[0]:.2f}, {core[1]:.2f}), "
           f"{len(strips)} SRAMs in {len(regions)} regions, keep-out {keepout:.1f} um")
@@ -933,23 +653,9 @@ def main():
                                   f"edge, {core[2] - x1:.2f} um from the east)" for name, (x0, x1) in columns.items()))
     counted = int((netlist["pins_per_net"] >= 2).sum())
     print(f"nets: {len(netlist['net_names'])} signal nets, {counted} with two or more pins are counted")
-    for net in netlist["skipped"]:
-        driver = netlist["drivers"][net]
-        source = ("block pin" if driver and driver[0] == "fixed" else
-                  netlist["cell_names"][driver[1]] if driver else "no driver")
-        print(f"  left out of the placement, counted once: {netlist['net_names'][net]} "
-              f"({netlist['pins_per_net'][net]} pins, driven by {source})")
     print("usable share of a track: " + ", ".join(f"{layer} {usable[layer]:.2f}"
                                                   for layer in ("Metal2", "Metal3", "Metal4", "Metal5")))
-    if solve:
-        print(f"placement estimate: {len(netlist['cell_names'])} cells and {solve['stars']} net stars, "
-              f"x in {solve['iterations'][0]} and y in {solve['iterations'][1]} iterations to relative residual "
-              f"{solve['residuals'][0]:.1e} and {solve['residuals'][1]:.1e} (limit {args.tolerance:.0e}), "
-              f"{solve['seconds']:.1f} s")
-        print(f"  {solve['floating']} cells without a path to a fixed pin put at the core centre, "
-              f"{solve['moved']} cells moved out of strips and keep-outs")
-    else:
-        print(f"cell positions: the DEF's placement of {len(netlist['cell_names'])} cells")
+    print(f"cell positions: the DEF's placement of {len(netlist['cell_names'])} cells")
     print()
     print(text_report(args.name, cuts, mouths, jogs))
     print()
@@ -979,7 +685,8 @@ def main():
         if source.startswith(".."):
             source = args.def_path
         Path(args.rst).parent.mkdir(parents=True, exist_ok=True)
-        Path(args.rst).write_text(rst_report(args.name, source, cuts, mouths, jogs) + "\n")
+        command = " ".join(["python3", "scripts/track_budget.py"] + [shlex.quote(word) for word in sys.argv[1:]])
+        Path(args.rst).write_text(rst_report(args.name, source, command, cuts, mouths, jogs) + "\n")
         print(f"wrote {args.rst}")
     print(f"run time {time.time() - began:.1f} s")
     return 0
