@@ -29,7 +29,9 @@ PLACED_NETLIST := $(PNR_DIR)/7_place_detail.v
 LEGAL_PLACEMENT := 1
 
 # $(call pnr_stage,SCRIPT,ODB)
-pnr_stage = $(PNR_ENV) $(PNR) $(1) > $(basename $(2)).log 2>&1 || { tail -n 30 $(basename $(2)).log; exit 1; }
+# The exit status of a failed stage goes into its log, where a crash can be told from an error.
+pnr_stage = $(PNR_ENV) $(PNR) $(1) > $(basename $(2)).log 2>&1 \
+	|| { status=$$?; echo "stage exit status $$status" >> $(basename $(2)).log; tail -n 30 $(basename $(2)).log; exit 1; }
 
 # A revision made by a change of another's routed database (LAYOUT_FLOW = change) has no stages of its own
 # before the routed layout, only the change stage of its description.
@@ -135,6 +137,49 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --def $(PLACED_DESIGN) --se
 	--chains $(PNR_DIR)/scan_chains.csv --spares $(PNR_DIR)/spares.csv
 check-floorplan: $(PLACED_DESIGN)
 	$(CHECK_FLOORPLAN)
+
+.PHONY: floorplan-bad-band floorplan-bad-outline spare-share spare-share-bad
+
+# the floorplan check on a utilization band that the placement misses
+floorplan-bad-band:
+	@for file in $(PLACED_DESIGN) $(PNR_DIR)/scan_chains.csv $(PNR_DIR)/spares.csv; do \
+	  test -f $$file || { echo "floorplan-bad-band: $$file does not exist"; exit 1; }; \
+	done
+	@$(CHECK_FLOORPLAN) --settings tests/cases/floorplan/band_missed.tcl; \
+	status=$$?; [ $$status -eq 1 ] && echo "floorplan-bad-band: PASS, the band is missed" \
+	  || { echo "floorplan-bad-band: FAIL, exit $$status, not 1"; exit 1; }
+
+# the floorplan check on copies of the placed design with a pin off the south edge, two pins out of order and
+# a die that is not 2:1, each of which must fail with its own miss
+BAD_OUTLINE_DIR = $(PNR_DIR)/bad_outline
+BAD_OUTLINE_CASES := pin_east:"is not on the south edge" pin_order:"is not east of" outline_wide:"die is"
+floorplan-bad-outline: $(PLACED_DESIGN)
+	@mkdir -p $(BAD_OUTLINE_DIR)
+	python3 tests/cases/floorplan/bad_outline.py --def $(PLACED_DESIGN) --out $(BAD_OUTLINE_DIR)
+	@failed=0; \
+	for case in $(BAD_OUTLINE_CASES); do \
+	  name=$${case%%:*}; miss=$${case#*:}; \
+	  $(subst --def $(PLACED_DESIGN),--def $(BAD_OUTLINE_DIR)/$$name.def,$(CHECK_FLOORPLAN)) > $(BAD_OUTLINE_DIR)/$$name.log; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "MISS .*$$miss" $(BAD_OUTLINE_DIR)/$$name.log; then echo "floorplan-bad-outline: $$name fails as it must"; \
+	  else echo "floorplan-bad-outline: MISS, $$name gave exit $$status without the miss '$$miss'"; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ] && echo "floorplan-bad-outline: PASS" || { echo "floorplan-bad-outline: FAIL"; exit 1; }
+
+# Share of the spare gates and flip-flops in the routed cell area, and the same check on a copy in which the
+# spare groups numbered 0, 5, 10 and so on, a fifth of them, are renamed out of the spares and must fail.
+# Neither rebuilds the layout.
+SPARE_SHARE_DEF ?= $(PNR_DIR)/final.def
+SPARE_SHARE = python3 scripts/spare_share.py --settings flow/settings.tcl $(addprefix --settings ,$(PNR_REVISION_SETTINGS))
+spare-share:
+	@test -f $(SPARE_SHARE_DEF) || { echo "spare-share: $(SPARE_SHARE_DEF) does not exist (make route)"; exit 1; }
+	$(SPARE_SHARE) --def $(SPARE_SHARE_DEF)
+spare-share-bad:
+	@test -f $(SPARE_SHARE_DEF) || { echo "spare-share-bad: $(SPARE_SHARE_DEF) does not exist (make route)"; exit 1; }
+	@copy=$$(mktemp --suffix=.def) || exit 1; \
+	sed -E 's/\bspare_([0-9]*[05])_/taken_\1_/g' $(SPARE_SHARE_DEF) > $$copy || { rm -f $$copy; exit 1; }; \
+	$(SPARE_SHARE) --def $$copy; status=$$?; rm -f $$copy; \
+	[ $$status -eq 1 ] && echo "spare-share-bad: PASS, a fifth of the groups fewer is under the share" \
+	  || { echo "spare-share-bad: FAIL, exit $$status, not 1"; exit 1; }
 
 # sram clocks against their read flip-flops, on the parasitics of the last sign-off timing run
 SIGNOFF_PARASITICS ?= build/signoff-timing/parasitics
