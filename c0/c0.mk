@@ -16,14 +16,16 @@ $(eval $(call revision_views,$(VIEWS_DIR)/c0,$(PNR_DIR)))
 endif
 
 # The floorplan trials of C0, each through global route in a folder of its own. The centred column stops
-# in its global route, so every trial runs and the target lists those that stopped.
+# in its global route, so every trial runs and the target lists those that stopped, each with the stage
+# that failed and the cause that its log gives.
 C0_TRIALS := west split centred
 .PHONY: c0-trials
 c0-trials: b0-rtl
 	@stopped=""; \
 	for trial in $(C0_TRIALS); do \
 	  $(C0_MAKE) PNR_DIR=build/c0/trial_$$trial PNR_REVISION_SETTINGS="flow/settings_c0.tcl flow/settings_c0_trial_$$trial.tcl" \
-	    build/c0/trial_$$trial/10_global_route.odb || stopped="$$stopped $$trial"; \
+	    build/c0/trial_$$trial/10_global_route.odb || { stopped="$$stopped $$trial"; \
+	    echo "c0-trials: $$trial: $$(python3 scripts/stage_cause.py build/c0/trial_$$trial)"; }; \
 	done; \
 	echo "c0-trials: stopped:$${stopped:- none}"
 
