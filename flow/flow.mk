@@ -165,11 +165,14 @@ floorplan-bad-outline: $(PLACED_DESIGN)
 	done; \
 	[ $$failed -eq 0 ] && echo "floorplan-bad-outline: PASS" || { echo "floorplan-bad-outline: FAIL"; exit 1; }
 
-# Share of the spare gates and flip-flops in the routed cell area, and the same check on a copy in which the
+# Share of the spare gates and flip-flops in the routed cell area, without those that a change record
+# (SPARE_SHARE_USED) lists as used, and the same check on a copy in which the
 # spare groups numbered 0, 5, 10 and so on, a fifth of them, are renamed out of the spares and must fail.
 # Neither rebuilds the layout.
 SPARE_SHARE_DEF ?= $(PNR_DIR)/final.def
-SPARE_SHARE = python3 scripts/spare_share.py --settings flow/settings.tcl $(addprefix --settings ,$(PNR_REVISION_SETTINGS))
+SPARE_SHARE_USED ?=
+SPARE_SHARE = python3 scripts/spare_share.py --settings flow/settings.tcl $(addprefix --settings ,$(PNR_REVISION_SETTINGS)) \
+	$(addprefix --used ,$(SPARE_SHARE_USED))
 spare-share:
 	@test -f $(SPARE_SHARE_DEF) || { echo "spare-share: $(SPARE_SHARE_DEF) does not exist (make route)"; exit 1; }
 	$(SPARE_SHARE) --def $(SPARE_SHARE_DEF)

@@ -19,6 +19,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True, action="append",
                         help="flow settings; given again, a later file replaces the values of an earlier one")
+    parser.add_argument("--used", help="change record whose spares are in use and no longer count as spares")
     args = parser.parse_args()
 
     try:
@@ -37,6 +38,24 @@ def main():
     except (OSError, ValueError, Unreadable) as error:
         print(f"spare_share: cannot read the inputs: {error}")
         return 2
+
+    used = set()
+    if args.used:
+        try:
+            with open(args.used) as handle:
+                rows = [line.strip().split(",") for line in handle if line.strip()]
+        except OSError as error:
+            print(f"spare_share: cannot read the inputs: {error}")
+            return 2
+        if not rows or "instance" not in rows[0]:
+            print(f"spare_share: cannot read the inputs: {args.used} has no instance column")
+            return 2
+        column = rows[0].index("instance")
+        used = {row[column] for row in rows[1:]}
+        missing = sorted(used - set(design.components))
+        if missing:
+            print(f"spare_share: cannot read the inputs: used spares not in the DEF: {' '.join(missing)}")
+            return 2
 
     spare_masters = set(tcl_words(settings["spare_gates"])) | {settings["spare_flop"]}
     fill_masters = set(tcl_words(settings["fill_cells"]))
@@ -65,7 +84,7 @@ def main():
         area = macro.size[0] * macro.size[1]
         cell_area += area
         cells += 1
-        if name.startswith("spare_") and component.master in spare_masters:
+        if name.startswith("spare_") and component.master in spare_masters and name not in used:
             spare_area += area
             spares += 1
             group = re.match(r"spare_(\d+)_", name)
@@ -77,7 +96,8 @@ def main():
 
     share = spare_area / cell_area
     print(f"spare_share: {args.def_path}")
-    print(f"spare_share: spare gates and flip-flops {spare_area:.0f} um2, {spares} cells in {len(groups)} groups")
+    print(f"spare_share: spare gates and flip-flops {spare_area:.0f} um2, {spares} cells in {len(groups)} groups"
+          + (f", {len(used)} in use left out" if used else ""))
     print(f"spare_share: standard cells but fill {cell_area:.0f} um2, {cells} cells ({fill} fill cells left out)")
     if share < MINIMUM_SHARE:
         print(f"spare_share: FAIL, spares are {100 * share:.2f}% of cell area, under {100 * MINIMUM_SHARE:g}%")
