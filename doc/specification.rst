@@ -1125,14 +1125,23 @@ and holds every SRAM disabled (``A_MEN`` low). In ``shift`` mode ``rst_n`` and
 Spares
 ======
 
-Spare cells are at least 2% of the standard-cell area, spares included. Each
+Spare gates and spare flip-flops are at least 2% of the standard-cell area of
+the routed layout, spares included and fill left out (requirement 6). Each
 group holds one scan flip-flop and one each of AND2, OR2, NAND2, NOR2,
-inverter, MUX2, XOR2 and AOI21, 148.8 um\ :sup:`2` in all. The floorplan
-sizes the spares at 2.2% of the synthesized area with scan flip-flops (99
-groups), and the spare stage places 102 groups, 2.22% of the cell area (run
-r11), because each unit's area and the grid round up.
+inverter, MUX2, XOR2 and AOI21, 148.8 um\ :sup:`2` in all, and two tie
+cells, which count as cells but not as spares. Repair, hold buffers and the
+clock tree add about 13% to the cell area after the spares are placed, so
+the spares are sized at 2.5% of the placed cell area (``spare_fraction``).
+The dense groups and the grid keep the share of 2.2% with which releases 1.0
+to 1.2 were built (``spare_grid_fraction``), so that their places stay as
+they were, and the groups beyond it go to the open sites over the dense units
+with the least placed cell area around them, where they move the fewest
+cells. In A0 the spare stage places 113 groups, 2.46% of the placed cell
+area, and they hold 2.17% of the routed cell area (16,812 of
+773,860 um\ :sup:`2`, run r23). ``make spare-share`` checks the share on the
+routed DEF of every revision with spares.
 
-.. list-table:: Spare groups
+.. list-table:: Spare groups of A0 (run r23)
    :header-rows: 1
 
    * - where
@@ -1142,16 +1151,16 @@ r11), because each unit's area and the grid round up.
      - 71
      - ``clk``
    * - over the capture control
-     - 8
+     - 8, and 3 beyond the grid
      - ``clk``
    * - over the control unit
-     - 8
+     - 8, and 2 beyond the grid
      - ``clk``
    * - over the combiner and the result register
-     - 7
+     - 7, and 3 beyond the grid
      - ``clk``
    * - over the AHB register file
-     - 8
+     - 8, and 3 beyond the grid
      - ``hclk``
 
 Spares are placed after global placement, with ``dont_touch`` and with their
@@ -1949,30 +1958,28 @@ Track budget
 
 The track budget counts, for every horizontal cut through the strips and the
 bands and for every band mouth, the nets that must cross it against the
-tracks there. Before the first placement the cells are placed analytically
-from the nets alone (each net a star, the block pins and the SRAM pins fixed)
-without spreading, so cells bunch at the SRAM pins and the figures are an
-estimate. Capacity is the open width over 0.48 um on Metal2 and Metal4 for a
-cut, and the band height over 0.42 um on Metal3 and Metal5 for a mouth, each
-at the share that the flow's layer adjustments leave (Metal2 35%, Metal3 50%,
-Metal4 and Metal5 85%). A net with pins beyond both ends of a band is counted
-at both mouths. ``scripts/track_budget.py`` writes the tables from C0's
-floorplan DEF, the floorplan of runs r20 and r21.
+tracks there, on the flow's global placement of each arrangement. Capacity is
+the open width over 0.48 um on Metal2 and Metal4 for a cut, and the band
+height over 0.42 um on Metal3 and Metal5 for a mouth, each at the share that
+the flow's layer adjustments leave (Metal2 35%, Metal3 50%, Metal4 and Metal5
+85%). A net with pins beyond both ends of a band is counted at both mouths.
+``scripts/track_budget.py`` writes the tables from C0's global placement.
 
 .. include:: c0_track_budget.rst
 
-Every cut keeps its demand under a third of its tracks, in each channel
-beside the column as well. The mouths bind. The estimate puts up to 3.7 times
-the usable tracks through the east mouth of the band between the delay-line
-pairs, because it piles the band's logic at the pins. On the global placement
-the same count gives at most 0.6 for a cut and 1.23 for a mouth (that east
-mouth). The capacity leaves out the band's 5 um keep-outs and Metal5 over the
-strips next to the band, which the router also uses, so a mouth near 1.2
-still routes. On the trials a worst mouth of 1.23 routed with no gcell edge
-over its free tracks, and worst mouths of 1.7 to 2.3 did not (run r20), so
-C0 takes 1.25 on the global placement as the limit of a mouth. The
-arrangement was chosen on the global route and on the placed timing of each
-arrangement by path class, which run r20 gives.
+Every cut keeps its demand under a third of its tracks (at most 0.56), in
+each channel beside the column as well (at most 0.60). The mouths bind. The
+east mouth of the band between the delay-line pairs takes 1.23 times its
+usable tracks. The capacity leaves out the band's 5 um keep-outs and Metal5
+over the strips next to the band, which the router also uses, so a mouth near
+1.2 still routes. On the trials a worst mouth of 1.23 routed with no gcell
+edge over its free tracks, and worst mouths of 1.7 to 2.3 did not (run r20),
+so C0 takes 1.25 on the global placement as the limit of a mouth. Runs r20
+and r21 also counted the budget before placement, on an analytic placement
+of the script's own, whose bunched cells put up to 3.7 times the usable
+tracks through that mouth and decided nothing, so the script no longer
+carries it. The arrangement was chosen on the global route and on the placed
+timing of each arrangement by path class, which run r20 gives.
 
 Pin positions
 -------------
@@ -2144,10 +2151,11 @@ Spares
 C0 places A0's spare groups over the denser core. The bands between the pairs
 are lower than the pitch of the spare grid, so a grid point that falls on a
 strip moves to the nearest open site within half a pitch
-(``spare_grid_shift``), and every band gets groups. As in A0, the share of at
-least 2% is taken on the placed design before repair, where the floorplan
-check measures it. Repair, hold buffers and the clock tree add cells after
-that, so the share of the routed cell area is lower (run r21).
+(``spare_grid_shift``), and every band gets groups. C0 keeps the 2.2% of
+the placed cell area (``spare_fraction``) with which it was built in release
+1.2, so its layout stays that release's. Its 123 groups, more than that share
+asks for because shifted grid points are kept, hold 2.38% of the routed cell
+area (18,300 of 769,480 um\ :sup:`2`), and ``make c0-spare-share`` checks it.
 
 Results of C0
 -------------
@@ -2184,8 +2192,8 @@ for byte and signed it off. Timing is the worst over both modes.
      - 64.1% to 66.0%
      - 65.35%
    * - spare cells
-     - at least 2% of cell area
-     - 2.65% (123 groups)
+     - at least 2% of the routed cell area
+     - 2.38% routed, 2.65% placed (123 groups)
    * - cells
      - ceiling 64,000
      - 38,022 synthesized, 769,480 um\ :sup:`2` with the SRAMs routed
@@ -2202,6 +2210,188 @@ for byte and signed it off. Timing is the worst over both modes.
 The flow's own final figures read the setup at the slow corner as +0.338 ns
 and the hold at the fast corner as +0.024 ns, within 43 ps and 1 ps of
 sign-off's.
+
+Revision C1
+===========
+
+Revision C1 is a metal-only respin of C0 for a down-converter that presents
+the clip bit of a frame one cycle after ``snap_valid``. It builds the second
+metal fallback of C0 (`Metal fallbacks of the clip skip`_) on C0's routed
+database of release 1.2, and it is to C0 what A1 is to A0: Metal1 and above
+with their vias change, no cell is added or moved, and the base layers, the
+placement, the pins, the outline, the clock tree and the TopMetal1 grid stay
+as in C0. The chip takes no new abstract.
+
+.. list-table:: Revision C1 against C0
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - C0
+     - C1
+   * - ``snap_clip`` sampled at
+     - E0, the edge that samples ``snap_valid``
+     - E1, one cycle later
+   * - ``frame_clip`` loads
+     - at E0, with the snapshot
+     - at E1 of every frame
+   * - history write at the write pointer
+     - E1
+     - E2, the clear of a stretched frame still at E1
+   * - lookups of lanes 0 and 8 at delay 0
+     - from the histories
+     - from ``frame_valid`` and ``frame_valid`` AND ``frame_clip``
+   * - layers
+     - every layer
+     - Metal1 to Metal5 and Via1 to Via4, TopMetal1 as in C0
+   * - spare gates used
+     - none
+     - 17 from at least four groups, no spare flip-flop
+   * - sign-off level
+     - ``cwe_c0``
+     - ``cwe_c1``, at C0's limits
+
+Function
+--------
+
+The port list, the clocks, the modes, the corners, the 5% on-chip variation,
+the 3% limit on static IR drop per rail, the eight scan chains and the port
+budgets stay as in C0. The clip bit keeps its 3.3 ns input budget, now to a
+register that loads one cycle later. Outputs come at E14, one per 8 cycles,
+the weights swap as before and the AHB map is unchanged. CLIP_COUNT still
+counts the clipped valid aligned snapshots of the window. From E2 on the
+histories, ``aligned_valid``, ``aligned_clip`` and the lanes hold for a clip
+bit at E1 exactly what C0 holds for one at E0, across framing errors, frames
+without ``snap_valid``, stretched frames and a reset of either domain, for
+the reasons given in the C0 section. C1 does not take an on-time clip bit,
+and no other arrival edge is served. A part built as C1 therefore needs a
+down-converter whose clip bit lags ``snap_valid`` by one cycle, and a part
+built as C0 needs one whose clip bit comes with it.
+
+The RTL of C1 is C0's with ``eco/cwe_c1.patch`` applied on top of
+``eco/cwe_a1.patch``. ``frame_clip`` loads on ``frame_tick[0]`` instead of the
+snapshot load, both histories write on ``frame_tick[1]`` while the clear of a
+stretched frame stays on ``frame_tick[0]``, and the lookups of lanes 0 and 8
+take the frame's flags when ``frame_tick[1]`` is high and their delay is 0.
+The testbench and the reference model take ``eco/cwe_c1_bench.patch``, which
+drives ``snap_clip`` one cycle after the ``snap_valid`` of its frame and
+samples it there in the model. The locked testbench and model stay as they
+are, so the on-time bench still describes C0.
+
+Layout change
+-------------
+
+The change script ``flow/eco_c1.tcl`` reads C0's routed database and runs as
+a layout stage of its own under ``build/c1/pnr``. It finds each cell that it
+rewires by its name in C0's synthesized netlist, which the routed database
+keeps, even where repair resized the cell. Repair has buffered, inverted and
+renamed many of the nets since synthesis, so the script names each signal by
+the register that drives it (``frame_tick[0]``, ``frame_tick[1]``,
+``frame_clip``, ``frame_valid`` and the delay bits), traced through buffers
+and inverters with its polarity. Before it moves a pin it checks that the
+pin is on the signal and polarity that C0's netlist has there, and it stops
+otherwise.
+
+.. list-table:: Edits of the C1 change
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - logic
+     - edit
+     - spare gates
+   * - load of ``frame_clip``
+     - the AOI22 that forms the register's next state holds on the inverse of
+       ``frame_tick[0]`` (pin A1) and selects ``snap_clip`` on
+       ``frame_tick[0]`` (pin B2)
+     - none, two pins moved
+   * - history write decode
+     - the two NOR3 inputs on the inverse of ``frame_tick[0]`` take the
+       inverse of ``frame_tick[1]``, and the two NAND3 inputs on a copy of
+       ``frame_tick[0]`` take ``frame_tick[1]``; the AND that clears a
+       stretched frame stays on ``frame_tick[0]``
+     - none, four pins moved
+   * - delay 0 of lane 0
+     - NOR2 of each pair of ``delay[5:0]``, ANDed together and with
+       ``frame_tick[1]``
+     - 3 NOR2, 3 AND2
+   * - delay 0 of lane 8
+     - OR2 of each pair of ``delay[53:48]``, NOR2, NAND2 with
+       ``frame_tick[1]``, AOI21 with its AND inputs joined as a NOR2
+     - 3 OR2, 1 NOR2, 1 NAND2, 1 AOI21
+   * - clip flag of the frame
+     - AND2 of ``frame_valid`` and ``frame_clip``
+     - 1 AND2
+   * - bypass
+     - a MUX2 ahead of the D pin of each of ``valid_a[0]``, ``valid_b[0]``,
+       ``clip_a`` and ``clip_b``, which keeps the old D net on its first input
+       and selects the frame's flag on the lane's delay-0 term
+     - 4 MUX2, four pins moved
+
+The change moves ten pins and takes 17 spare gates, against the limit of 30.
+Every spare group holds one gate of each type, so the four multiplexers come
+from four groups at least. They are taken together, so that the farthest of
+the four from the flip-flop that it drives is as near as the free spares
+allow. A greedy pick in turn would leave the last one about 177 um away where
+a joint pick needs at most about 158 um. The detectors are then taken near
+their inputs, the delay bits of lanes 0 and 8, and the AND2 between
+``frame_clip`` and its two multiplexers. The change record
+(``build/c1/pnr/eco_c1.csv``, also handed over as the list of used spares)
+gives each spare with the cell that its distance is measured to. The script
+stops if a spare would be more than 170 um from that cell, if the change would
+take more than 30 gates, add or move a cell, or put a ninth load on a net.
+
+The change adds four loads to ``frame_tick[1]``, which drives three in C0,
+and one to ``frame_clip``, whose flip-flop and buffer already drive eight
+each. A new load goes to a copy of the same signal with room, behind a
+buffer or an inverter pair. Only the nets whose pins changed are routed
+again, on Metal1 to Metal5 with Via1 to Via4. TopVia1 and TopMetal1 stay as
+in C0. The used spares keep their ``dont_touch``. The routed spare share of
+C1 is (18,300.0 - 181.4) / 769,480 um\ :sup:`2` = 2.35% of the standard-cell
+area without the SRAMs, over the limit of 2%.
+
+The paths that the change makes are one cycle long. ``frame_clip`` loads at
+E1 and reaches the lookup flip-flops of lanes 0 and 8 at E2 through the AND2
+and a multiplexer, and ``frame_tick[1]`` reaches the write decode and the two
+delay-0 terms. Each multiplexer is also placed in series with the 64:1 lookup
+of its flip-flop, whose setup slack at the slow corner is +1.567 ns
+(``valid_a[0]``), +1.570 ns (``clip_a``), +1.743 ns (``clip_b``) and
++1.782 ns (``valid_b[0]``) in C0, and which gains two spare hops. Every
+decode input that moves takes a shorter launch than in C0. The NAND3 inputs
+take ``frame_tick[1]`` straight from its flip-flop, and the NOR3 inputs one
+inverter after it. The paths from ``frame_valid`` through one multiplexer to
+``valid_a[0]`` and ``valid_b[0]`` cross clock taps. Their hold at the fast
+corner is therefore read in the run record against C0's worst of +0.024 ns,
+with the setup of the lookups and the slack of the paths through every used
+spare. A hold miss would be mended in the same stage with spare gates used
+as delay, within the limit of 30.
+
+Proofs and tests of C1
+----------------------
+
+The C1 netlist is C0's synthesized netlist with the same change, the spares
+named as the layout names them (``scripts/fallback_netlist.py``). The
+project's equivalence check proves it equal to the C1 RTL, and the sign-off
+command proves the layout equal to it, as for A1. The routed netlist of C1 is
+also proven equal to the C1 RTL. Every run of the C0 testbench passes with the
+bench patch on the C1 RTL, on the C1 netlist and on the routed netlist. Its
+clip cases cover lanes 0 and 8 at delay 0, the other lanes at delays 0, 1 and
+63, framing errors, stretched frames, frames without ``snap_valid`` and a
+reset of each domain in mid-frame. Two runs show the change is real. The
+on-time testbench's clip run fails on C1's routed netlist, and the patched
+bench's clip run fails on C0's.
+
+Sign-off of C1
+--------------
+
+The sign-off level is ``cwe_c1``. ``signoff/cwe_c1.toml`` includes the locked
+C0 limits, the shared block file, C0's feed points and the A1 function's
+crossing, names A0's mode constraints and freezes the ports, pins, pin order,
+outline, placement, base layers and clock tree of C0's routed DEF, with
+TopMetal1 as in C0. The project's own checks of C1 are the routed spare
+share, the four-state check, a shift through all eight chains, the
+equivalence above, the reach of the used spares and the comparison of C1's
+abstract with C0's. The reach limit is derived from C1's routed timing in
+its run record.
 
 Integration notes
 =================
