@@ -478,3 +478,152 @@ and before the layout that C0 signs off with.
      - The figures are corrected, and the section says that the 0.1 ns comes
        from timing the moved connection on C0's routed parasitics.
      - this specification
+
+Revision C1
+===========
+
+Revision C1 and the spare correction of A0 and B0 were planned with a review
+by a reader who had no part in the plan, who had the requirements, the whole
+plan with its C1 section and the project as released in 1.2 (findings E1 to
+E4). The Revision C1 section of the Culion-CWE specification was then
+reviewed by another such reader, who also had the interface document, C0's
+routed netlist, spare map and sign-off reports, the RTL patch and the
+netlist form of the change (findings E5 to E15). That review came before the
+change script was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - E1
+     - The spare group count comes from ``spare_fraction`` in the shared
+       settings, which C0 read and did not set. Raising it for A0 and B0
+       would give C0 more groups and a new placement, so C1 would start from
+       a C0 that is not release 1.2's, while the fallback count, its proofs
+       and the reach figures were made on that one.
+     - high
+     - C0 sets the fraction that it was built with in its own settings, and
+       its routed DEF stays release 1.2's byte for byte. C1 starts from that
+       database.
+     - release run: the hash of C0's routed DEF; ``make c0-spare-reach`` and
+       ``make c0-fallback-proofs`` on it
+   * - E2
+     - More groups change the grid pitch, which moves every grid group of A0
+       and B0 and the placement around them. B0 held only +0.171 ns of setup
+       and +0.018 ns of hold.
+     - medium
+     - The grid and the dense groups keep release 1.2's share and places, and
+       the groups beyond it go to the emptiest open sites over the dense
+       units. A0, A1 and B0 are closed again, B0 first.
+     - run r23; SIGNOFF PASS of ``cwe``, ``cwe_a1`` and ``cwe_b0`` in the
+       release run
+   * - E3
+     - The rebuilt A0 adds groups and moves their neighbours, so the new A1
+       is metal-only against the new A0 only.
+     - medium
+     - Release 1.3's A0 replaces the earlier A0, with its views, spare map and
+       A1 change. The integration notes say that an A0 of an earlier release
+       cannot take the new A1. A0 keeps its name, since no part was made.
+     - A1's frozen check against the new A0 in the release run; the
+       integration notes
+   * - E4
+     - The plan gave eight more groups as 0.15% of placed utilization, which
+       is their share of the routed cell area. Of the core they are 0.05%.
+     - low
+     - Corrected. A0 and B0 stay inside their utilization bands.
+     - the floorplan check of A0 and B0
+   * - E5
+     - The new AND2 needs a positive ``frame_clip``, whose flip-flop and
+       buffer already drive eight loads each in C0's routed netlist, and the
+       net that the netlist form of the change uses was removed by repair.
+       A1's fanout rule walks back through buffers only and would give a net
+       a ninth load.
+     - high
+     - The fanout rule of C1 also follows inverter pairs, and the script
+       stops rather than put a ninth load on a net.
+     - the change log and the max-fanout check of ``cwe_c1``
+   * - E6
+     - Three drivers that the netlist form of the change uses are not in the
+       routed netlist, and some moved pins now reach their signal through
+       inverters, so a check that a pin's driver chain of buffers leads back
+       to the expected cell cannot work.
+     - high
+     - Each signal is named by its register and traced through buffers and
+       inverters with its polarity, and every pin is checked before it moves.
+       The section names the target of each pin and that the clear stays on
+       ``frame_tick[0]``.
+     - the change log; equivalence of the routed netlist with the C1 RTL
+   * - E7
+     - The section said that six pins move. The D pins of the four lookup
+       flip-flops move too.
+     - medium
+     - Ten pins, and the pin check covers all of them.
+     - the change log
+   * - E8
+     - The interface document still gave the clip bit with ``snap_valid``
+       for every revision, the integration notes had no C1 section, and the
+       claim that the chip takes no new abstract had no check.
+     - medium
+     - The interface gives the clip timing of each revision, the integration
+       notes have a C1 section, and an own check compares C1's abstract with
+       C0's.
+     - the interface document; the integration notes; the abstract
+       comparison in C1's own checks
+   * - E9
+     - The timing text covered only the new paths, while each multiplexer
+       stands in series with a 64:1 lookup, the tightest paths that the change
+       touches (+1.567 to +1.782 ns in C0).
+     - medium
+     - The section names these four paths with C0's slack, and the run record
+       gives them for C1.
+     - run r24
+   * - E10
+     - The spare pick was undefined for gates that drive two cells, and a
+       greedy pick in turn would take the last multiplexer 177 um away, past
+       the 170 um reach, where a joint pick needs about 158 um.
+     - medium
+     - The multiplexers are taken jointly, the detectors near their inputs and
+       the AND2 between its source and its loads, and the script stops past
+       170 um.
+     - ``build/c1/pnr/eco_c1.csv``; run r24
+   * - E11
+     - A reach limit taken from the change's own distances cannot fail, and
+       the reach check counted all 64 clip history flip-flops as inputs of the
+       detectors.
+     - medium
+     - The reach limit is derived from C1's routed timing and checked against
+       every used spare in the change record, and the check is seen to fail
+       on a record over the limit.
+     - C1's own reach check in make signoff and its bad case
+   * - E12
+     - The spare share left to C1 is 2.35%, not 2.36%, and the denominator
+       is the standard-cell area without the SRAMs.
+     - low
+     - Corrected, with the denominator and the limit of 2%.
+     - the routed spare-share check of C1
+   * - E13
+     - The bench drove ``snap_clip`` low in every cycle but the sampled one,
+       so no run showed a clip bit at E0 or E2 being ignored, and lanes 0 and
+       8 were listed at delay 0 only.
+     - low
+     - The bench patch drives other values at the other edges and covers the
+       detector boundaries of lanes 0 and 8.
+     - the runs of the C1 bench patch
+   * - E14
+     - The layers row said that TopMetal1 changes and stays as in C0.
+     - low
+     - Metal1 to Metal5 with Via1 to Via4 change, TopVia1 and TopMetal1 stay.
+     - the frozen table of ``cwe_c1``
+   * - E15
+     - All four moved decode inputs take a shorter launch than in C0, not two,
+       and the paths from ``frame_valid`` through one multiplexer cross clock
+       taps.
+     - low
+     - The section says so, the run record reads their hold at the fast
+       corner, and a miss would be mended with spare gates in the change stage.
+     - run r24
