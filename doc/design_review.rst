@@ -442,9 +442,13 @@ and before the layout that C0 signs off with.
      - The spare share of at least 2% holds only on the placed design before
        repair. On the routed cell area it is about 1.9% in A0, B0 and C0.
      - low
-     - The section says that the share is taken before repair, as in A0, where
-       the floorplan check measures it. A0, A1 and B0 stay as released.
-     - the floorplan check of C0 (CI and make signoff)
+     - Release 1.2 took the share before repair, where the floorplan check
+       measures it, and left A0, A1 and B0 as released, so A0 and B0 closed
+       at 1.96% and 1.93% of the routed cell area. Release 1.3 sizes the
+       spares at 2.5% of the placed area and holds the share on the routed
+       layout (A0 2.17%, B0 2.13%, C0 2.38%, see E1 to E4 of Revision C1).
+     - ``make spare-share`` of A0, B0, C0 and C1 in make signoff, and its bad
+       case
    * - C10
      - The Delay lines section said that every lane looks up the histories
        between E1 and E2, while the RTL looks up lane j of a half between
