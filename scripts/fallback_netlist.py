@@ -2,6 +2,7 @@
 """Writes one metal fallback of the clip skip into C0's synthesized netlist."""
 
 import argparse
+import csv
 import re
 import sys
 
@@ -78,6 +79,9 @@ CHANGES = {
     "late_clip_no_bypass": (LATE_CLIP_MOVES, [], LATE_CLIP_DRIVERS),
 }
 
+# A NOR2 of the change may be laid as an AOI21 with its two AND inputs joined, and the other way round.
+NOR_FORMS = {"sg13g2_nor2_1": ("A", "B"), "sg13g2_a21oi_1": ("A1", "B1")}
+
 CELL = re.compile(r"^  (\w+) (\\\S+ |\w+) *\((.*?)\n  \);\n", re.M | re.S)
 DECLARATION = re.compile(r"^  (?:wire|input|output|inout)\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)\s*;", re.M)
 
@@ -105,8 +109,54 @@ def pin_net(cell_match, pin):
     return found.group(1).strip()
 
 
-def apply(text, change):
+def output_net(pins):
+    return pins.get("X", pins.get("Y"))
+
+
+def nor_inputs(cell_type, pins):
+    first, second = NOR_FORMS[cell_type]
+    if cell_type == "sg13g2_a21oi_1" and pins["A1"] != pins["A2"]:
+        raise NotFound(f"the AOI21 on {output_net(pins)} is not a NOR2")
+    return pins[first], pins[second]
+
+
+def laid_as(cell_type, pins, taken_type):
+    if taken_type == cell_type:
+        return pins
+    if cell_type not in NOR_FORMS or taken_type not in NOR_FORMS:
+        raise NotFound(f"the layout took {taken_type} for the {cell_type} on {output_net(pins)}")
+    first, second = nor_inputs(cell_type, pins)
+    if taken_type == "sg13g2_a21oi_1":
+        return {"A1": first, "A2": first, "B1": second, "Y": pins["Y"]}
+    return {"A": first, "B": second, "Y": pins["Y"]}
+
+
+def named_by_record(new_cells, change, path):
+    """Each added cell takes the name and type of the spare that the layout's record gives for its net."""
+    with open(path, newline="") as source:
+        rows = list(csv.DictReader(source))
+    by_net = {}
+    for row in rows:
+        if row["change"] != change:
+            raise NotFound(f"the record lists {row['instance']} for {row['change']}, not {change}")
+        if row["net"] in by_net:
+            raise NotFound(f"the record lists two spares on {row['net']}")
+        by_net[row["net"]] = row
+    named = []
+    for cell_type, _, pins in new_cells:
+        row = by_net.pop(output_net(pins), None)
+        if row is None:
+            raise NotFound(f"the record lists no spare on {output_net(pins)}")
+        named.append((row["cell"], row["instance"], laid_as(cell_type, pins, row["cell"])))
+    if by_net:
+        raise NotFound(f"the record lists spares that the change has no cell for: {', '.join(sorted(by_net))}")
+    return named
+
+
+def apply(text, change, record=None):
     moves, new_cells, drivers = CHANGES[change]
+    if record:
+        new_cells = named_by_record(new_cells, change, record)
     cells = read_cells(text)
     nets = set(DECLARATION.findall(text))
 
@@ -168,12 +218,13 @@ def main():
     parser.add_argument("change", choices=sorted(CHANGES))
     parser.add_argument("netlist")
     parser.add_argument("output")
+    parser.add_argument("--record", help="change record of the layout, whose spares name the added cells")
     args = parser.parse_args()
 
     with open(args.netlist) as source:
         text = source.read()
     try:
-        text, moved, added = apply(text, args.change)
+        text, moved, added = apply(text, args.change, args.record)
     except NotFound as fault:
         print(f"fallback {args.change}: {fault}", file=sys.stderr)
         return 2
