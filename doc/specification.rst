@@ -2311,13 +2311,13 @@ otherwise.
        stretched frame stays on ``frame_tick[0]``
      - none, four pins moved
    * - delay 0 of lane 0
-     - NOR2 of each pair of ``delay[5:0]``, ANDed together and with
+     - NOR of each pair of ``delay[5:0]``, ANDed together and with
        ``frame_tick[1]``
-     - 3 NOR2, 3 AND2
+     - 2 NOR2, 1 AOI21 with its AND inputs joined as a NOR2, 3 AND2
    * - delay 0 of lane 8
      - OR2 of each pair of ``delay[53:48]``, NOR2, NAND2 with
-       ``frame_tick[1]``, AOI21 with its AND inputs joined as a NOR2
-     - 3 OR2, 1 NOR2, 1 NAND2, 1 AOI21
+       ``frame_tick[1]``, NOR2
+     - 3 OR2, 2 NOR2, 1 NAND2
    * - clip flag of the frame
      - AND2 of ``frame_valid`` and ``frame_clip``
      - 1 AND2
@@ -2334,7 +2334,10 @@ the four from the flip-flop that it drives is as near as the free spares
 allow. A greedy pick in turn would leave the last one about 177 um away where
 a joint pick needs at most about 158 um. The detectors are then taken near
 their inputs, the delay bits of lanes 0 and 8, and the AND2 between
-``frame_clip`` and its two multiplexers. The change record
+``frame_clip`` and its two multiplexers. Only two groups lie within 170 um of
+the delay bits of lane 0, so each NOR of a detector takes the nearer of a
+spare NOR2 and a spare AOI21 with its AND inputs joined, and the AOI21 goes
+to the middle pair of lane 0 (run r24). The change record
 (``build/c1/pnr/eco_c1.csv``, also handed over as the list of used spares)
 gives each spare with the cell that its distance is measured to. The script
 stops if a spare would be more than 170 um from that cell, if the change would
