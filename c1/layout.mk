@@ -69,4 +69,18 @@ eco-paths: $(PNR_DIR)/final.odb $(PNR_DIR)/eco_c1.csv
 	  END {printf "%-26s %-10s %10s %10s\n", "object", "kind", "setup_ns", "hold_ns"; \
 	    for (i = 1; i <= n; i++) {split(order[i], key, ","); printf "%-26s %-10s %10s %10s\n", key[1], key[2], slack[order[i], "setup"], slack[order[i], "hold"]}}' \
 	  $(PNR_DIR)/eco_paths.csv
+
+# Reach of the used spares from C1's routed timing, and the same on a copy of the timing in which the
+# tightest multiplexer path has lost its slack, which must fail.
+.PHONY: spare-hops spare-hops-bad
+SPARE_HOPS = python3 scripts/spare_hops.py --record $(PNR_DIR)/eco_c1.csv
+spare-hops:
+	@test -f $(PNR_DIR)/eco_paths.csv || { echo "spare-hops: $(PNR_DIR)/eco_paths.csv does not exist (make c1-eco-paths)"; exit 1; }
+	$(SPARE_HOPS) --paths $(PNR_DIR)/eco_paths.csv
+spare-hops-bad:
+	@test -f $(PNR_DIR)/eco_paths.csv || { echo "spare-hops-bad: $(PNR_DIR)/eco_paths.csv does not exist (make c1-eco-paths)"; exit 1; }
+	@awk -F, -v OFS=, '$$2 == "spare" && $$4 == "setup" {$$5 = -0.9} {print}' $(PNR_DIR)/eco_paths.csv > $(PNR_DIR)/eco_paths_bad.csv
+	@$(SPARE_HOPS) --paths $(PNR_DIR)/eco_paths_bad.csv > $(PNR_DIR)/spare_hops_bad.log; status=$$?; \
+	[ $$status -eq 1 ] && echo "spare-hops-bad: PASS, spares with negative slack are beyond reach" \
+	  || { cat $(PNR_DIR)/spare_hops_bad.log; echo "spare-hops-bad: FAIL, exit $$status, not 1"; exit 1; }
 endif

@@ -105,8 +105,24 @@ foreach pin {_65029_/A1 _65029_/B2 _32842_/C _64514_/C _32853_/A _32866_/B} {
     lappend objects [list $pin moved_pin -through $found]
 }
 
+# delay of a spare's stage on a path, from its input pin to the next cell's pin, cell and output wire
+proc hop_delay {path spare} {
+    set start ""
+    foreach point [get_property $path points] {
+        set name [get_full_name [get_property $point pin]]
+        if {[string match "$spare/*" $name]} {
+            if {$start eq ""} {
+                set start [get_property $point arrival]
+            }
+        } elseif {$start ne ""} {
+            return [format %.4f [expr {[get_property $point arrival] - $start}]]
+        }
+    }
+    fail "the worst path through $spare does not pass its pins"
+}
+
 set out [open $csv w]
-puts $out "object,kind,corner,check,slack_ns,startpoint,endpoint"
+puts $out "object,kind,corner,check,slack_ns,startpoint,endpoint,hop_ns"
 set negative 0
 foreach object $objects {
     lassign $object name kind how pin
@@ -115,8 +131,9 @@ foreach object $objects {
     if {$slack < 0} {
         incr negative
     }
+    set hop [expr {$kind eq "spare" ? [hop_delay $path $name] : ""}]
     puts $out [join [list $name $kind $corner $check [format %.4f $slack] \
-        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] ,]
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $hop] ,]
 }
 close $out
 if {$negative} {
