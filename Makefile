@@ -83,6 +83,7 @@ include flow/views.mk
 include eco/a1.mk
 include b0/b0.mk
 include c0/c0.mk
+include c1/c1.mk
 include tests/bench_cases.mk
 
 # the flow through placement, held to the constraints, macro rules and supply connections
@@ -184,7 +185,7 @@ ci-signoff:
 
 CI_STEPS := ci-signoff ci-flow equiv early check-floorplan floorplan-bad-band bench-cases-placed bench-cases-bad-netlist \
 	dropin-bad-cases a1-ci-signoff b0-ci-signoff b0-ci-flow b0-equiv b0-early b0-check-floorplan b0-bench-cases-placed \
-	c0-ci-flow c0-equiv c0-early c0-check-floorplan c0-floorplan-bad-outline c0-spare-reach-bad
+	c0-ci-flow c0-equiv c0-early c0-check-floorplan c0-floorplan-bad-outline c0-spare-reach-bad c1-ci-signoff
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -199,50 +200,65 @@ ci:
 views: $(VIEW_FILES)
 	@test -n "$(VIEW_FILES)" || { echo "views: the layout flow names no hand-off views (VIEW_FILES)"; exit 1; }
 
-# The whole sign-off of the four revisions: A0, A1 by its change script on A0's routed database, B0 and
-# C0, each by the sign-off command and then the project's own checks. The rules and the A1 sources that
-# every layout reads are made first. The layouts and views are then built in two makes side by side, A0,
-# A1 and B0 in one and C0 in the other, whose stages write to folders of their own, and the four runs of
-# the sign-off command go side by side after them, each with its log beside its report. They are called
+# The whole sign-off of the five revisions: A0, A1 by its change script on A0's routed database, B0, C0,
+# and C1 by its change script on C0's routed database, each by the sign-off command and then the project's
+# own checks. The rules and the patched sources that every layout reads are made first. The layouts and
+# views are then built in two makes side by side, A0, A1 and B0 in one and C0 and C1 in the other, whose
+# stages write to folders of their own. The runs of the sign-off command go after them, four at once at
+# most because four took 45 GB of the machine's 47 GB, and the fifth starts when one ends. They are called
 # directly, not as make targets, because makes at once would rewrite the stamps of the stages that A0, A1
-# and B0 share. Every step runs, and the target fails if any step failed. Because the recipe calls
-# $(MAKE), make -n runs it for real: never use it to preview this target.
+# and B0 share. Every step runs, the machine's peak memory is logged, and the target fails if any step
+# failed. Because the recipe calls $(MAKE), make -n runs it for real: never use it to preview this target.
 SIGNOFF_OUT ?= build/signoff/cwe
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 4
 SIGNOFF_A0 = signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 SIGNOFF_A1 = signoff run $(A1_SIGNOFF_CONFIG) --out $(A1_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 SIGNOFF_B0 = signoff run $(B0_SIGNOFF_CONFIG) --out $(B0_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 SIGNOFF_C0 = $(C0_MAKE) signoff-run
-SIGNOFF_CHECKS := own-checks-a0 own-checks-a1 own-checks-b0 own-checks-c0
+SIGNOFF_C1 = $(C1_MAKE) signoff-run
+SIGNOFF_RUNS := cwe cwe_a1 cwe_b0 cwe_c0 cwe_c1
+SIGNOFF_CHECKS := own-checks-a0 own-checks-a1 own-checks-b0 own-checks-c0 own-checks-c1
 .PHONY: $(SIGNOFF_CHECKS) signoff-run
 signoff:
-	@echo "signoff: the extraction rules and the A1 sources"; \
-	$(MAKE) --no-print-directory rules b0-rtl || { echo "signoff: the build failed"; exit 1; }; \
+	@echo "signoff: the extraction rules and the patched sources"; \
+	$(MAKE) --no-print-directory rules b0-rtl c1-sources || { echo "signoff: the build failed"; exit 1; }; \
 	mkdir -p build/signoff; passed=0; failed=0; \
-	echo "signoff: every layout and its views, A0, A1 and B0 beside C0, logs in build/signoff"; \
+	( while sleep 10; do free -m | awk '/^Mem:/ {print $$3}'; done ) > build/signoff/memory_mb.log & sampler=$$!; \
+	echo "signoff: every layout and its views, A0, A1 and B0 beside C0 and C1, logs in build/signoff"; \
 	$(MAKE) --no-print-directory layout a1-layout a1-synth a1-eco-netlist b0-layout $(VIEWS_DIR)/a0/checks.passed a1-views b0-views \
 	  > build/signoff/build_a0_a1_b0.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory c0-layout c0-views > build/signoff/build_c0.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory c0-layout c0-views c1-layout c1-eco-netlist c1-views > build/signoff/build_c0_c1.log 2>&1 & second=$$!; \
 	built=1; \
-	for build in "build_a0_a1_b0 $$first" "build_c0 $$second"; do \
+	for build in "build_a0_a1_b0 $$first" "build_c0_c1 $$second"; do \
 	  set -- $$build; \
 	  wait $$2 || { built=0; echo "signoff: the build of $$1 failed"; tail -n 30 build/signoff/$$1.log; }; \
 	done; \
-	[ $$built -eq 1 ] || exit 1; \
-	echo "signoff: cwe, cwe_a1, cwe_b0 and cwe_c0 side by side, logs in build/signoff"; \
-	$(SIGNOFF_A0) > build/signoff/cwe.log 2>&1 & a0=$$!; \
-	$(SIGNOFF_A1) > build/signoff/cwe_a1.log 2>&1 & a1=$$!; \
-	$(SIGNOFF_B0) > build/signoff/cwe_b0.log 2>&1 & b0=$$!; \
-	$(SIGNOFF_C0) > build/signoff/cwe_c0.log 2>&1 & c0=$$!; \
-	for run in "cwe $$a0" "cwe_a1 $$a1" "cwe_b0 $$b0" "cwe_c0 $$c0"; do \
-	  set -- $$run; \
-	  if wait $$2; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$1 failed"; fi; \
-	  grep -E "^(PASS|FAIL|N/A|SIGNOFF)" build/signoff/$$1.log; \
+	[ $$built -eq 1 ] || { kill $$sampler; exit 1; }; \
+	echo "signoff: cwe, cwe_a1, cwe_b0, cwe_c0 and cwe_c1, $(SIGNOFF_JOBS) at once, logs in build/signoff"; \
+	declare -A runs; \
+	for name in $(SIGNOFF_RUNS); do \
+	  while [ $$(jobs -pr | grep -vx $$sampler | wc -l) -ge $(SIGNOFF_JOBS) ]; do wait -n; done; \
+	  echo "signoff: $$name started at $$(date +%H:%M:%S)"; \
+	  case $$name in \
+	    cwe) $(SIGNOFF_A0) > build/signoff/$$name.log 2>&1 & ;; \
+	    cwe_a1) $(SIGNOFF_A1) > build/signoff/$$name.log 2>&1 & ;; \
+	    cwe_b0) $(SIGNOFF_B0) > build/signoff/$$name.log 2>&1 & ;; \
+	    cwe_c0) $(SIGNOFF_C0) > build/signoff/$$name.log 2>&1 & ;; \
+	    cwe_c1) $(SIGNOFF_C1) > build/signoff/$$name.log 2>&1 & ;; \
+	  esac; \
+	  runs[$$name]=$$!; \
+	done; \
+	for name in $(SIGNOFF_RUNS); do \
+	  if wait $${runs[$$name]}; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$name failed"; fi; \
+	  grep -E "^(PASS|FAIL|N/A|SIGNOFF)" build/signoff/$$name.log; \
 	done; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \
+	kill $$sampler; \
+	echo "signoff: peak memory in use $$(sort -n build/signoff/memory_mb.log | tail -n 1) MB of $$(free -m | awk '/^Mem:/ {print $$2}') MB"; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -254,11 +270,13 @@ signoff-a0: layout views
 	$(SIGNOFF_A0)
 
 own-checks-a0: own-checks-layout
+	$(MAKE) --no-print-directory spare-share-bad
 
 # the project's own checks of a routed layout, on the parasitics of its sign-off run
 .PHONY: own-checks-layout
 own-checks-layout: layout
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory spare-share
 	$(MAKE) --no-print-directory xprop XPROP_NETLISTS="$(SYNTH_NETLIST) $(PNR_DIR)/final.v"
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PNR_DIR)/final.v
 	$(MAKE) --no-print-directory check-sram-clocks SIGNOFF_PARASITICS=$(SIGNOFF_OUT)/parasitics
@@ -283,6 +301,26 @@ own-checks-c0: b0-rtl
 	$(C0_MAKE) equiv-routed
 	$(C0_MAKE) spare-reach
 
+# The own checks of C1 run in makes that read its description, with C0's scan chains, since the change keeps
+# them, and end with the comparison of C1's abstract, straps and outline with C0's.
+own-checks-c1: c1-sources
+	$(MAKE) --no-print-directory c1-equiv
+	$(C1_MAKE) spare-share
+	$(C1_MAKE) xprop XPROP_NETLISTS="$(C1_DIR)/eco/cwe_eco.v $(C1_DIR)/pnr/final.v"
+	$(C1_MAKE) scan-shift SCAN_NETLIST=$(C1_DIR)/pnr/final.v SCAN_CHAINS=build/c0/pnr/scan_chains.csv
+	$(C1_MAKE) check-sram-clocks
+	$(C1_MAKE) power-sources
+	$(C1_MAKE) eco-paths
+	$(C1_MAKE) spare-hops
+	$(C1_MAKE) spare-hops-bad
+	$(C1_MAKE) bench-netlists
+	$(C1_MAKE) clip-timing-swap
+	python3 scripts/check_dropin.py --reference-lef $(VIEWS_DIR)/c0/$(TOP).lef --lef $(VIEWS_DIR)/c1/$(TOP).lef \
+	  --reference-def build/c0/pnr/final.def --def $(C1_DIR)/pnr/final.def
+
+signoff-c1: c1-layout c1-eco-netlist c1-views
+	$(SIGNOFF_C1)
+
 signoff-c0: b0-rtl
 	$(C0_MAKE) layout $(VIEWS_DIR)/c0/checks.passed
 	$(SIGNOFF_C0)
@@ -290,4 +328,4 @@ signoff-c0: b0-rtl
 clean:
 	rm -rf build/rtl build/bench build/synth build/ref build/equiv build/ci build/signoff-ci build/signoff-early $(PNR_DIR) build/a1 build/signoff-ci-a1 $(VIEWS_DIR) $(RULES_DIR) \
 	  build/b0 build/signoff-ci-b0 build/signoff-early-b0 build/bench-cases build/mutant-methods \
-	  build/c0 build/signoff-early-c0
+	  build/c0 build/signoff-early-c0 build/c1 build/signoff-ci-c1

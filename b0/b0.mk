@@ -82,6 +82,7 @@ b0-check-floorplan: b0-place
 # the project's own checks of the routed B0 layout, on the parasitics of its sign-off run
 b0-own-checks: b0-layout
 	$(B0_MAKE) check-floorplan
+	$(B0_MAKE) spare-share
 	$(B0_MAKE) xprop XPROP_NETLISTS="$(B0_DIR)/synth/cwe_synth.v $(B0_PNR_DIR)/final.v"
 	$(B0_MAKE) scan-shift SCAN_NETLIST=$(B0_PNR_DIR)/final.v
 	$(B0_MAKE) check-sram-clocks SIGNOFF_PARASITICS=$(B0_SIGNOFF_OUT)/parasitics
