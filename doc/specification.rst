@@ -2393,8 +2393,20 @@ outline, placement, base layers and clock tree of C0's routed DEF, with
 TopMetal1 as in C0. The project's own checks of C1 are the routed spare
 share, the four-state check, a shift through all eight chains, the
 equivalence above, the reach of the used spares and the comparison of C1's
-abstract with C0's. The reach limit is derived from C1's routed timing in
-its run record.
+abstract with C0's, which are byte-identical.
+
+The reach of the used spares is taken from C1's routed timing
+(``scripts/spare_hops.py``). The stage delay of a spare, from its input pin
+to the next cell's pin, grows with its distance from the cell that it is
+measured to. A line is fitted to those delays for each cell type with three
+used spares or more, and the steepest slope stands for every type. A spare's
+reach is its distance plus the distance that its worst setup slack would buy
+at that slope, and the limit is the least reach over the used spares. On
+C1's own extraction the slope is 3.62 ps per um (the NOR2s, of which the one
+that drives both lane 8 multiplexers sets it), and the limit is 337 um, set
+by the multiplexer ahead of ``clip_a`` (run r24). Every used spare lies within
+170 um, which the change script enforces. The spare-reach check of C0
+(`Metal fallbacks of the clip skip`_) keeps its 170 um.
 
 Integration notes
 =================
