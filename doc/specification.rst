@@ -2402,9 +2402,9 @@ measured to. A line is fitted to those delays for each cell type with three
 used spares or more, and the steepest slope stands for every type. A spare's
 reach is its distance plus the distance that its worst setup slack would buy
 at that slope, and the limit is the least reach over the used spares. On
-C1's own extraction the slope is 3.62 ps per um (the NOR2s, of which the one
-that drives both lane 8 multiplexers sets it), and the limit is 337 um, set
-by the multiplexer ahead of ``clip_a`` (run r24). Every used spare lies within
+sign-off's extraction of C1 the slope is 3.63 ps per um (the NOR2s, of which
+the one that drives both lane 8 multiplexers sets it), and the limit is
+351 um, set by the multiplexer ahead of ``clip_a`` (run r24). Every used spare lies within
 170 um, which the change script enforces. The spare-reach check of C0
 (`Metal fallbacks of the clip skip`_) keeps its 170 um.
 
