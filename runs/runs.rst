@@ -180,6 +180,24 @@ router's checker or the kit's deck as noted in the record.
      - as r16 and r21
      - 0 (kit deck), LVS clean, all four
      - as r16, 769,480 (C0)
+   * - `r23 <r23_spares_at_closure.rst>`_
+     - 0152598, A0, A1 and B0
+     - layouts from the spare stage on with 113 and 114 spare groups, A1 changed again, SIGNOFF PASS of ``cwe`` and ``cwe_b0``
+     - +0.991 (A0), +0.270 (B0)
+     - 0
+     - +0.045 (A0), +0.049 (B0)
+     - no edge over its free tracks
+     - 0 (kit deck), LVS clean
+     - 773,860 (A0), 795,395 (B0)
+   * - `r24 <r24_c1_change.rst>`_
+     - 075c20a, C1
+     - change of C0's routed database, 17 spare gates, sign-off passing every check but the first record
+     - +0.363
+     - 0
+     - +0.022
+     - 58 nets rerouted, 0 router violations
+     - 0 (kit deck), LVS clean
+     - 769,480 (C0's cells)
 
 Records without a layout: `r19 <r19_weight_hold.rst>`_ (the weight-hold property of mutant 9 proven by
 k-induction with invariants, and a bounded case that fails on a mutated control unit),
