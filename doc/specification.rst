@@ -1757,7 +1757,7 @@ named.
      - 48.86%
    * - spare cells
      - at least 2% of cell area
-     - 2.20% (102 groups)
+     - 2.20% of the placed cell area (102 groups)
    * - cells
      - ceiling 64,000
      - 38,685 synthesized, 49,777 placed, 787,050 um\ :sup:`2`
@@ -1788,7 +1788,46 @@ because the run table ``runs/signoff.csv`` had no row for ``cwe_b0``, which
 only a run with ``--record`` writes. Run r16, the clean build of release 1.1,
 gave SIGNOFF PASS for ``cwe_b0`` with the corrected entry and wrote that row.
 Its B0 layout is byte-identical to the one of run r15, so every figure above
-holds for it.
+holds for releases 1.1 and 1.2.
+
+Release 1.3 rebuilt B0 from the spare stage on with 114 spare groups, so that
+the spares hold 2% of the routed cell area (run r23). The figures
+that moved are these, and the others stand.
+
+.. list-table:: Revision B0 in release 1.3 (run r23)
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - figure
+     - limit
+     - B0 (run r23)
+   * - setup slack, ``func``, slow corner
+     - at least 0
+     - +0.270 ns (SRAM read into the read flip-flops of ``u_dl2``)
+   * - hold slack, slow and fast corners
+     - at least 0
+     - +0.049 ns
+   * - static IR drop per rail (estimate)
+     - 3%
+     - VDD 0.101%, VSS 0.147%
+   * - placed utilization before repair and the clock tree
+     - 47.9% to 49.9%
+     - 49.03%
+   * - spare gates and flip-flops, share of the routed standard-cell area
+     - at least 2%
+     - 2.13% (114 groups, 16,961 of 795,395 um\ :sup:`2`)
+   * - cells
+     - ceiling 64,000
+     - 38,685 synthesized, 50,506 placed, 795,395 um\ :sup:`2`
+   * - routing
+     - none set
+     - 3.93 m of wire, 0 router violations
+   * - power on the workload, typical corner (estimate)
+     - none set
+     - 79.29 mW
+
+The flow reads the setup at the slow corner as +0.276 ns and the hold at the
+fast corner as +0.050 ns, within 6 ps and 2 ps of sign-off's.
 
 Revision C0
 ===========
