@@ -126,4 +126,7 @@ Sign-off
    PASS  record       17 of 17 items passed, 0 s
 
 The record check passed on both, since every main figure moved less than 2% (of the period for the
-slacks). The release run writes the new rows.
+slacks). The release run writes the new rows. The sign-off of A1 in this run passed the 28 checks that
+had ended, DRC, LVS, frozen, timing and IR drop among them, and was
+stopped with the mutation and record checks left, so that the release run (r25) had the machine. r25 signs A1
+off.
