@@ -2415,12 +2415,17 @@ named as the layout names them (``scripts/fallback_netlist.py``). The
 project's equivalence check proves it equal to the C1 RTL, and the sign-off
 command proves the layout equal to it, as for A1. The routed netlist of C1 is
 also proven equal to the C1 RTL. Every run of the C0 testbench passes with the
-bench patch on the C1 RTL, on the C1 netlist and on the routed netlist. Its
-clip cases cover lanes 0 and 8 at delay 0, the other lanes at delays 0, 1 and
-63, framing errors, stretched frames, frames without ``snap_valid`` and a
-reset of each domain in mid-frame. Two runs show the change is real. The
-on-time testbench's clip run fails on C1's routed netlist, and the patched
-bench's clip run fails on C0's.
+bench patch on the C1 RTL, on the C1 netlist and on the routed netlist. The
+patched bench drives the complement of the clip bit at E0 and random values at
+the other edges, so a design that samples any other edge fails. Its clip test
+(``+test=late_clip``) covers lanes 0 and 8 at delay 0, each lane alone at
+delays 0, 1 and 63, lanes 0 and 8 at every single-bit delay (1 to 32) and at
+62 while the other is at 0, one of them at delay 0 while the other is not,
+framing errors at every phase, stretched frames, frames without
+``snap_valid`` and a reset of each domain after each of E0 to E7. Two runs
+show the change is real. The on-time testbench's clip run fails on C1's routed
+netlist, and the patched bench's clip run fails on C0's (``make
+c1-clip-timing-swap``, which also runs both on the netlists that they fit).
 
 Sign-off of C1
 --------------
