@@ -11,22 +11,37 @@ Revision A0 is the base layout with spare cells. Revision A1 is its metal-only
 respin, which keeps the outline, the pins, the placement and the clock tree of
 A0 and differs in Metal1 to Metal5 and their vias only. Revision B0 is a
 full-layer revision with ``clk`` at 160 MHz that drops into the place of A0
-and A1, as described in `Revision B0`_. The ports and registers are specified
-in the Culion-CWE interface document, and the behaviour behind them in the
-Culion-CWE specification.
+and A1, as described in `Revision B0`_. Revision C0 is a full-layer
+revision in a die 25% smaller, with its own abstract (`Revision C0`_).
+Revision C1 is the metal-only respin of C0 for a down-converter that presents
+the clip bit one cycle after ``snap_valid``, and it keeps the abstract of C0
+(`Revision C1`_). The ports and registers are specified in the Culion-CWE
+interface document, and the behaviour behind them in the Culion-CWE
+specification.
 
-Every measured figure below is given with the run that made it. Run r12
-built A0 and A1, signed them off and wrote their views. Run r15 measured the
-B0 layout, and run r16 (release 1.1) signed off all three revisions from one
-clean build, with the A0 and A1 layouts of r12 and the B0 layout of r15
-rebuilt byte for byte. A few figures come from earlier runs and name them.
+In release 1.3 A0 carries 113 spare groups instead of 102. The earlier groups
+keep their places and numbers, but the added groups moved the cells around
+them, so the A0 layout of release 1.3 is not that of releases 1.0 to 1.2. It
+replaces that layout, together with its views, its spare map and the change
+of A1. A1 is a metal-only respin of the release 1.3 A0, and an A0 built from
+an earlier release cannot take it. A0 keeps its name, because no parts were
+made from the earlier A0. B0 was also built again with more spare groups,
+and C0 is unchanged from release 1.2.
+
+Every measured figure below is given with the run that made it. Run r23
+built A0, A1 and B0 again with the added spare groups, ran their sign-off and
+wrote their views (see `Sign-off results`_). Run r21 built C0, and run r22,
+the release run of release 1.2, rebuilt it byte for byte and signed it off.
+Run r24 built C1 on the routed database of C0, ran its sign-off and wrote its
+views. A few figures that do not depend on the layout come from earlier runs
+and name them.
 
 Views
 =====
 
 ``make views`` writes the views of each revision into the views folder of
-that revision. Both revisions have the files below, and A1 has the list of
-the spares that it uses besides.
+that revision. Every revision has the files below, and the metal-only
+revisions A1 and C1 also have the list of the spares that they use.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -54,8 +69,10 @@ the spares that it uses besides.
      - spare-cell map (group, instance, cell, placement origin in um, clock
        net of a spare flip-flop)
    * - ``cwe_spares_used.csv``
-     - the spares that A1 uses, with the change, the clock and the distance
-       in um from the net that each one joins (A1 only)
+     - the spares that the change uses, with the change, the clock and the
+       distance in um from the net that each one joins (A1 and C1). C1's list
+       also names the cell that each distance is measured to and the net that
+       the spare drives.
 
 .. list-table:: Origin of the views
    :header-rows: 1
@@ -65,13 +82,20 @@ the spares that it uses besides.
      - run
    * - A0
      - the routed layout of the A0 sign-off
-     - r12
+     - r23
    * - A1
      - the metal-only change of the A0 routed layout
-     - r12
+     - r23
    * - B0
      - the routed layout of the B0 sign-off, written by ``make b0-views``
-     - r15
+     - r23
+   * - C0
+     - the routed layout of the C0 sign-off, written by ``make c0-views``
+     - r21
+   * - C1
+     - the metal-only change of the C0 routed layout, written by
+       ``make c1-views``
+     - r24
 
 Each corner's SPEF is extracted with the kit's nominal extraction rules, with
 every capacitance scaled by 1.12 at the slow corner, 1.0 at the typical corner
@@ -125,7 +149,7 @@ corner:
    CHECK_ASYNC_INPUTS=rst_n CHECK_SCENE=func_slow CHECK_FIGURES=build/pnr/final_slack.csv CHECK_TOLERANCE=0.020 \
    sta -no_splash -exit scripts/check_handoff_sdc.tcl
 
-.. list-table:: Worst slack of the views in the open timer (ns, run r12)
+.. list-table:: Worst slack of the views in the open timer (ns, run r23)
    :header-rows: 1
 
    * - mode, corner
@@ -134,35 +158,35 @@ corner:
      - A1 setup
      - A1 hold
    * - ``func``, slow_1p08V_125C
-     - 1.0098
-     - 0.1367
-     - 1.0098
-     - 0.1368
+     - 0.9207
+     - 0.1768
+     - 0.9208
+     - 0.1768
    * - ``func``, typ_1p20V_25C
-     - 2.0625
-     - 0.0814
-     - 2.0634
-     - 0.0814
+     - 2.1012
+     - 0.1116
+     - 2.1011
+     - 0.1117
    * - ``func``, fast_1p32V_m40C
-     - 2.6349
-     - 0.0225
-     - 2.6354
-     - 0.0225
+     - 2.7261
+     - 0.0471
+     - 2.7261
+     - 0.0471
    * - ``shift``, slow_1p08V_125C
-     - 27.1188
-     - 0.1367
-     - 27.1188
-     - 0.1368
+     - 27.3859
+     - 0.1768
+     - 27.3841
+     - 0.1768
    * - ``shift``, typ_1p20V_25C
-     - 28.1707
-     - 0.0937
-     - 28.1707
-     - 0.0937
+     - 28.3611
+     - 0.1116
+     - 28.3612
+     - 0.1117
    * - ``shift``, fast_1p32V_m40C
-     - 28.7652
-     - 0.0640
-     - 28.7652
-     - 0.0640
+     - 28.8900
+     - 0.0690
+     - 28.8900
+     - 0.0691
 
 At the slow and fast corners every figure lies within 2 ps of the flow's final
 figure. Sign-off times the layout with the block's own constraints, which
@@ -201,7 +225,8 @@ order with lane 0 at the west, and the output and AHB pins follow the
 demodulator's and the fabric's order. The north, east and west edges carry no
 signal pin. The abstract obstructs every layer up to TopMetal1 over the whole
 block outside the pin openings, so the chip can route over the block on
-TopMetal2 only. The table is the same for A0, A1 and B0.
+TopMetal2 only. The table is the same for A0, A1 and B0, and C0 and C1 have
+the pins of `Pins of C0`_.
 
 .. include:: pins.rst
 
@@ -273,10 +298,10 @@ takes the early arrival from its maximum and the late arrival from its
 minimum, and both output delays give back the spread of early and late
 arrival on the clock path that every register shares with the reference,
 which the comment gives. For example, the snapshot inputs of A0 in ``func``
-at the slow corner have ``set_input_delay -max 4.5327``, that is 3.3 ns after
-a ``clk`` arrival of 1.2327 ns.
+at the slow corner have ``set_input_delay -max 4.5290``, that is 3.3 ns after
+a ``clk`` arrival of 1.2290 ns (run r23).
 
-.. list-table:: Clock arrival at the reference register, early and late (ns, run r12)
+.. list-table:: Clock arrival at the reference register, early and late (ns, run r23)
    :header-rows: 1
 
    * - clock
@@ -285,28 +310,28 @@ a ``clk`` arrival of 1.2327 ns.
      - A1
    * - ``clk``
      - slow_1p08V_125C
-     - 1.1153, 1.2327
-     - 1.1154, 1.2328
+     - 1.1119, 1.2290
+     - 1.1119, 1.2290
    * - ``clk``
      - typ_1p20V_25C
-     - 0.7153, 0.7906
-     - 0.7153, 0.7906
+     - 0.7064, 0.7808
+     - 0.7065, 0.7809
    * - ``clk``
      - fast_1p32V_m40C
-     - 0.4891, 0.5405
-     - 0.4891, 0.5405
+     - 0.4770, 0.5272
+     - 0.4770, 0.5272
    * - ``hclk``
      - slow_1p08V_125C
-     - 0.7508, 0.8298
-     - 0.7510, 0.8301
+     - 0.9607, 1.0618
+     - 0.9610, 1.0622
    * - ``hclk``
      - typ_1p20V_25C
-     - 0.4793, 0.5298
-     - 0.4794, 0.5299
+     - 0.6226, 0.6881
+     - 0.6228, 0.6884
    * - ``hclk``
      - fast_1p32V_m40C
-     - 0.3287, 0.3633
-     - 0.3288, 0.3634
+     - 0.4318, 0.4773
+     - 0.4320, 0.4774
 
 Crossings and resets at the chip
 --------------------------------
@@ -448,70 +473,70 @@ so the chains, their lengths and their order are those of A0.
    * - 0
      - ``clk``
      - ``scan_in[0]``, ``scan_out[0]``
-     - 789
-     - 18
-     - 1, 2, 125, 129, 268, 276, 400, 406, 479, 483, 487, 553, 567, 579, 608,
-       634, 786, 787
-     - r12
+     - 791
+     - 21
+     - 1, 2, 125, 129, 268, 276, 400, 406, 434, 480, 484, 488, 505, 519, 556,
+       570, 582, 610, 636, 788, 789
+     - r23
    * - 1
      - ``clk``
      - ``scan_in[1]``, ``scan_out[1]``
-     - 790
+     - 791
      - 15
-     - 1, 13, 14, 253, 258, 260, 299, 301, 307, 467, 481, 496, 759, 760, 761
-     - r12
+     - 1, 13, 14, 253, 258, 260, 299, 301, 307, 471, 483, 497, 760, 761, 762
+     - r23
    * - 2
      - ``clk``
      - ``scan_in[2]``, ``scan_out[2]``
-     - 790
+     - 791
      - 7
-     - 5, 86, 252, 409, 513, 632, 766
-     - r12
+     - 5, 86, 252, 410, 514, 633, 767
+     - r23
    * - 3
      - ``clk``
      - ``scan_in[3]``, ``scan_out[3]``
-     - 790
-     - 17
-     - 0, 1, 137, 162, 231, 246, 319, 345, 350, 487, 492, 493, 555, 562, 579,
-       727, 749
-     - r12
+     - 791
+     - 18
+     - 0, 1, 137, 162, 231, 246, 318, 344, 349, 371, 487, 492, 493, 555, 562,
+       579, 728, 750
+     - r23
    * - 4
      - ``clk``
      - ``scan_in[4]``, ``scan_out[4]``
-     - 790
-     - 9
-     - 0, 228, 349, 359, 416, 558, 571, 573, 760
-     - r12
+     - 791
+     - 11
+     - 0, 228, 349, 359, 416, 454, 559, 572, 574, 627, 761
+     - r23
    * - 5
      - ``clk``
      - ``scan_in[5]``, ``scan_out[5]``
-     - 790
+     - 791
      - 5
-     - 0, 169, 346, 542, 720
-     - r12
+     - 0, 169, 347, 543, 721
+     - r23
    * - 6
      - ``clk``
      - ``scan_in[6]``, ``scan_out[6]``
-     - 790
-     - 23
-     - 0, 1, 2, 108, 109, 116, 133, 134, 145, 149, 153, 159, 163, 168, 233,
-       234, 235, 447, 455, 463, 706, 724, 739 (A1 uses 706 and 724)
-     - r12
+     - 791
+     - 25
+     - 0, 1, 2, 108, 109, 110, 117, 134, 135, 146, 150, 151, 155, 161, 165,
+       170, 235, 236, 237, 448, 456, 464, 707, 725, 740 (A1 uses 707 and 725)
+     - r23
    * - 7
      - ``hclk``
      - ``scan_in[7]``, ``scan_out[7]``
-     - 270
-     - 8
-     - 61, 69, 140, 145, 152, 174, 181, 188 (A1 uses 69 and 152)
-     - r12
+     - 273
+     - 11
+     - 52, 62, 70, 106, 113, 143, 148, 155, 177, 184, 191 (A1 uses 70 and 155)
+     - r23
 
 The test sequence is:
 
 #. Hold ``rst_n`` and ``hresetn`` high and set ``test_mode`` high. It stays
    high, and static, for the whole test.
 #. Set ``scan_en`` high and shift with ``clk`` and ``hclk`` at 25 MHz
-   (40 ns). A full shift of the longest chain takes 790 cycles, 31.6 us
-   (run r12).
+   (40 ns). A full shift of the longest chain takes 791 cycles, 31.6 us
+   (run r23).
 #. Set ``scan_en`` low for the capture cycles, then high again to shift out.
 
 ``test_mode`` bypasses the reset synchronizer, so ``rst_n`` reaches the
@@ -522,8 +547,8 @@ enable of every clock gate, so every gated clock runs during the shift.
 
 The signed-off modes are ``func`` and ``shift``. The capture cycles, with
 ``test_mode`` high and ``scan_en`` low, are not a signed-off mode and their
-timing is not checked. The shift through all eight chains of the routed
-netlist was simulated for both revisions (run r12). The logic of A1
+timing is not checked. The project's own checks simulate the shift through
+all eight chains of each routed netlist. The logic of A1
 differs from that of A0 in the clip skip and the saturation flag, so capture
 patterns are made from the netlist of each revision.
 
@@ -559,15 +584,15 @@ points to the cell rails, and the chip 1.5% down to the feed points.
      - block budget
      - run
    * - VDD
-     - 0.097% (1.17 mV)
-     - 0.097% (1.16 mV)
+     - 0.128% (1.54 mV)
+     - 0.128% (1.54 mV)
      - 1.5%
-     - r12
+     - r23
    * - VSS
-     - 0.107% (1.29 mV)
-     - 0.108% (1.29 mV)
+     - 0.106% (1.27 mV)
+     - 0.106% (1.27 mV)
      - 1.5%
-     - r12
+     - r23
 
 Power is computed at the typical corner (1.20 V, 25 C) in the ``func`` mode,
 from the activity of the testbench's workload run with ``clk`` at 7.352 ns and
@@ -587,71 +612,99 @@ reads of the workload.
      - A1
      - run
    * - total
-     - 66.2 mW
      - 66.3 mW
-     - r12
+     - 66.4 mW
+     - r23
    * - clock network
-     - 13.1 mW
-     - 13.1 mW
-     - r12
+     - 13.3 mW
+     - 13.4 mW
+     - r23
    * - SRAMs
      - 13.3 mW
      - 13.3 mW
-     - r12
+     - r23
    * - leakage
      - 0.01 mW
      - 0.01 mW
-     - r12
+     - r23
    * - length of the workload run
      - 71.0 us
      - 71.0 us
-     - r12
+     - r23
 
 Spares
 ======
 
-A0 carries 102 spare groups (run r12). Each holds one scan flip-flop
+A0 carries 113 spare groups (run r23). Each holds one scan flip-flop
 (sg13g2_sdfrbp_1) and one each of sg13g2_and2_1, sg13g2_or2_1,
 sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_inv_1, sg13g2_mux2_1, sg13g2_xor2_1 and
 sg13g2_a21oi_1, with a tie-low and a tie-high cell that hold every input. The
 gates are ``dont_touch``, and each flip-flop is clocked by the tree of its
 group's clock and stitched into a scan chain. A metal change cuts a tie and
-connects a net. Group numbers 0 to 30 are the dense groups and 31 to 101 the
-grid, in the order of the table.
+connects a net. The dense groups and the grid are those of releases 1.0 to
+1.2, with their places and numbers 0 to 101. The 11 groups beyond the grid
+(numbers 102 to 112) are new in release 1.3 and stand at the open sites with
+the least placed cell area over the dense units.
 
-.. list-table:: Spare groups of A0
+.. list-table:: Spare groups of A0 (run r23)
    :header-rows: 1
 
    * - where
      - groups
+     - group numbers
      - flip-flop clock
-     - run
    * - over the capture control
      - 8
+     - 0 to 7
      - ``clk``
-     - r12
-   * - over the integration control
+   * - over the control unit
      - 8
+     - 8 to 15
      - ``clk``
-     - r12
    * - over the combiner
      - 7
+     - 16 to 22
      - ``clk``
-     - r12
    * - over the AHB register file
      - 8
+     - 23 to 30
      - ``hclk``
-     - r12
    * - grid of 161.2 um over the open core
      - 71
+     - 31 to 101
      - ``clk``
-     - r12
-   * - spare area, share of the cell area
-     - 15,176 um\ :sup:`2`, 2.22%
-     -
-     - r12
+   * - beyond the grid, over the capture control
+     - 3
+     - 102, 106, 110
+     - ``clk``
+   * - beyond the grid, over the control unit
+     - 2
+     - 103, 107
+     - ``clk``
+   * - beyond the grid, over the combiner
+     - 3
+     - 104, 108, 111
+     - ``clk``
+   * - beyond the grid, over the AHB register file
+     - 3
+     - 105, 109, 112
+     - ``hclk``
 
-.. list-table:: Spares used by A1 and left for a later change
+The spares take 16,812 um\ :sup:`2`, 2.17% of the routed cell area of
+773,860 um\ :sup:`2` (run r23). ``make spare-share`` checks that share on the
+routed layout against the limit of 2%.
+
+The added groups moved the cells around them, so the A0 layout of release 1.3
+replaces that of releases 1.0 to 1.2, and with it the A0 views, the spare map
+and the change of A1. The A1 change script ran again on the new A0 database.
+It takes the spare flip-flops ``spare_87`` and ``spare_92`` on ``clk`` and
+``spare_24`` and ``spare_25`` on ``hclk``, and the spare gates of the A1
+change record (``build/a1/pnr/eco_a1.csv``, handed over as
+``cwe_spares_used.csv`` of A1), two of which stand in the added group 103.
+An A0 built from an earlier release therefore cannot take the A1 of release
+1.3. A0 keeps its name, because no parts were made from the earlier A0.
+
+.. list-table:: Spares used by A1 and left for a later change (run r23)
    :header-rows: 1
 
    * - kind
@@ -659,55 +712,46 @@ grid, in the order of the table.
      - A1 clip skip
      - A1 saturation flag
      - left after A1
-     - run
    * - MUX2
-     - 102
+     - 113
      - 1
      - 5
-     - 96
-     - r12
+     - 107
    * - AND2
-     - 102
+     - 113
      - 0
      - 5
-     - 97
-     - r12
+     - 108
    * - NOR2
-     - 102
+     - 113
      - 0
      - 4
-     - 98
-     - r12
+     - 109
    * - OR2
+     - 113
+     - 0
+     - 2
+     - 111
+   * - inverter
+     - 113
+     - 0
+     - 1
+     - 112
+   * - NAND2, XOR2, AOI21
+     - 113 each
+     - 0
+     - 0
+     - 113 each
+   * - scan flip-flop on ``clk``
      - 102
      - 0
      - 2
      - 100
-     - r12
-   * - inverter
-     - 102
-     - 0
-     - 1
-     - 101
-     - r12
-   * - NAND2, XOR2, AOI21
-     - 102 each
-     - 0
-     - 0
-     - 102 each
-     - r12
-   * - scan flip-flop on ``clk``
-     - 94
-     - 0
-     - 2
-     - 92
-     - r12
    * - scan flip-flop on ``hclk``
-     - 8
+     - 11
      - 0
      - 2
-     - 6
-     - r12
+     - 9
 
 A change may use at most 30 spare gates. Each spare is taken nearest to the
 net that it joins, and a used spare flip-flop keeps its place in its chain.
@@ -742,83 +786,90 @@ the register map.
 
 The timing of ``ahb_hrdata[6]`` changes in A1, because SAT is ORed into it
 ahead of its output buffer. In both revisions the worst ``hclk`` setup path
-runs from the bus address register to ``ahb_hrdata[3]``, and it keeps
-0.16 ns less slack in A1, where the STATUS decode also loads the bus address
+runs from the bus address register to ``ahb_hrdata[2]``, and it keeps
+0.15 ns less slack in A1, where the STATUS decode also loads the bus address
 register (see `Sign-off results`_).
 
-The clip skip follows the flag timing of the Culion-CWE interface document,
-section Snapshot input, in which ``snap_clip`` is sampled in the same cycle as
+The clip skip follows the clip timing of the Culion-CWE interface document,
+section Snapshot input, in which A1 samples ``snap_clip`` in the same cycle as
 ``snap_valid``. The approval of that timing by the down-converter's owner is
-not recorded, and it is open. A down-converter whose clip flag has other
-timing makes A1 skip the wrong snapshots.
+not recorded, and it is open. A down-converter whose clip bit lags
+``snap_valid`` by one cycle needs C1 (`Revision C1`_), and a clip bit with
+any other timing makes A1 skip the wrong snapshots.
 
 Sign-off results
 ================
 
-Run r12, ``make signoff`` from a fresh clone, gave SIGNOFF PASS for both
-revisions at the same limits, and every own check of both passed. The timing
-figures are the worst over both modes, unless named.
+Run r23 gave SIGNOFF PASS for A0 and B0, each at its own limits. The sign-off
+run of A1 in r23 was stopped before its mutation check, goals and record had
+ended, so it gave no verdict. Every check of it that ended passed, among them
+timing, DRC, LVS, static IR drop, power and the comparison with the routed
+A0 (ports, pins, outline, placement, base layers, clock tree and TopMetal1),
+and the A1 figures below come from the files of that run.
+The timing figures are the worst over both modes, unless named, and those of
+B0 are at its ``clk`` period of 6.25 ns.
 
-.. list-table::
+.. list-table:: Sign-off figures (run r23)
    :header-rows: 1
 
    * - figure
      - A0
      - A1
-     - run
+     - B0
    * - setup slack, ``func``, slow corner
-     - +1.076 ns
-     - +1.076 ns
-     - r12
+     - +0.991 ns
+     - +0.991 ns
+     - +0.270 ns
    * - worst ``hclk`` setup slack
-     - +1.474 ns
-     - +1.315 ns
-     - r12
+     - +1.276 ns
+     - +1.127 ns
+     - +2.172 ns
    * - hold slack, slow and fast corners
-     - +0.023 ns
-     - +0.023 ns
-     - r12
+     - +0.045 ns
+     - +0.045 ns
+     - +0.049 ns
    * - ``clk`` latency and clock skew, slow corner
-     - 1.16 ns, 0.289 ns
-     - 1.16 ns, 0.289 ns
-     - r12
+     - 1.16 ns, 0.245 ns
+     - 1.16 ns, 0.245 ns
+     - 1.27 ns, 0.278 ns
    * - clock-pin slew, typical corner
+     - 57 ps
+     - 57 ps
      - 54 ps
-     - 54 ps
-     - r12
    * - placed cells, cell area
-     - 48,329, 774,618 um\ :sup:`2`
-     - 48,329, 774,618 um\ :sup:`2`
-     - r12
+     - 48,280, 773,860 um\ :sup:`2`
+     - 48,280, 773,860 um\ :sup:`2`
+     - 50,506, 795,395 um\ :sup:`2`
    * - wire, vias
-     - 3.64 m, 374,248
-     - 3.65 m, 374,479
-     - r12
+     - 3.62 m, 374,102
+     - 3.63 m, 374,303
+     - 3.93 m, 390,504
    * - DRC, LVS
      - 0 markers, clean
      - 0 markers, clean
-     - r12
+     - 0 markers, clean
    * - latency at delay 0, output interval (testbench)
      - 14 cycles, 8 cycles
      - 14 cycles, 8 cycles
-     - r12
+     - 14 cycles, 8 cycles
    * - layers below Metal1, cells added or moved
      -
      - as A0, none
-     - r12
+     -
 
 The open timer on the views reads the ``func`` setup slack at the slow corner
-as 1.010 ns on both revisions (run r12), 66 ps below sign-off. The views' SPEF
+as 0.921 ns on A0 and A1 (run r23), 70 ps below sign-off. The views' SPEF
 comes from the router's extraction, which reads a few percent more
 capacitance on the long nets of the worst path than sign-off's extraction, as
 the Culion-CWE specification, section Timing closure, describes.
 
 The equivalence checks compare the netlists with ``scan_en`` at 0 only, and
-the shift is covered by the scan shift simulation. In A0, 232 of 19,391
+the shift is covered by the scan shift simulation. In A0, 231 of 19,391
 compare points of the check against the RTL rest on 20,000 random cycles.
-A1's layout is compared with its ECO netlist, which is proven equivalent to
-the A1 RTL, and 232 of 19,406 compare points of its check against the A1 RTL
-rest on random cycles (run r12).
+A1's layout is compared with its ECO netlist, whose equivalence with the A1
+RTL the project's own checks prove, and 231 of 19,400 compare points of its
+check against the A1 RTL rest on random cycles. In B0, 233 of 19,406 compare
+points of the check against the RTL rest on random cycles (run r23).
 
 Revision B0
 ===========
@@ -859,31 +910,35 @@ What changes
      - as in `Port budgets`_
      - B0's own, given in the comment of each SDC of ``build/views/b0``
    * - power on the workload, typical corner (estimate)
-     - 66.2 mW and 66.3 mW (run r12)
-     - 78.75 mW (run r15)
+     - 66.3 mW and 66.4 mW (run r23)
+     - 79.29 mW (run r23)
    * - static IR drop from the feed points (estimate)
-     - VDD 0.097%, VSS 0.107% in A0 (run r12)
-     - VDD 0.1165%, VSS 0.1037% (run r15), against the block's 1.5%
+     - VDD 0.128%, VSS 0.106% in A0 (run r23)
+     - VDD 0.1005%, VSS 0.1473% (run r23), against the block's 1.5%
    * - spare-cell map
-     - ``cwe_spares.csv`` of A0
-     - ``build/views/b0/cwe_spares.csv``, 102 groups (run r15), because the
-       spares are placed afresh
+     - ``cwe_spares.csv`` of A0, 113 groups
+     - ``build/views/b0/cwe_spares.csv``, 114 groups (run r23), because the
+       spares are placed afresh. The 12 groups beyond the grid stand 3 over
+       each dense unit, and 11 groups have an ``hclk`` flip-flop.
+   * - spare share of the routed cell area
+     - 2.17% in A0 (run r23)
+     - 2.13%, 16,961 of 795,395 um\ :sup:`2` (run r23)
 
 The port budgets keep their values in nanoseconds, so the chip's share of
 each ``clk`` port path is unchanged while the block's share shrinks with the
 period. The timing models give these ``clk`` to ``out_valid`` delays:
 
-.. list-table:: ``clk`` to ``out_valid`` in the B0 timing models (run r15)
+.. list-table:: ``clk`` to ``out_valid`` in the B0 timing models (run r23)
    :header-rows: 1
 
    * - corner
      - delay
    * - fast_1p32V_m40C
-     - 0.774 ns
+     - 0.786 ns
    * - typ_1p20V_25C
-     - 1.227 ns
+     - 1.247 ns
    * - slow_1p08V_125C
-     - 2.040 ns
+     - 2.074 ns
 
 When the chip times B0 flat from ``cwe.v`` and the SPEF, the lines of
 `Crossings and resets at the chip`_ take the B0 period on the paths into
@@ -938,8 +993,8 @@ What stays
      - The register map and behaviour of A1, with SAT in STATUS bit 6 and the
        clip skip (Culion-CWE interface document).
 
-Run r16 (release 1.1) signed off B0 with A0 and A1 from one clean build,
-and the Culion-CWE specification, section Results, gives its figures.
+Run r23 signed off B0 again with its added spare groups, at the limits of B0,
+and `Sign-off results`_ gives its figures beside those of A0 and A1.
 
 Revision C0
 ===========
@@ -988,9 +1043,9 @@ What changes
      - ``build/views/c0``, with C0's own clock arrivals in the comment of each
        SDC
    * - spare-cell map
-     - ``cwe_spares.csv`` of A0, 102 groups
+     - ``cwe_spares.csv`` of A0, 113 groups (run r23)
      - ``build/views/c0/cwe_spares.csv``, 123 groups, eight of them with an
-       ``hclk`` flip-flop (run r21)
+       ``hclk`` flip-flop, 2.38% of the routed cell area (run r21)
 
 C0's timing models give these ``clk`` to ``out_valid`` delays:
 
@@ -1022,3 +1077,239 @@ Pins of C0
 
 .. include:: pins_c0.rst
 
+Revision C1
+===========
+
+C1 is a metal-only respin of C0 for a down-converter that presents the clip
+bit of a frame one cycle after ``snap_valid``. It is to C0 what A1 is to A0.
+Metal1 to Metal5 and Via1 to Via4 change, and the cells, their placement, the
+clock tree, the TopMetal1 straps, the outline and the pins stay as in C0. C1
+samples ``snap_clip`` at the edge after the one that samples ``snap_valid``,
+so it cannot take a clip bit that comes with ``snap_valid``, and C0 cannot
+take one that lags it. ``make c1-views``, part of ``make views``, writes C1's
+views into ``build/views/c1`` with the file names and contents of `Views`_,
+and holds the worst slack of every mode and corner of them within 20 ps of
+the flow's final figures, as for A0.
+
+What changes
+------------
+
+At the chip only the clip timing at the down-converter interface changes, as
+the clip-timing table of the Culion-CWE interface document, section Snapshot
+input, gives it. The clip bit keeps its 3.3 ns input budget, to the edge that
+samples it.
+
+.. list-table:: C1 against C0 at the chip
+   :header-rows: 1
+   :widths: 26 32 42
+
+   * - item
+     - C0
+     - C1
+   * - ``snap_clip`` of a frame sampled at
+     - the edge that samples ``snap_valid`` (E0)
+     - the next edge (E1), ignored at E0 and after E1
+   * - GDS, netlist, SPEF, timing models and constraints
+     - ``build/views/c0``
+     - ``build/views/c1``
+   * - used spares
+     - none
+     - ``build/views/c1/cwe_spares_used.csv``, 17 spare gates and no
+       flip-flop
+   * - free spares, share of the routed cell area
+     - 2.38%, 18,300 of 769,480 um\ :sup:`2` (run r21)
+     - 2.35%, 18,119 of 769,480 um\ :sup:`2` (run r24)
+
+What stays
+----------
+
+Everything else is that of C0. The abstract ``build/views/c1/cwe.lef`` is
+byte-identical to ``build/views/c0/cwe.lef``, and C1's own checks compare the
+two. The pins are those of `Pins of C0`_, and the outline, the TopMetal1
+straps and the feed points are C0's, so a chip floorplan made for C0 takes C1
+unchanged. The port budgets, drivers and loads, the lines of `Crossings and
+resets at the chip`_ with A0's periods, the clocks and resets, the scan chains
+of C0 with their lengths and order, the spare-cell map, the register map and
+behaviour of A1 and the budget of 1.5% of static IR drop stay as for C0.
+
+Spares used by C1
+-----------------
+
+The change takes 17 spare gates from eight of C0's 123 groups, against the
+limit of 30, and no spare flip-flop. Each distance is measured from the spare
+to the cell in the last column, a register or another spare of the change
+that the gate connects to. No used spare lies more than 170 um from it.
+
+.. list-table:: Spares used by C1 (run r24)
+   :header-rows: 1
+   :widths: 18 16 38 10 18
+
+   * - instance
+     - cell
+     - role in the change (net)
+     - distance (um)
+     - measured to
+   * - ``spare_32_mux2``
+     - sg13g2_mux2_1
+     - bypass multiplexer ahead of ``clip_a`` (``fallback_clip_a_next``)
+     - 79
+     - ``u_delay_line.clip_a``
+   * - ``spare_33_mux2``
+     - sg13g2_mux2_1
+     - bypass multiplexer ahead of ``clip_b`` (``fallback_clip_b_next``)
+     - 111
+     - ``u_delay_line.clip_b``
+   * - ``spare_40_mux2``
+     - sg13g2_mux2_1
+     - bypass multiplexer ahead of ``valid_a[0]`` (``fallback_valid_a_next``)
+     - 158
+     - ``u_delay_line.valid_a[0]``
+   * - ``spare_39_mux2``
+     - sg13g2_mux2_1
+     - bypass multiplexer ahead of ``valid_b[0]`` (``fallback_valid_b_next``)
+     - 131
+     - ``u_delay_line.valid_b[0]``
+   * - ``spare_33_nor2``
+     - sg13g2_nor2_1
+     - lane 0, ``delay[1:0]`` zero (``fallback_lane0_low_zero``)
+     - 99
+     - ``u_delay_line.delay[1]``
+   * - ``spare_33_a21oi``
+     - sg13g2_a21oi_1
+     - lane 0, ``delay[3:2]`` zero, with its AND inputs joined
+       (``fallback_lane0_mid_zero``)
+     - 119
+     - ``u_delay_line.delay[3]``
+   * - ``spare_34_nor2``
+     - sg13g2_nor2_1
+     - lane 0, ``delay[5:4]`` zero (``fallback_lane0_high_zero``)
+     - 154
+     - ``u_delay_line.delay[5]``
+   * - ``spare_33_and2``
+     - sg13g2_and2_1
+     - lane 0, ``delay[3:0]`` zero (``fallback_lane0_low4_zero``)
+     - 29
+     - ``spare_33_a21oi``
+   * - ``spare_41_and2``
+     - sg13g2_and2_1
+     - lane 0, ``delay[5:4]`` zero and ``frame_tick[1]``
+       (``fallback_lane0_high_tick``)
+     - 155
+     - ``u_snap_in.frame_tick[1]``
+   * - ``spare_34_and2``
+     - sg13g2_and2_1
+     - lane 0, delay-0 term that selects the frame's flags
+       (``fallback_take_a``)
+     - 138
+     - ``spare_41_and2``
+   * - ``spare_40_or2``
+     - sg13g2_or2_1
+     - lane 8, any of ``delay[49:48]`` (``fallback_lane8_low_any``)
+     - 80
+     - ``u_delay_line.delay[49]``
+   * - ``spare_41_or2``
+     - sg13g2_or2_1
+     - lane 8, any of ``delay[51:50]`` (``fallback_lane8_mid_any``)
+     - 88
+     - ``u_delay_line.delay[50]``
+   * - ``spare_48_or2``
+     - sg13g2_or2_1
+     - lane 8, any of ``delay[53:52]`` (``fallback_lane8_high_any``)
+     - 126
+     - ``u_delay_line.delay[53]``
+   * - ``spare_40_nor2``
+     - sg13g2_nor2_1
+     - lane 8, ``delay[51:48]`` zero (``fallback_lane8_low4_zero``)
+     - 136
+     - ``spare_41_or2``
+   * - ``spare_40_nand2``
+     - sg13g2_nand2_1
+     - lane 8, ``delay[51:48]`` zero and ``frame_tick[1]``, inverted
+       (``fallback_lane8_low4_tick_n``)
+     - 117
+     - ``u_snap_in.frame_tick[1]``
+   * - ``spare_26_nor2``
+     - sg13g2_nor2_1
+     - lane 8, delay-0 term that selects the frame's flags
+       (``fallback_take_b``)
+     - 130
+     - ``spare_40_nand2``
+   * - ``spare_32_and2``
+     - sg13g2_and2_1
+     - clip flag of the frame, ``frame_valid`` and ``frame_clip``
+       (``fallback_clip_new``)
+     - 164
+     - ``u_snap_in.frame_valid``
+
+The four multiplexers pass the lookup of their flip-flop while the lane's
+delay is above 0, and the flag of the current frame at delay 0.
+
+Sign-off of C1
+--------------
+
+Run r24 ran the sign-off of C1 at the limits of C0. Every check passed but
+the record, which only a run with ``--record`` writes, so that run alone does
+not sign off C1. Timing is the worst over both modes.
+
+.. list-table:: Sign-off figures of C1 against C0
+   :header-rows: 1
+
+   * - figure
+     - C0 (run r21)
+     - C1 (run r24)
+   * - setup slack, slow corner
+     - +0.381 ns
+     - +0.363 ns
+   * - worst ``hclk`` setup slack
+     - +1.985 ns
+     - +1.985 ns
+   * - hold slack, slow and fast corners
+     - +0.025 ns
+     - +0.022 ns
+   * - ``clk`` latency and clock skew, slow corner
+     - 1.16 ns, 0.385 ns
+     - 1.16 ns, 0.385 ns
+   * - clock-pin slew, typical corner
+     - 60 ps
+     - 60 ps
+   * - placed cells, cell area
+     - 48,068, 769,480 um\ :sup:`2`
+     - 48,068, 769,480 um\ :sup:`2`
+   * - wire, vias
+     - 3.26 m, 375,463
+     - 3.26 m, 375,620
+   * - DRC, LVS
+     - 0 markers, clean
+     - 0 markers, clean
+   * - static IR drop from the feed points (estimate)
+     - VDD 0.225%, VSS 0.154%
+     - VDD 0.225%, VSS 0.156%
+   * - power on the workload, typical corner (estimate)
+     - 64.70 mW
+     - 64.73 mW
+   * - ports, pins, outline, placement, base layers, clock tree, TopMetal1
+     -
+     - no change against C0
+
+The sign-off proves C1's layout equal to C0's synthesized netlist with the
+same change, and its check against the C1 RTL leaves 233 of 19,406 compare
+points to 20,000 random cycles. The open timer on C1's views reads the
+``func`` setup slack at the slow corner as 0.323 ns, against the flow's
+0.322 ns (run r24). C1's timing models give the ``clk`` to ``out_valid``
+delays of C0:
+
+.. list-table:: ``clk`` to ``out_valid`` in the C0 and C1 timing models
+   :header-rows: 1
+
+   * - corner
+     - C0 (run r21)
+     - C1 (run r24)
+   * - fast_1p32V_m40C
+     - 0.659 ns
+     - 0.659 ns
+   * - typ_1p20V_25C
+     - 0.990 ns
+     - 0.990 ns
+   * - slow_1p08V_125C
+     - 1.593 ns
+     - 1.593 ns
