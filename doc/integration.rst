@@ -800,16 +800,13 @@ any other timing makes A1 skip the wrong snapshots.
 Sign-off results
 ================
 
-Run r23 gave SIGNOFF PASS for A0 and B0, each at its own limits. The sign-off
-run of A1 in r23 was stopped before its mutation check, goals and record had
-ended, so it gave no verdict. Every check of it that ended passed, among them
-timing, DRC, LVS, static IR drop, power and the comparison with the routed
-A0 (ports, pins, outline, placement, base layers, clock tree and TopMetal1),
-and the A1 figures below come from the files of that run.
+Run r23 gave SIGNOFF PASS for A0 and B0, each at its own limits, and the
+release run r25 rebuilt the A0, A1 and B0 layouts of r23 byte for byte and
+gave SIGNOFF PASS for A0, A1 and B0. The A1 figures below are those of r25.
 The timing figures are the worst over both modes, unless named, and those of
 B0 are at its ``clk`` period of 6.25 ns.
 
-.. list-table:: Sign-off figures (run r23)
+.. list-table:: Sign-off figures (runs r23 and r25)
    :header-rows: 1
 
    * - figure
@@ -1247,9 +1244,10 @@ delay is above 0, and the flag of the current frame at delay 0.
 Sign-off of C1
 --------------
 
-Run r24 ran the sign-off of C1 at the limits of C0. Every check passed but
-the record, which only a run with ``--record`` writes, so that run alone does
-not sign off C1. Timing is the worst over both modes.
+Run r24 ran the sign-off of C1 at the limits of C0, and every check passed
+but the record, which only a run with ``--record`` writes. The release run
+r25 rebuilt C1's layout byte for byte and signed it off. Timing is the worst
+over both modes.
 
 .. list-table:: Sign-off figures of C1 against C0
    :header-rows: 1

@@ -13,112 +13,119 @@ with the same pins and TopMetal1 straps. Revision C0 is the cost-down part: the 
 a 2:1 die of 1,860.00 x 929.88 um at 65% utilization, 25% smaller than A0's, with the pins in A0's order
 at new positions.
 
-This commit is release 1.2 of revisions A0, A1, B0 and C0. Its figures come from one `make signoff` (all
-four revisions, `--record`) on commit b0a8968, run from a fresh clone with an empty build folder and HOME
-(record r22). The A0 and A1 DEFs, the A1 ECO netlist and the B0 DEF of that run are byte-identical to
-those of release 1.1 (record r16). The commits after b0a8968 add the run record of the release, its rows
-in `runs/signoff.csv`, this README, wording in the specification and the review table, and the scripted
-proof of C0's metal fallbacks (`make c0-fallback-proofs`), for which the equivalence wrapper now exits 1
-on a difference and 2 on no answer (it exited 1 on both, and 0 stays the only pass); none of them changes
-a layout, view or sign-off input. The chip
-team's hand-off is described in `doc/integration.rst`.
+Revision C1 is C0's metal-only respin for a down-converter that presents the clip bit one cycle after
+`snap_valid`: 17 spare gates and new wiring on Metal1 to Metal5 in C0's routed layout, with C0's abstract,
+pins and straps unchanged. C0 serves a clip bit that comes with `snap_valid`, C1 one that comes a cycle
+later, and no revision serves both.
 
-![routed layout of C0](runs/img/r21_routed.png)
+This commit is release 1.3 of revisions A0, A1, B0, C0 and C1. Its figures come from one `make signoff`
+(all five revisions, `--record`) on commit 1a7c7a9, run from a fresh clone with an empty build folder
+and HOME (record r25). Release 1.3 gives A0 and B0 spare groups enough for 2% of the routed cell area,
+which moves their layouts (record r23): release 1.3's A0 replaces the A0 of earlier releases, with its
+views, its spare map and A1's change, and an A0 built from an earlier release cannot take the new A1. C0's
+routed DEF is byte-identical to release 1.2's, and C1 is built on it (record r24). The chip team's
+hand-off is described in `doc/integration.rst`.
+
+![routed layout of A0](runs/img/r23_a0_routed.png)
+
+![the C1 change on C0's layout](runs/img/r24_eco_c1.png)
 
 The specification, the interface, the integration notes and the review table are in `doc/`, the run
-records in `runs/`, the A1 RTL patch in `eco/`, the B0 make fragment and design description in `b0/`, and
-the C0 description and make fragment in `c0/`.
+records in `runs/`, the A1 and C1 RTL patches and the C1 bench patch in `eco/`, the B0 make fragment and
+design description in `b0/`, and the descriptions and make fragments of C0 and C1 in `c0/` and `c1/`.
 
 ## Targets and results
 
-Every figure is from record r22 unless the row names another run. A0, A1 and B0 read as in release 1.1.
+Every figure is from record r25, the release run, unless the row names another run. The A0, A1 and B0
+layouts are those of record r23, C0's that of release 1.2 and C1's that of record r24, each rebuilt byte for
+byte by the release run.
 
-| target | limit | A0 | A1 | B0 | C0 | run |
-|---|---|---|---|---|---|---|
-| `clk` period in `func` | 7.3529 ns (A0, A1, C0), 6.25 ns (B0) | 7.3529 ns | 7.3529 ns | 6.25 ns | 7.3529 ns | r22 |
-| setup slack, slow corner (1.08 V, 125 C), 5% OCV, 0.22 / 0.30 ns uncertainty | at least 0 | +1.076 ns | +1.076 ns | +0.171 ns | +0.381 ns | r22 |
-| hold slack, slow and fast corners, 50 ps uncertainty | at least 0 | +0.023 ns | +0.023 ns | +0.018 ns | +0.025 ns | r22 |
-| port budgets (snap 3.3 ns in, out 3.7 ns, AHB 4.5 ns each way) | as stated | met | met | met | met | r22 |
-| static IR drop per rail | 3% | VDD 0.097%, VSS 0.107% | VDD 0.097%, VSS 0.108% | VDD 0.117%, VSS 0.104% | VDD 0.22%, VSS 0.15% | r22 |
-| DRC (kit deck, main and extra rules) and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | r22 |
-| die area | 2,300,000 to 2,310,000 um2 (C0: 1,690,000 to 1,770,000 um2) | 2,305,406 um2 (2147.52 x 1073.52 um) | the A0 outline | the A0 outline, pins and straps (`make b0-dropin`) | 1,729,577 um2 (1860.00 x 929.88 um), 2:1 | r22 |
-| layers below Metal1, cells added or moved | A1 as A0 | | base layers unchanged, 0 cells added, removed or moved, 59 nets rerouted | | | r22 |
-| spare gates per change | at most 30 | | clip skip 1, saturation flag 17 (and 4 spare flip-flops) | | fallbacks of the clip skip: skip off 0, clip at E1 17 (counted, not built) | r22, r21 |
-| netlist against the RTL | equivalent | equivalent | equivalent (layout against the ECO netlist, ECO netlist against the RTL) | equivalent | equivalent (placed and routed netlists too) | r22 |
-| output interval | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | r22, bench `+test=workload` |
-| latency at delay 0 | 17 cycles | 14 cycles | 14 cycles | 14 cycles | 14 cycles | r22, bench `+test=workload` |
-| weights converge on the stronger source | yes | correlation 0.991 with its steering vector, 0.081 with the weaker source | 0.976 and 0.048 | 0.970 and 0.183 | 0.976 and 0.048 | r22, bench `+test=workload` |
-| cells | about 32,000, ceiling 64,000 | 38,122 (36,001 without buffers and ties) | 38,159 synthesized from the A1 RTL; the layout keeps the A0 cells | 38,685 (36,310 without buffers and ties) | 38,022 synthesized | r22 |
-| placed utilization before repair and the clock tree | A0 48%, frozen band 47.5% to 49.5% (B0: 47.9% to 49.9%); C0 65%, band 64.1% to 66.0% | 48.58% | the A0 placement | 48.94% in the A0 outline | 65.35% | r22 |
-| spare cells | at least 2% of cell area | 2.22% (102 groups) | 22 of them used | 2.19% (102 groups) | 2.65% (123 groups) | r22 |
-| power on the workload (typical corner) | none set | 66.2 mW | 66.3 mW | 78.75 mW | 64.70 mW | r22 |
+| target | limit | A0 | A1 | B0 | C0 | C1 | run |
+|---|---|---|---|---|---|---|---|
+| `clk` period in `func` | 7.3529 ns (A0, A1, C0, C1), 6.25 ns (B0) | 7.3529 ns | 7.3529 ns | 6.25 ns | 7.3529 ns | 7.3529 ns | r25 |
+| `snap_clip` sampled | with `snap_valid` (E0); C1 one cycle later (E1) | E0 | E0 | E0 | E0 | E1 | r25, bench |
+| setup slack, slow corner (1.08 V, 125 C), 5% OCV, 0.22 / 0.30 ns uncertainty | at least 0 | +0.991 ns | +0.991 ns | +0.270 ns | +0.381 ns | +0.363 ns | r25 |
+| hold slack, slow and fast corners, 50 ps uncertainty | at least 0 | +0.045 ns | +0.045 ns | +0.049 ns | +0.025 ns | +0.022 ns | r25 |
+| port budgets (snap 3.3 ns in, out 3.7 ns, AHB 4.5 ns each way) | as stated | met | met | met | met | met | r25 |
+| static IR drop per rail | 3% | VDD 0.128%, VSS 0.106% | VDD 0.128%, VSS 0.106% | VDD 0.101%, VSS 0.147% | VDD 0.22%, VSS 0.15% | VDD 0.22%, VSS 0.16% | r25 |
+| DRC (kit deck, main and extra rules) and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | r25 |
+| die area | 2,300,000 to 2,310,000 um2 (C0, C1: 1,690,000 to 1,770,000 um2) | 2,305,406 um2 (2147.52 x 1073.52 um) | the A0 outline | the A0 outline, pins and straps (`make b0-dropin`) | 1,729,577 um2 (1860.00 x 929.88 um), 2:1 | C0's outline and abstract (byte-identical LEF) | r25 |
+| layers below Metal1, cells added or moved | A1 as A0, C1 as C0 | | base layers unchanged, 0 cells added, removed or moved, 65 nets rerouted | | | base layers unchanged, 0 cells added, removed or moved, 58 nets rerouted | r25 |
+| spare gates per change | at most 30 | | clip skip 1, saturation flag 17 (and 4 spare flip-flops) | | | clip bit at E1 17, no spare flip-flop | r25 |
+| netlist against the RTL | equivalent | equivalent | equivalent (layout against the ECO netlist, ECO netlist against the RTL) | equivalent | equivalent (placed and routed netlists too) | equivalent (layout against the ECO netlist, ECO and routed netlists against the RTL) | r25 |
+| output interval | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | 8 cycles | r25, bench `+test=workload` |
+| latency at delay 0 | 17 cycles | 14 cycles | 14 cycles | 14 cycles | 14 cycles | 14 cycles | r25, bench `+test=workload` |
+| weights converge on the stronger source | yes | correlation 0.991 with its steering vector, 0.081 with the weaker source | 0.976 and 0.048 | 0.970 and 0.183 | 0.976 and 0.048 | 0.976 and 0.048 | r25, bench `+test=workload` |
+| cells | about 32,000, ceiling 64,000 | 38,122 (36,001 without buffers and ties) | 38,159 synthesized from the A1 RTL; the layout keeps the A0 cells | 38,685 (36,310 without buffers and ties) | 38,022 synthesized | C0's cells | r25 |
+| placed utilization before repair and the clock tree | A0 48%, frozen band 47.5% to 49.5% (B0: 47.9% to 49.9%); C0 65%, band 64.1% to 66.0% | 48.66% | the A0 placement | 49.03% in the A0 outline | 65.35% | the C0 placement | r25 |
+| spare gates and flip-flops, share of the routed standard-cell area | at least 2% | 2.17% (113 groups) | 22 gates and 4 flip-flops of them used, 2.11% left | 2.13% (114 groups) | 2.38% (123 groups) | 17 gates of C0's used, 2.35% left | r25 |
+| power on the workload (typical corner) | none set | 66.3 mW | 66.4 mW | 79.29 mW | 64.70 mW | 64.73 mW | r25 |
 
 ## Status
 
-Release 1.2: `make signoff` on commit b0a8968, from a fresh clone, gave SIGNOFF PASS for `cwe` (A0),
-`cwe_a1` (A1), `cwe_b0` (B0) and `cwe_c0` (C0), each at its locked limits, and every own check of the four
-revisions passed (record r22). The A1 frozen check held A1 to the A0 layout of the same run. Release 1.1
-(records r16 and r18) stands for A0, A1 and B0, whose layouts the release rebuilt byte for byte. `tb/pending`
-lists three project items under keys of the project's own: the three mutants that survive the testbench
-and are proven unreachable only by the project's unit miters, the flow's setup slack of A0 and A1
-reading more than 50 ps from sign-off's, and C0's band mouths reading over the usable tracks of the
-track budget (1.23 on the global placement) while the global route has no overflow. No check of the sign-off command is pending.
+Release 1.3: `make signoff` on commit 1a7c7a9, from a fresh clone, gave SIGNOFF PASS for `cwe` (A0),
+`cwe_a1` (A1), `cwe_b0` (B0), `cwe_c0` (C0) and `cwe_c1` (C1), each at its locked limits, and every own
+check of the five revisions passed (record r25). The A1 frozen check held A1 to the A0 layout of the same
+run, and the C1 frozen check held C1 to C0's. `tb/pending` lists three project items under keys of the
+project's own: the three mutants that survive the testbench and are proven unreachable only by the
+project's unit miters, the flow's setup slack reading more than 50 ps from sign-off's, and C0's band
+mouths reading over the usable tracks of the track budget (1.23 on the global placement) while the global
+route has no overflow. No check of the sign-off command is pending.
 
 Closed: the specification, the RTL of every unit (frozen at commit b515711), the reference model and the
-testbench (nine runs for A0 and eleven for A1, B0 and C0, 100% of lines and 99.7% of branches, 29 of 30 and
-18 of 20 mutants caught), the constraints of every mode and revision, the flow from synthesis to GDS with
-every stage from placement on timed at sign-off's corners, libraries and extraction (run r11), the
-outline of A0 frozen at 280 rows, the A1 patch with its metal-only change and ECO netlist, revision B0 at
-160 MHz with no RTL timing change (runs r14 and r15), the bench cases of the B0 review (lane 15 alone,
-ITER 1, 2 and 32), revision C0 in its 242-row outline with its track budget, floorplan trial (run r20)
-and layout (run r21), the hand-off views of the four revisions with constraints that stand alone, the
-integration notes, and CI.
+testbench (nine runs for A0, eleven for A1, B0 and C0, and twelve with the bench patch for C1, 100% of lines
+and 99.7% of branches, 29 of 30 and 18 of 20 mutants caught), the constraints of every mode and revision,
+the flow from synthesis to GDS with every stage from placement on timed at sign-off's corners, libraries
+and extraction (run r11), the outline of A0 frozen at 280 rows, spares of at least 2% of the routed cell
+area in A0 and B0 (run r23), the A1 patch with its metal-only change and ECO netlist, revision B0 at 160
+MHz with no RTL timing change (runs r14, r15 and r23), the bench cases of the B0 review (lane 15 alone,
+ITER 1, 2 and 32), revision C0 in its 242-row outline with its track budget, floorplan trial (run r20) and
+layout (run r21), revision C1 with its RTL and bench patches, change script, ECO netlist and proofs (run
+r24), the hand-off views of the five revisions with constraints that stand alone, the integration notes,
+and CI.
 
 Open:
 
-- The clip skip of A1, B0 and C0 is built for the flag timing that the interface document states
-  (`snap_clip` sampled with `snap_valid`). The down-converter owner's approval of that timing is not
-  recorded here. C0's two metal fallbacks (the skip turned off, and the clip bit taken one cycle later)
-  are counted in the specification from C0's netlist. `make c0-fallback-proofs` writes each into the
-  synthesized netlist and a patched copy of the RTL and proves them equal, and finds the clip change
-  without its bypass not equivalent; it runs outside `make signoff`, covers the synthesized netlist only
-  and holds only for this netlist. The spare reach of each change is checked by `make c0-spare-reach`.
-  No fallback has been built with real spares and routed.
+- A1, B0 and C0 take the clip bit with `snap_valid`, and C1 one cycle later. The down-converter owner's
+  approval of either timing is not recorded here, so the part to build depends on a timing that is not
+  confirmed. C0's other metal fallback (the skip turned off) is counted and proven on C0's synthesized
+  netlist only (`make c0-fallback-proofs`, outside `make signoff`) and has not been built.
 - Mutants 9, 90 and 91 survive the testbench. `make mutant-methods` proves all three unreachable at the
   ports of their units on miters with stated invariants at MAC_COUNT 2 (runs r13 and r19), so no test
   can kill them, and shows each miter failing or undecided on a mutant that its units do show. The step
   from the weight-hold property of mutant 9 to the assumption of its combiner miter is read from the RTL
   and not checked by a tool. `make mutant-proofs` (run r10) leaves all three undecided.
-- The flow's final setup slack of A0 and A1 reads 66 ps below sign-off's at the slow corner in `func`
-  mode and 112 ps below it on the `scan_out` ports in `shift` mode (run r11). B0's reads within 5 ps in
-  `func` and 21 ps in `shift` (run r15), and C0's 43 ps below in `func` (run r21).
-- C0's track budget is an estimate from an analytic placement without spreading, whose band mouths read
-  above their tracks (up to 3.7 times) where the global route has no overflow. C0's arrangement was
-  chosen on the global route and placed timing of four arrangements (run r20), and the mouth limit of
-  1.25 on the global placement comes from those trials. The three trials that were not chosen were not
-  routed in detail.
-- `make signoff` runs the four sign-off levels side by side, and their DRC processes take most of the
-  machine's 47 GB. A first release run beside other sign-off work lost the `cwe_a1` run to the kernel's
-  out-of-memory killer (record r22), so nothing else should run beside it.
-- C0's spare groups are 2.65% of the placed cell area (123 groups), more than the 2.2% that the floorplan
-  sizes, because grid points that fall on a strip move into a band instead of being dropped. As in A0,
-  the share is taken before repair; on the routed cell area it is lower (C9 of the design review).
-- The bench cases of `tests/cases/b0_bench.patch` run outside the sign-off command's bench, coverage and
-  mutation checks, because the A1 and B0 benches already hold 11 of the 12 runs that the command allows:
-  CI runs them on the RTL, the synthesized and the placed netlist of A0 and B0 (`make bench-cases-placed`,
-  `make b0-bench-cases-placed`) and shows them failing on a faulty netlist (`make bench-cases-bad-netlist`),
-  and `make signoff` runs them on B0's RTL, synthesized and routed netlist (`make b0-bench-cases-routed`).
-  They give no coverage figures.
+- The flow's final setup slack reads below sign-off's by more than the aim of 50 ps in A0 and A1 (70 ps
+  at the slow corner in `func` mode and 107 ps on the `scan_out` ports in `shift` mode, run r23), in C0
+  (43 and 104 ps, run r21) and in C1 (41 and 105 ps, run r24). B0's reads within 6 ps (run r23).
+- C0's band mouths read up to 1.23 of their usable tracks on the global placement while the global route
+  has no overflow, and the mouth limit of 1.25 comes from the floorplan trials of run r20. The three trials
+  that were not chosen were not routed in detail.
+- `make signoff` runs at most four sign-off levels at once, and their DRC processes take most of the
+  machine's 47 GB (record r25 gives the peak), so nothing else should run beside it.
+- C1's multiplexers stand in series with the 64:1 lookups of lanes 0 and 8, whose setup slack fell from
+  +1.57 ns to +0.72 ns at `valid_a[0]`, mostly because `frame_tick[1]` now drives 7 loads ahead of the lookup
+  select. No spare was spent on buying it back.
+- C1's change script repeats A1's procedures for nets and pins rather than sharing them, its stops for a
+  moved cell and a ninth load were not seen to fail, and no hold repair with spare gates was needed or
+  tried. The clip-timing swap counts a run's failure as the expected one when its log holds a CLIP_COUNT
+  error.
+- The bench cases of `tests/cases/b0_bench.patch` and the C1 bench runs on netlists run outside the
+  sign-off command's bench, coverage and mutation checks (the command allows 12 runs): CI runs the first on
+  the RTL, the synthesized and the placed netlist of A0 and B0 and shows them failing on a faulty netlist,
+  and `make signoff` runs them on B0's routed netlist and C1's bench on C1's netlists. They give no coverage
+  figures.
 - The `clk` taps are balanced only as far as whole cells allow: their median arrivals lie within 61 ps
-  of each other in A0 (run r11) and within 94 ps in C0, where no size or delay step brought a tap nearer
-  without passing the latest (run r21).
+  of each other in A0 (run r11) and within 94 ps in C0 (run r21).
 - Metal5 carries power straps only over the SRAMs, because the grid generator refused Metal5 straps over
   the whole core with the rails stacked to TopMetal1 (run r02).
-- The A1 sign-off compares the layout with the ECO netlist rather than the resynthesized A1 RTL, against
-  which 36 combiner registers stayed undecided (run r09); the ECO netlist is proven against the A1 RTL by
-  the project's own equivalence check, and the sign-off's rtl check compares the layout with the A1 RTL.
-- The A1 crossing entry in `signoff/cwe_a1.toml` names the spare flip-flop that the change script takes
-  for the carried saturation bit, so it must follow the script's choice when the A0 placement changes.
+- The A1 and C1 sign-offs compare each layout with its ECO netlist rather than with a resynthesis of the
+  patched RTL, against which 36 combiner registers stayed undecided for A1 (run r09); each ECO netlist is
+  proven against its RTL by the project's own equivalence check.
+- The A1 crossing entry in `signoff/cwe_a1.toml` names the spare flip-flops that the change script takes.
+  `make a1-crossing-spares` checks it against the routed netlist in `make signoff`.
+- The layout scripts now share one DEF and LEF reader, which made the floorplan check and the change
+  picture slower (up to 20 s on a routed DEF); the drop-in check keeps its own exact reader.
 - Release 1.0 synthesizes with the kit's cell Liberty (revision 0.1.4) and lays out with the platform's
   copy (0.1.3); B0 synthesizes with the platform's copy. The A0 and A1 flows are kept as released, so
   their routed repair still reads slow-corner setup on the fast corner's wires in its hold round, which
@@ -126,25 +133,27 @@ Open:
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on a clean clone. For A0 and for B0 it runs the
-sign-off command's lock, design, bench, coverage and mutation checks, the flow through placement with its
-constraint, macro and supply gate, the equivalence check of the placed netlist against the RTL, the early
-sign-off of the placed design, the floorplan and scan check and the bench cases of the B0 review on the
-RTL and the synthesized and placed netlists; for A1 the sign-off command's bench, coverage and mutation
-checks; for C0 the flow through placement with the same gate, the equivalence check, the early sign-off
-and the floorplan check with C0's band, the floorplan check on copies of the placed design with a pin off
-the south edge, two pins out of order and a die that is not 2:1, and the spare-reach check with a reach
-of 1 um, each of which must fail; and the drop-in check and the bench cases on their failing inputs. C0
-reads B0's RTL, so its sign-off bench, coverage and mutation checks are B0's. Each step prints its time;
-CI passed its 22 steps in 17 minutes 36 seconds from a fresh clone with an empty HOME on commit f351ef3,
-in 19 minutes 29 seconds on commit bf9e5c1, and in 21 minutes 24 seconds on commit f1047e2.
+The test command is `make ci`, which `.ci/run` calls on a clean clone. For A0 it runs the sign-off
+command's lock, design, bench, coverage and mutation checks, for A1 the same on the A1 RTL, and for B0 and C1
+the lock, design and bench checks (B0's sources are A1's, and the step stops if they ever differ; C1's are
+C0's with the C1 patch, its bench and model with the C1 bench patch). For A0 and B0 it runs the flow
+through placement with its constraint, macro and supply gate, the equivalence check of the placed netlist
+against the RTL, the early sign-off of the placed design, the floorplan and scan check and the bench cases
+of the B0 review on the RTL and the synthesized and placed netlists; for C0 the flow through placement
+with the same gate, the equivalence check, the early sign-off and the floorplan check with C0's band, the
+floorplan check on copies of the placed design with a pin off the south edge, two pins out of order and a
+die that is not 2:1, and the spare-reach check with a reach of 1 um, each of which must fail; and the
+drop-in check and the bench cases on their failing inputs. C0 reads B0's RTL, so its sign-off bench,
+coverage and mutation checks are B0's. The layouts of A1 and C1 are changes of routed databases, which CI
+does not build. Each step prints its time; CI passed its 23 steps in 19 minutes 52 seconds from a fresh
+clone with an empty HOME on commit 934db8d, with three sign-off runs on the machine beside it.
 
 `make layout` builds A0 through the GDS, its last stage repairing on each corner's extraction, and
 `make a1-layout` changes A0's routed database into A1 with spares. `make views` writes the hand-off views
-of the four revisions into `build/views/a0`, `build/views/a1`, `build/views/b0` and `build/views/c0`: GDS,
-LEF, netlist, spare-cell map, Liberty and SPEF for each corner, and an SDC for each mode and corner with
-every port budget resolved to numbers. It then reads each SDC in the open timer with the views alone and
-holds its worst slack to the flow's.
+of the five revisions into `build/views/a0`, `a1`, `b0`, `c0` and `c1`: GDS, LEF, netlist, spare-cell map,
+Liberty and SPEF for each corner, and an SDC for each mode and corner with every port budget resolved to
+numbers, with the list of used spares for A1 and C1. It then reads each SDC in the open timer with the
+views alone and holds its worst slack to the flow's.
 
 `make b0-layout` builds B0 through the GDS with its own constraints (`constraints/b0/`) and settings
 (`flow/settings_b0.tcl`), and `make b0-views` writes its views alone. Every B0 target runs
@@ -156,19 +165,29 @@ the stages and the targets read the same settings and C0 writes under `build/c0`
 target `NAME` in such a make: `make c0-layout`, `make c0-views`, `make c0-check-floorplan`, `make
 c0-path-classes`, `make c0-spare-reach` and so on. C0 reads A0's mode constraints and its own layout
 settings (`flow/settings_c0.tcl`). `make c0-trials` rebuilds the three floorplan trials of run r20 through
-global route, and `make c0-pin-table` writes the pin table of C0's integration notes.
+global route and prints the cause of each stop, and `make c0-pin-table` writes the pin table of C0's
+integration notes. C1 is described in `c1/revision.mk` in the same way, with no layout stages of its own
+before the routed layout: `make c1-layout` builds C0's layout and then runs C1's change stage on it, and
+`make c1-eco-netlist`, `make c1-equiv`, `make c1-views`, `make c1-eco-paths`, `make c1-spare-hops`, `make
+c1-bench`, `make c1-bench-netlists` and `make c1-clip-timing-swap` build and check the rest.
 
-`make signoff` rebuilds every result of the four revisions, A0, A1 and B0 in one make beside C0 in
-another, runs the sign-off command for `cwe`, `cwe_a1`, `cwe_b0` and `cwe_c0` side by side and then the
-project's own checks of each: the floorplan and scan check, the four-state check that no control output
-is unknown after reset (`make xprop`), the shift through every scan chain of the routed netlist (`make
+`make signoff` rebuilds every result of the five revisions, A0, A1 and B0 in one make beside C0 and C1 in
+another, runs the sign-off command for `cwe`, `cwe_a1`, `cwe_b0`, `cwe_c0` and `cwe_c1`, four at once and
+the fifth when one ends, logs the machine's peak memory, and then runs the project's own checks of each:
+the floorplan and scan check, the spare share of the routed layout (`make spare-share`, and once on a copy
+with a fifth of the groups taken out, which must fail), the four-state check that no control output is
+unknown after reset (`make xprop`), the shift through every scan chain of the routed netlist (`make
 scan-shift`), the SRAM clocks against their read flip-flops (`make check-sram-clocks`), the sign-off feed
 points against the routed straps (`make power-sources`), the testbench at the other correlator widths
-(`make bench-widths`), for A1 the equivalence of the ECO netlist with the A1 RTL (`make a1-equiv`), for B0
-the drop-in check against A0 (`make b0-dropin`) and the bench cases on the RTL and the synthesized and
-routed netlists (`make b0-bench-cases-routed`), and for C0 the floorplan check on its bad copies, the
-equivalence of the routed netlist with the RTL (`make c0-equiv-routed`) and the spare reach of the
-fallbacks (`make c0-spare-reach`). It fails if any of them fails. `make a1-signoff` runs the A1 part alone.
+(`make bench-widths`), for A1 the equivalence of the ECO netlist with the A1 RTL (`make a1-equiv`) and its
+crossing entry against the spare flip-flops that it takes (`make a1-crossing-spares`), for B0 the drop-in
+check against A0 (`make b0-dropin`) and the bench cases on the RTL and the synthesized and routed netlists
+(`make b0-bench-cases-routed`), for C0 the floorplan check on its bad copies, the equivalence of the routed
+netlist with the RTL (`make c0-equiv-routed`) and the spare reach of the fallbacks (`make
+c0-spare-reach`), and for C1 the equivalence of its ECO and routed netlists with the C1 RTL, the slack of the
+paths through its used spares, their reach from its routed timing and once on lost slack, every bench run
+on its ECO and routed netlists, the clip-timing swap and the comparison of its abstract with C0's. It fails
+if any of them fails. `make a1-signoff` runs the A1 part alone.
 
 Outside `make signoff`: `make c0-fallback-proofs` proves C0's two metal fallbacks of the clip skip on its
 synthesized netlist, `make c0-trials` rebuilds the floorplan trials of run r20, `make mutant-methods` runs the unit miters of the surviving mutants (runs r13
