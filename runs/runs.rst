@@ -198,6 +198,15 @@ router's checker or the kit's deck as noted in the record.
      - 58 nets rerouted, 0 router violations
      - 0 (kit deck), LVS clean
      - 769,480 (C0's cells)
+   * - `r25 <r25_release.rst>`_
+     - 1a7c7a9, A0, A1, B0, C0 and C1, release 1.3
+     - ``make signoff`` from a fresh clone, SIGNOFF PASS for all five levels, DEFs as r23, r22 (C0) and r24
+     - as r23 (A0, A1, B0), r22 (C0) and r24 (C1)
+     - 0
+     - as r23, r22 and r24
+     - as r23, r22 and r24
+     - 0 (kit deck), LVS clean, all five
+     - as r23, r22 and r24
 
 Records without a layout: `r19 <r19_weight_hold.rst>`_ (the weight-hold property of mutant 9 proven by
 k-induction with invariants, and a bounded case that fails on a mutated control unit),
@@ -210,5 +219,6 @@ checks seen to fail).
 
 ``signoff.csv`` holds the main figures of the release runs, written by the sign-off command's ``--record``
 in ``make signoff SIGNOFF_FLAGS=--record``, which later runs are compared with: the rows of ``cwe``,
-``cwe_a1`` and ``cwe_b0`` from r16 (the first two equal r12's), which r18 and r22 wrote again unchanged, and
-the rows of ``cwe_c0`` from r22.
+``cwe_a1`` and ``cwe_b0`` from r25 (the layouts of r23), the rows of ``cwe_c0`` from r22, which r25 wrote
+again unchanged, and the rows of ``cwe_c1`` from r25. Releases 1.1 and 1.2 held the rows of the earlier A0,
+A1 and B0 from r16.
