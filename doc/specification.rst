@@ -2452,6 +2452,47 @@ the one that drives both lane 8 multiplexers sets it), and the limit is
 170 um, which the change script enforces. The spare-reach check of C0
 (`Metal fallbacks of the clip skip`_) keeps its 170 um.
 
+Results of C1
+-------------
+
+The release run r25 signed C1 off at C0's locked limits. Timing is the worst
+over both modes.
+
+.. list-table:: Revision C1 against its limits (runs r24 and r25)
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - figure
+     - limit
+     - C1
+   * - setup slack, slow corner, 5% OCV, 0.22 / 0.30 ns uncertainty
+     - at least 0
+     - +0.363 ns (C0's worst path, the capture and operand registers)
+   * - hold slack, slow and fast corners, 50 ps uncertainty
+     - at least 0
+     - +0.022 ns
+   * - paths through the used spares, slow corner setup and fast corner hold
+     - at least 0
+     - +0.721 ns and +0.415 ns
+   * - static IR drop per rail (estimate)
+     - 3%
+     - VDD 0.22%, VSS 0.16%
+   * - DRC and LVS
+     - clean, no waiver
+     - 0 markers, LVS clean
+   * - layers, cells and placement against C0
+     - Metal1 to Metal5 and their vias only
+     - as C0, 58 nets rerouted, no cell added or moved
+   * - spare gates used
+     - at most 30
+     - 17, no spare flip-flop
+   * - free spares, share of the routed cell area
+     - at least 2%
+     - 2.35%
+   * - power on the workload, typical corner (estimate)
+     - none set
+     - 64.73 mW
+
 Integration notes
 =================
 

@@ -23,8 +23,10 @@ This commit is release 1.3 of revisions A0, A1, B0, C0 and C1. Its figures come 
 and HOME (record r25). Release 1.3 gives A0 and B0 spare groups enough for 2% of the routed cell area,
 which moves their layouts (record r23): release 1.3's A0 replaces the A0 of earlier releases, with its
 views, its spare map and A1's change, and an A0 built from an earlier release cannot take the new A1. C0's
-routed DEF is byte-identical to release 1.2's, and C1 is built on it (record r24). The chip team's
-hand-off is described in `doc/integration.rst`.
+routed DEF is byte-identical to release 1.2's, and C1 is built on it (record r24). The commits after
+1a7c7a9 add the release record, the rows that it wrote in `runs/signoff.csv`, this README and wording in
+the specification and the integration notes; none of them changes a layout, view or sign-off input. The
+chip team's hand-off is described in `doc/integration.rst`.
 
 ![routed layout of A0](runs/img/r23_a0_routed.png)
 
