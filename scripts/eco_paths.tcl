@@ -1,5 +1,4 @@
-# slack of the paths that the C1 change made, at one corner in a session of its own: setup at the slow
-# corner, hold at the fast one; exit 1 on a negative slack, 2 when a spare, a pin or a path is missing
+# One corner a session, since with several loaded the fast corner takes slow delays.
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set corner $::env(PATHS_CORNER)

@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Reach of the used spares of a metal change, from the timing of its routed layout.
-
-The delay that a spare stage adds grows with the distance to the cell that it is measured to. A line is
-fitted to the stage delays against the distances of each cell type with three used spares or more, and
-the steepest slope stands for every type. The reach of a used spare is its distance plus the distance
-that its worst setup slack would buy at that slope, and the limit is the least reach. Every used spare
-must lie within it. Exit status 0 when they do, 1 when one does not or a slack is negative, 2 when an
-input cannot be read or no slope can be fitted.
-"""
+"""Reach of the used spares of a metal change, from the timing of its routed layout."""
 
 import argparse
 import csv
@@ -49,6 +41,9 @@ def main():
         print(f"spare_hops: no setup timing of {' '.join(missing)} in {args.paths}")
         return 2
 
+    # A spare's stage delay grows with its distance. The steepest slope fitted over the cell types with three
+    # used spares or more stands for every type, and a spare's reach is its distance plus what its worst
+    # setup slack would buy at that slope.
     by_type = defaultdict(list)
     for name, (cell, distance) in spares.items():
         by_type[cell].append((distance, timing[name][1]))
