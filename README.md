@@ -150,8 +150,9 @@ die that is not 2:1, and the spare-reach check with a reach of 1 um, each of whi
 drop-in check and the bench cases on their failing inputs. C0 reads B0's RTL, so its sign-off bench,
 coverage and mutation checks are B0's. The layouts of A1 and C1 are changes of routed databases, which CI
 does not build. Each step prints its time; CI passed its 23 steps in 19 minutes 52 seconds from a fresh
-clone with an empty HOME on commit 934db8d, with three sign-off runs on the machine beside it, and in 21
-minutes 7 seconds on commit 645423e beside the release run's sign-off of C1.
+clone with an empty HOME on commit 934db8d, with three sign-off runs on the machine beside it, in 21
+minutes 7 seconds on commit 645423e beside the release run's sign-off of C1, and in 17 minutes 3 seconds
+on commit 96b0452 with nothing beside it.
 
 `make layout` builds A0 through the GDS, its last stage repairing on each corner's extraction, and
 `make a1-layout` changes A0's routed database into A1 with spares. `make views` writes the hand-off views
