@@ -2371,7 +2371,7 @@ Every spare group holds one gate of each type, so the four multiplexers come
 from four groups at least. They are taken together, so that the farthest of
 the four from the flip-flop that it drives is as near as the free spares
 allow. A greedy pick in turn would leave the last one about 177 um away where
-a joint pick needs at most about 158 um. The detectors are then taken near
+the joint pick needs 158 um (run r24). The detectors are then taken near
 their inputs, the delay bits of lanes 0 and 8, and the AND2 between
 ``frame_clip`` and its two multiplexers. Only two groups lie within 170 um of
 the delay bits of lane 0, so each NOR of a detector takes the nearer of a
@@ -2384,12 +2384,12 @@ take more than 30 gates, add or move a cell, or put a ninth load on a net.
 
 The change adds four loads to ``frame_tick[1]``, which drives three in C0,
 and one to ``frame_clip``, whose flip-flop and buffer already drive eight
-each. A new load goes to a copy of the same signal with room, behind a
+each (C0's routed netlist of run r22). A new load goes to a copy of the same signal with room, behind a
 buffer or an inverter pair. Only the nets whose pins changed are routed
 again, on Metal1 to Metal5 with Via1 to Via4. TopVia1 and TopMetal1 stay as
 in C0. The used spares keep their ``dont_touch``. The routed spare share of
 C1 is (18,300.0 - 181.4) / 769,480 um\ :sup:`2` = 2.35% of the standard-cell
-area without the SRAMs, over the limit of 2%.
+area without the SRAMs, over the limit of 2% (run r24).
 
 The paths that the change makes are one cycle long. ``frame_clip`` loads at
 E1 and reaches the lookup flip-flops of lanes 0 and 8 at E2 through the AND2
@@ -2397,12 +2397,12 @@ and a multiplexer, and ``frame_tick[1]`` reaches the write decode and the two
 delay-0 terms. Each multiplexer is also placed in series with the 64:1 lookup
 of its flip-flop, whose setup slack at the slow corner is +1.567 ns
 (``valid_a[0]``), +1.570 ns (``clip_a``), +1.743 ns (``clip_b``) and
-+1.782 ns (``valid_b[0]``) in C0, and which gains two spare hops. Every
++1.782 ns (``valid_b[0]``) in C0 (run r22), and which gains two spare hops. Every
 decode input that moves takes a shorter launch than in C0. The NAND3 inputs
 take ``frame_tick[1]`` straight from its flip-flop, and the NOR3 inputs one
 inverter after it. The paths from ``frame_valid`` through one multiplexer to
 ``valid_a[0]`` and ``valid_b[0]`` cross clock taps. Their hold at the fast
-corner is therefore read in the run record against C0's worst of +0.024 ns,
+corner is therefore read in the run record against C0's worst of +0.025 ns (run r22),
 with the setup of the lookups and the slack of the paths through every used
 spare. A hold miss would be mended in the same stage with spare gates used
 as delay, within the limit of 30.
