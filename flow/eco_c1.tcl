@@ -419,12 +419,10 @@ proc bit_cells {args} {
 lassign [location_of [register_cell u_snap_in.frame_tick\[1\]]] x y
 set tick [net_for u_snap_in.frame_tick\[1\] 1 $x $y]
 
-set lane0_low [new_net fallback_lane0_low_zero]
-set lane0_low_gate [take_nor [bit_cells 0 1] [dict get $bits 0] [dict get $bits 1] $lane0_low]
-set lane0_mid [new_net fallback_lane0_mid_zero]
-set lane0_mid_gate [take_nor [bit_cells 2 3] [dict get $bits 2] [dict get $bits 3] $lane0_mid]
-set lane0_high [new_net fallback_lane0_high_zero]
-set lane0_high_gate [take_nor [bit_cells 4 5] [dict get $bits 4] [dict get $bits 5] $lane0_high]
+foreach {part low high} {low 0 1 mid 2 3 high 4 5} {
+    set lane0_$part [new_net fallback_lane0_${part}_zero]
+    set lane0_${part}_gate [take_nor [bit_cells $low $high] [dict get $bits $low] [dict get $bits $high] [set lane0_$part]]
+}
 
 set lane0_low4 [new_net fallback_lane0_low4_zero]
 set lane0_low4_gate [take_spare sg13g2_and2_1 [list $lane0_low_gate $lane0_mid_gate] [$lane0_low4 getName]]
@@ -445,23 +443,15 @@ join_pin $gate B $lane0_high_tick
 join_pin $gate X $take_a
 
 # delay 0 of lane 8
-set lane8_low [new_net fallback_lane8_low_any]
-set lane8_low_gate [take_spare sg13g2_or2_1 [bit_cells 48 49] [$lane8_low getName]]
-join_pin $lane8_low_gate A [dict get $bits 48]
-join_pin $lane8_low_gate B [dict get $bits 49]
-join_pin $lane8_low_gate X $lane8_low
-
-set lane8_mid [new_net fallback_lane8_mid_any]
-set lane8_mid_gate [take_spare sg13g2_or2_1 [bit_cells 50 51] [$lane8_mid getName]]
-join_pin $lane8_mid_gate A [dict get $bits 50]
-join_pin $lane8_mid_gate B [dict get $bits 51]
-join_pin $lane8_mid_gate X $lane8_mid
-
-set lane8_high [new_net fallback_lane8_high_any]
-set lane8_high_gate [take_spare sg13g2_or2_1 [bit_cells 52 53] [$lane8_high getName]]
-join_pin $lane8_high_gate A [dict get $bits 52]
-join_pin $lane8_high_gate B [dict get $bits 53]
-join_pin $lane8_high_gate X $lane8_high
+foreach {part low high} {low 48 49 mid 50 51 high 52 53} {
+    set net [new_net fallback_lane8_${part}_any]
+    set gate [take_spare sg13g2_or2_1 [bit_cells $low $high] [$net getName]]
+    join_pin $gate A [dict get $bits $low]
+    join_pin $gate B [dict get $bits $high]
+    join_pin $gate X $net
+    set lane8_$part $net
+    set lane8_${part}_gate $gate
+}
 
 set lane8_low4 [new_net fallback_lane8_low4_zero]
 set lane8_low4_gate [take_nor [list $lane8_low_gate $lane8_mid_gate] $lane8_low $lane8_mid $lane8_low4]
