@@ -25,9 +25,10 @@ which moves their layouts (record r23): release 1.3's A0 replaces the A0 of earl
 views, its spare map and A1's change, and an A0 built from an earlier release cannot take the new A1. C0's
 routed DEF is byte-identical to release 1.2's, and C1 is built on it (record r24). The commits after
 1a7c7a9 add the release record, the rows that it wrote in `runs/signoff.csv`, this README and wording in
-the specification and the integration notes, and shorter opening comments of two own-check scripts
-(`scripts/eco_paths.tcl`, `scripts/spare_hops.py`); none of them changes a layout, view, sign-off input or
-the result of a check. The
+the specification and the integration notes, shorter opening comments of two own-check scripts
+(`scripts/eco_paths.tcl`, `scripts/spare_hops.py`), and a loop in place of repeated lines in C1's change
+script, after which C1's routed DEF and change record were rebuilt byte-identical to the release's; none of
+them changes a layout, view or the result of a check. The
 chip team's hand-off is described in `doc/integration.rst`.
 
 ![routed layout of A0](runs/img/r23_a0_routed.png)
