@@ -83,4 +83,46 @@ spare-hops-bad:
 	@$(SPARE_HOPS) --paths $(PNR_DIR)/eco_paths_bad.csv > $(PNR_DIR)/spare_hops_bad.log; status=$$?; \
 	[ $$status -eq 1 ] && echo "spare-hops-bad: PASS, spares with negative slack are beyond reach" \
 	  || { cat $(PNR_DIR)/spare_hops_bad.log; echo "spare-hops-bad: FAIL, exit $$status, not 1"; exit 1; }
+
+# The change stage on bad inputs, each in a folder of its own, where it must stop with exit 1 and the
+# message of its stop. Every copy of a net that the change joins has room at a fanout limit of 7, so the
+# limit is set lower: at 5 the delay bit that an AOI21 takes on two pins would get a sixth load, and at 6 no
+# copy of the inverse of frame_tick[1] has room. A cell moved by one site must stop the placement check.
+# Each run stops ahead of the router.
+.PHONY: eco-stop-fanout-bad eco-stop-moved-bad
+C1_STOP_SETTINGS := tests/cases/c1/stop_settings.tcl
+C1_STOP_FANOUT_DIR := $(C1_DIR)/bad_fanout
+C1_STOP_MOVED_DIR := $(C1_DIR)/bad_moved
+C1_STOP_MOVE := tests/cases/c1/move_cell.tcl
+C1_STOP_FANOUT_CASES := 5:"[^ ]+ drives 5 loads already, so [^ ]+ would pass the fanout limit" \
+	6:"no copy of .* drives fewer than 6 loads"
+
+# $(call eco_stop,FOLDER,SETTINGS,ENVIRONMENT): the change stage on C0's database, writing into FOLDER
+eco_stop = rm -rf $(1) && mkdir -p $(1) && \
+	$(C1_PNR_ENV) PNR_OUT=$(1) PNR_REVISION_SETTINGS="$(PNR_REVISION_SETTINGS) $(C1_STOP_SETTINGS) $(2)" \
+	C1_STOP_THREADS=$(THREADS) $(3) $(PNR) flow/eco_c1.tcl > $(1)/eco.log 2>&1
+
+eco-stop-fanout-bad:
+	@test -f $(C1_BASE)/final.odb || { echo "eco-stop-fanout-bad: $(C1_BASE)/final.odb does not exist (make c0-layout)"; exit 1; }
+	@failed=0; \
+	for case in $(C1_STOP_FANOUT_CASES); do \
+	  limit=$${case%%:*}; stop=$${case#*:}; folder=$(C1_STOP_FANOUT_DIR)/limit_$$limit; \
+	  $(call eco_stop,$$folder,,C1_FANOUT_LIMIT=$$limit); status=$$?; \
+	  if [ $$status -eq 1 ] && grep -Eq "^Error: .*eco: $$stop" $$folder/eco.log; then \
+	    echo "eco-stop-fanout-bad: limit $$limit stops as it must: $$(grep -Eo "eco: $$stop" $$folder/eco.log)"; \
+	  else \
+	    tail -n 5 $$folder/eco.log; echo "eco-stop-fanout-bad: limit $$limit gave exit $$status without the stop '$$stop'"; failed=1; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ] && echo "eco-stop-fanout-bad: PASS" || { echo "eco-stop-fanout-bad: FAIL"; exit 1; }
+
+eco-stop-moved-bad:
+	@test -f $(C1_BASE)/final.odb || { echo "eco-stop-moved-bad: $(C1_BASE)/final.odb does not exist (make c0-layout)"; exit 1; }
+	@$(call eco_stop,$(C1_STOP_MOVED_DIR),$(C1_STOP_MOVE),); status=$$?; \
+	stop="eco: the cells changed, _65029_ first"; \
+	if [ $$status -eq 1 ] && grep -q "^Error: .*$$stop" $(C1_STOP_MOVED_DIR)/eco.log; then \
+	  echo "eco-stop-moved-bad: PASS, $$(grep -o "$$stop.*" $(C1_STOP_MOVED_DIR)/eco.log)"; \
+	else \
+	  tail -n 5 $(C1_STOP_MOVED_DIR)/eco.log; echo "eco-stop-moved-bad: FAIL, exit $$status without the stop '$$stop'"; exit 1; \
+	fi
 endif
