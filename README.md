@@ -5,18 +5,19 @@ delays each of 16 complex 8-bit antenna streams to align them, accumulates their
 covariance, finds its principal eigenvector by power iteration and combines the aligned streams with the
 conjugate weights into one 16-bit complex output every 8 cycles. It is one flat block, `cwe`, in IHP
 SG13G2, with about 38,000 cells and eight 64 x 64 SRAMs, configured over a 32-bit AHB-Lite slave on an
-asynchronous 100 MHz fabric clock. Revision A0 is the base layout at 136 MHz with spare cells, and
-revision A1 is its metal-only respin, which skips clipped snapshots and adds a sticky output-saturation
-flag (STATUS bit 6) using spare cells and new wiring on Metal1 to Metal5 only. Revision B0 is the 160 MHz
-speed grade: a full-layer revision that carries the A1 function in its RTL and drops into the A0 outline
-with the same pins and TopMetal1 straps. Revision C0 is the cost-down part: the A1 function at 136 MHz in
-a 2:1 die of 1,860.00 x 929.88 um at 65% utilization, 25% smaller than A0's, with the pins in A0's order
-at new positions.
+asynchronous 100 MHz fabric clock.
 
-Revision C1 is C0's metal-only respin for a down-converter that presents the clip bit one cycle after
-`snap_valid`: 17 spare gates and new wiring on Metal1 to Metal5 in C0's routed layout, with C0's abstract,
-pins and straps unchanged. C0 serves a clip bit that comes with `snap_valid`, C1 one that comes a cycle
-later, and no revision serves both.
+Revision A0 is the base layout at 136 MHz with spare cells, and A1 is its metal-only respin, which skips
+clipped snapshots and adds a sticky output-saturation flag (STATUS bit 6). B0 is the 160 MHz speed grade,
+a full-layer revision with the A1 function in the A0 outline. C0 is the cost-down part, the A1 function
+at 136 MHz in a 2:1 die of 1,860.00 x 929.88 um at 65% utilization, 25% smaller than A0's, with the pins
+in A0's order at new positions. C1 is C0's metal-only respin for a down-converter that presents the clip
+bit one cycle after `snap_valid`, with 17 spare gates and C0's abstract. C0 serves a clip bit that comes
+with `snap_valid`, C1 one that comes a cycle later, and no revision serves both.
+
+![routed layout of A0](runs/img/r23_a0_routed.png)
+
+## Targets and results
 
 This commit is release 1.3 of revisions A0, A1, B0, C0 and C1. Its figures come from one `make signoff`
 (all five revisions, `--record`) on commit 1a7c7a9, run from a fresh clone with an empty build folder
@@ -27,19 +28,11 @@ routed DEF is byte-identical to release 1.2's, and C1 is built on it (record r24
 1a7c7a9 add the release record, the rows that it wrote in `runs/signoff.csv`, this README and wording in
 the specification and the integration notes, shorter opening comments of two own-check scripts
 (`scripts/eco_paths.tcl`, `scripts/spare_hops.py`), and a loop in place of repeated lines in C1's change
-script, after which C1's routed DEF and change record were rebuilt byte-identical to the release's; none of
-them changes a layout, view or the result of a check. The
-chip team's hand-off is described in `doc/integration.rst`.
-
-![routed layout of A0](runs/img/r23_a0_routed.png)
-
-![the C1 change on C0's layout](runs/img/r24_eco_c1.png)
-
-The specification, the interface, the integration notes and the review table are in `doc/`, the run
-records in `runs/`, the A1 and C1 RTL patches and the C1 bench patch in `eco/`, the B0 make fragment and
-design description in `b0/`, and the descriptions and make fragments of C0 and C1 in `c0/` and `c1/`.
-
-## Targets and results
+script, after which C1's routed DEF and change record were rebuilt byte-identical to the release's. They
+also add bad-input targets for the stops of C1's change stage and for the clip-timing swap, a stricter
+judgement of that swap, and the build reference in `doc/`, which took the target descriptions from this
+README. None of them changes a layout, view or the result of a check. The chip team's hand-off is
+described in `doc/integration.rst`.
 
 Every figure is from record r25, the release run, unless the row names another run. The A0, A1 and B0
 layouts are those of record r23, C0's that of release 1.2 and C1's that of record r24, each rebuilt byte for
@@ -111,10 +104,15 @@ Open:
 - C1's multiplexers stand in series with the 64:1 lookups of lanes 0 and 8, whose setup slack fell from
   +1.57 ns to +0.72 ns at `valid_a[0]`, mostly because `frame_tick[1]` now drives 7 loads ahead of the lookup
   select. No spare was spent on buying it back.
-- C1's change script repeats A1's procedures for nets and pins rather than sharing them, its stops for a
-  moved cell and a ninth load were not seen to fail, and no hold repair with spare gates was needed or
-  tried. The clip-timing swap counts a run's failure as the expected one when its log holds a CLIP_COUNT
-  error.
+- C1's change script repeats A1's procedures for nets and pins rather than sharing them, and no hold
+  repair with spare gates was needed or tried. Its stops for a moved cell and for a load past the fanout
+  limit were seen to fail after the release run (`make c1-eco-stop-moved-bad`, and `make
+  c1-eco-stop-fanout-bad` at limits of 5 and 6, since every net that the change joins still has room at
+  7). No `make signoff` has run them yet.
+- The clip-timing swap now counts a run's failure as the expected one only when the first result found
+  wrong has a CLIP_COUNT error and every other error is one that other snapshots taken bring with them
+  (weights, SCALE, STATUS.EMPTY, outputs), and it passes on the logs of the release build. A
+  fault that shows only such errors beside a CLIP_COUNT error would still count as the clip timing's.
 - The bench cases of `tests/cases/b0_bench.patch` and the C1 bench runs on netlists run outside the
   sign-off command's bench, coverage and mutation checks (the command allows 12 runs): CI runs the first on
   the RTL, the synthesized and the placed netlist of A0 and B0 and shows them failing on a faulty netlist,
@@ -138,78 +136,13 @@ Open:
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on a clean clone. For A0 it runs the sign-off
-command's lock, design, bench, coverage and mutation checks, for A1 the same on the A1 RTL, and for B0 and C1
-the lock, design and bench checks (B0's sources are A1's, and the step stops if they ever differ; C1's are
-C0's with the C1 patch, its bench and model with the C1 bench patch). For A0 and B0 it runs the flow
-through placement with its constraint, macro and supply gate, the equivalence check of the placed netlist
-against the RTL, the early sign-off of the placed design, the floorplan and scan check and the bench cases
-of the B0 review on the RTL and the synthesized and placed netlists; for C0 the flow through placement
-with the same gate, the equivalence check, the early sign-off and the floorplan check with C0's band, the
-floorplan check on copies of the placed design with a pin off the south edge, two pins out of order and a
-die that is not 2:1, and the spare-reach check with a reach of 1 um, each of which must fail; and the
-drop-in check and the bench cases on their failing inputs. C0 reads B0's RTL, so its sign-off bench,
-coverage and mutation checks are B0's. The layouts of A1 and C1 are changes of routed databases, which CI
-does not build. Each step prints its time; CI passed its 23 steps in 19 minutes 52 seconds from a fresh
-clone with an empty HOME on commit 934db8d, with three sign-off runs on the machine beside it, in 21
-minutes 7 seconds on commit 645423e beside the release run's sign-off of C1, and in 17 minutes 3 seconds
-on commit 96b0452 with nothing beside it.
+The test command is `make ci`, which `.ci/run` calls on a clean clone. CI passed its 23 steps in 19
+minutes 52 seconds from a fresh clone with an empty HOME on commit 934db8d, with three sign-off runs on the
+machine beside it, in 21 minutes 7 seconds on commit 645423e beside the release run's sign-off of C1, and
+in 17 minutes 3 seconds on commit 96b0452 with nothing beside it.
 
-`make layout` builds A0 through the GDS, its last stage repairing on each corner's extraction, and
-`make a1-layout` changes A0's routed database into A1 with spares. `make views` writes the hand-off views
-of the five revisions into `build/views/a0`, `a1`, `b0`, `c0` and `c1`: GDS, LEF, netlist, spare-cell map,
-Liberty and SPEF for each corner, and an SDC for each mode and corner with every port budget resolved to
-numbers, with the list of used spares for A1 and C1. It then reads each SDC in the open timer with the
-views alone and holds its worst slack to the flow's.
-
-`make b0-layout` builds B0 through the GDS with its own constraints (`constraints/b0/`) and settings
-(`flow/settings_b0.tcl`), and `make b0-views` writes its views alone. Every B0 target runs
-a make with the B0 design description, so the A0 and A1 stages are never touched by it, and a make given
-`B0_BUILD` without every B0 setting stops before it writes anything.
-
-C0 is described once in `c0/revision.mk`, which a make given `REVISION=c0` reads before its defaults, so
-the stages and the targets read the same settings and C0 writes under `build/c0`. `make c0-NAME` runs the
-target `NAME` in such a make: `make c0-layout`, `make c0-views`, `make c0-check-floorplan`, `make
-c0-path-classes`, `make c0-spare-reach` and so on. C0 reads A0's mode constraints and its own layout
-settings (`flow/settings_c0.tcl`). `make c0-trials` rebuilds the three floorplan trials of run r20 through
-global route and prints the cause of each stop, and `make c0-pin-table` writes the pin table of C0's
-integration notes. C1 is described in `c1/revision.mk` in the same way, with no layout stages of its own
-before the routed layout: `make c1-layout` builds C0's layout and then runs C1's change stage on it, and
-`make c1-eco-netlist`, `make c1-equiv`, `make c1-views`, `make c1-eco-paths`, `make c1-spare-hops`, `make
-c1-bench`, `make c1-bench-netlists` and `make c1-clip-timing-swap` build and check the rest.
-
-`make signoff` rebuilds every result of the five revisions, A0, A1 and B0 in one make beside C0 and C1 in
-another, runs the sign-off command for `cwe`, `cwe_a1`, `cwe_b0`, `cwe_c0` and `cwe_c1`, four at once and
-the fifth when one ends, logs the machine's peak memory, and then runs the project's own checks of each:
-the floorplan and scan check, the spare share of the routed layout (`make spare-share`, and once on a copy
-with a fifth of the groups taken out, which must fail), the four-state check that no control output is
-unknown after reset (`make xprop`), the shift through every scan chain of the routed netlist (`make
-scan-shift`), the SRAM clocks against their read flip-flops (`make check-sram-clocks`), the sign-off feed
-points against the routed straps (`make power-sources`), the testbench at the other correlator widths
-(`make bench-widths`), for A1 the equivalence of the ECO netlist with the A1 RTL (`make a1-equiv`) and its
-crossing entry against the spare flip-flops that it takes (`make a1-crossing-spares`), for B0 the drop-in
-check against A0 (`make b0-dropin`) and the bench cases on the RTL and the synthesized and routed netlists
-(`make b0-bench-cases-routed`), for C0 the floorplan check on its bad copies, the equivalence of the routed
-netlist with the RTL (`make c0-equiv-routed`) and the spare reach of the fallbacks (`make
-c0-spare-reach`), and for C1 the equivalence of its ECO and routed netlists with the C1 RTL, the slack of the
-paths through its used spares, their reach from its routed timing and once on lost slack, every bench run
-on its ECO and routed netlists, the clip-timing swap and the comparison of its abstract with C0's. It fails
-if any of them fails. `make a1-signoff` runs the A1 part alone.
-
-Outside `make signoff`: `make c0-fallback-proofs` proves C0's two metal fallbacks of the clip skip on its
-synthesized netlist, `make c0-trials` rebuilds the floorplan trials of run r20, `make mutant-methods` runs the unit miters of the surviving mutants (runs r13
-and r19), `make mutant-methods-bad` the same miters on mutants that their units show, `make
-mutant-proofs` their equivalence proofs (run r10), `make b0-path-classes` and `make c0-path-classes` the setup slack of B0 and C0 by path
-class, `make estimate-errors` compares the estimated stages with the extraction of the routed layout, and
-`make layer-rc` fits the estimated stages' layer values to a sign-off extraction.
-
-The project needs the installed IHP SG13G2 kit (`$PDK_ROOT`), the open flow's platform data
-(`$FLOW_HOME`, for the cell Liberty that sign-off reads), the `signoff` command, which is the project's
-sign-off, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with
-their versions and the step that each runs. Open tools do the rest (OpenROAD for pictures, OpenSTA for the
-hand-off constraint check, KLayout for the GDS merge, ImageMagick for the small pictures in `runs/`). The
-block is flat, so flat timing across levels does not apply.
-
-`MAC_COUNT` sets the number of complex multiply-accumulators (2, 4 or 6). The trial synthesis of run r01
-set the default to 2, the width nearest the 32,000-cell estimate. `make bench-widths` runs the testbench
-at 4 and 6.
+The build, the revision targets, `make signoff` and the checks outside it are described in the build
+reference, `doc/building.rst`. The other documents are in `doc/` and the run records in `runs/`. Besides
+the IHP SG13G2 kit and the open flow's platform data, the project needs the `signoff` command, which is the
+project's sign-off, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst`
+names with their versions and the step that each runs.
