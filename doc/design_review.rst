@@ -631,3 +631,127 @@ change script was written.
      - The section says so, the run record reads their hold at the fast
        corner, and a miss would be mended with spare gates in the change stage.
      - run r24
+
+Revision D0
+===========
+
+Revision D0 was planned with a review by a reader who had no part in the
+plan, who had the requirements, the whole plan with its D0 section, C0's
+locked limits with the power goal, the project as released in 1.3 and the
+instance table of C0's sign-off power check (findings F1 to F5). The
+Revision D0 section of the Culion-CWE specification was then reviewed by
+another such reader, who also had C0's RTL, the locked testbench and model,
+and C0's instance table (findings G1 to G4). That review came before the D0
+RTL patch was written, and its fixes are in the section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - F1
+     - The combiner's active weights reset asynchronously to 1024 + 0j.
+       Gated on the swap, their clock has no edge during reset, and the
+       testbench starts with ``rst_n`` low and no falling edge, so the reset
+       never acts in simulation. The weights keep 0 (RTL) or random values
+       (gate level) until the first swap about 1,800 cycles in, and every
+       earlier output differs from the model. The configuration copies,
+       delays and histories fail the same way.
+     - high
+     - A gated register with a reset value takes its load condition OR
+       ``~rst_sync_n`` as its gate's enable, so its clock runs in reset. The
+       ``hclk`` domain has no reset synchronizer in the block, so its
+       registers with a reset value stay ungated.
+     - every locked bench run on D0's RTL, synthesized and routed netlists,
+       from sign-off's gate-level starts; the ``resets`` run
+   * - F2
+     - Gating the power iteration's pipeline on ``running`` stops it while
+       the last product drains. ``running`` falls after slot 140, the flush
+       issued at slot 136 reaches the accumulate stage at 141, so that stage
+       keeps ``acc_flush`` and ``acc_y_en`` set and y[15] adds the row-15 sum
+       in every cycle from 142 on.
+     - medium
+     - A pipeline's gate stays open while any of its stages holds a valid
+       item, not only while items issue.
+     - the ``workload`` run and the ITER 1, 2 and 32 cases against the model
+   * - F3
+     - The delay register of the delay line loads on ``frame_next``, which is
+       the ``snap_valid`` port before the frame timer locks, against the rule
+       that enables come from flip-flops.
+     - low
+     - An enable may come from an input port of the gate's domain within the
+       port's 3.3 ns budget, and is timed as a gating check.
+     - sign-off timing of ``cwe_d0``
+   * - F4
+     - The correlator's write data stands in three pin bands and west of the
+       column, so one gate at its centroid drives across a strip. Gating it
+       also moves its launch clock, and its hold into the banks is only
+       +0.035 ns at the fast corner in C0.
+     - low
+     - One gate per band, and the tree balances gated and ungated sinks to
+       one latency.
+     - D0's run record: the gates' placement and the hold of the bank inputs
+       at the fast corner
+   * - F5
+     - The plan's estimate took two accumulators loading per cycle (one
+       does), idle gated flip-flops at 1 uW (about 0.02 uW), and the read
+       registers as idle (the delay lines' load in half the cycles, the
+       banks' in about a quarter).
+     - low
+     - Estimate rewritten.
+     - sign-off power of ``cwe_d0`` and the run record's table by part
+   * - G1
+     - The section's estimate rows added to 50.2 mW, not the stated 48 to
+       50 mW, its -11.5 mW for the banks did not follow from its own basis
+       (13.2 mW), and C0's instance table gives those banks 20.47 mW at 4.3 to
+       7.2 uW a flip-flop, not 4.5 uW. Bank by bank gating saves about
+       15.5 mW, and the leaf buffers below the gates about 4 mW, not 3.
+     - low
+     - The estimate is rebuilt bank by bank from C0's instance table, about
+       45 to 47 mW with its margin.
+     - sign-off power of ``cwe_d0`` against the estimate, in D0's run record
+   * - G2
+     - The shares of the workload did not match its schedule. An integration
+       of INT_LEN 8 and ITER 8 takes 26 windows (1,872 cycles), in which the
+       correlator is busy 568 cycles (30.3%, not 35%) and the power
+       iteration 1,128 (60.3%, not 65%), and the weights load in 9 cycles
+       (0.48%, not under 0.1%).
+     - low
+     - Shares taken from that schedule.
+     - the measured shares in D0's run record
+   * - G3
+     - The histories' gate opens at each frame's write, but only the entry
+       at the write pointer loads, so the bit at another pointer must hold
+       and a write select stays in front of 126 of the 128 flip-flops. The
+       claim that the hold multiplexers leave the netlist did not hold for
+       this bank.
+     - low
+     - The section says that the histories keep a write select per bit behind
+       one gate each, and leaves them out of the hold-multiplexer count.
+     - the D0 RTL and its synthesized netlist
+   * - G4
+     - The sizing-recovery stage took a setup margin of 0.34 ns by default
+       and D0's settings did not set one, so the recovery could take paths
+       below C0's worst class of +0.381 ns, against the section's margin of
+       0.40 ns.
+     - low
+     - D0's settings set ``recover_setup_margin`` to 0.40 ns, and the stage
+       stops when the setting is missing.
+     - D0's settings and the recovery stage's log in D0's run record
+
+Checked and found to hold in the second review: the flip-flop counts of every
+gated bank at ``MAC_COUNT`` 2 (3,765 behind about 100 gates), that every
+enable is the bank's present load condition and comes from flip-flops or a
+synchronizer output except ``frame_next`` before lock, the reset rule for
+every gated register with a reset value, the SRAM read-register gating
+against every consumer of the read data in the delay lines, the correlator
+and the power iteration (the macro changes its output only on a read), and
+that every item of a pass falls inside ``pass_active``. Not checked: D0's
+own timing (gating checks, skew and hold after repair), scan coverage of the
+gate logic, the crossing checks on the gated result, configuration and
+transfer registers, the mutant draw, and the gates per pin band in the
+placement.

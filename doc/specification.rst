@@ -2493,6 +2493,400 @@ over both modes.
      - none set
      - 64.73 mW
 
+Revision D0
+===========
+
+Revision D0 is the low-power derivative of C0. It is a full-layer revision
+that carries C0's function exactly, the A1 function with ``snap_clip``
+sampled with ``snap_valid`` (E0), cycle for cycle at every port, at C0's
+clocks, and it drops into C0's place in the chip. The die is C0's outline of
+1,860.00 x 929.88 um, every pin stands at C0's position on the same layer,
+and the TopMetal1 straps are C0's, so C0's feed points and its pin table in
+the Culion-CWE integration notes hold. D0 is to C0 what B0 is to A0, with
+power instead of speed as the aim. Its goal is the power of the workload run
+of the testbench, at most 51.7 mW at the typical corner on the routed
+netlist with extracted parasitics, which is 80% of C0's 64.70 mW (run r25).
+D0 is not metal-compatible with C0 or C1, and the late clip bit of C1 is not
+carried into D0.
+
+.. list-table:: Revision D0 against C0
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - C0
+     - D0
+   * - function, ports, clocks, modes, budgets
+     - the A1 function, ``snap_clip`` at E0
+     - as C0
+   * - clock gates
+     - 64 (capture 32, input register 16, combiner shadow 16)
+     - C0's and the gates of `Gated banks`_
+   * - outline, pins, TopMetal1 straps
+     - 1,860.00 x 929.88 um
+     - as C0
+   * - layers
+     - every layer
+     - every layer new
+   * - power on the workload
+     - 64.70 mW (run r25)
+     - at most 51.7 mW
+   * - sign-off level
+     - ``cwe_c0``
+     - ``cwe_d0``, C0's limits and the power goal
+
+Sources
+-------
+
+D0's sources are C0's, that is ``rtl/`` with ``eco/cwe_a1.patch``, with the
+D0 patch ``d0/cwe_d0.patch`` applied by make to a copy in the build folder.
+The released RTL, scripts and layouts of A0, A1, B0, C0 and C1 are not
+changed. The testbench, the reference model and the pending list are locked,
+so the power workload is C0's ``workload`` run.
+
+Where the power goes
+--------------------
+
+C0's sign-off power check of run r25 gives 64.70 mW on the workload. Its
+instance table, grouped by cell class and by register bank with
+``scripts/power_table.py``, is the reason for D0.
+
+.. list-table:: Power of C0 on the workload by part (run r25)
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - part
+     - mW
+     - note
+   * - flip-flops (5,824, spares included)
+     - 28.15
+     - 3,883 of them barely switch their output, yet take 17.29 mW from
+       the clock, about 4.5 uW each
+   * - clock-tree buffers (1,152)
+     - 11.40
+     - every buffer toggles in every cycle
+   * - SRAMs
+     - 13.29
+     - delay lines 8.57, covariance banks 4.72
+   * - other buffers and inverters
+     - 5.51
+     - repair and hold
+   * - other logic
+     - 5.94
+     -
+   * - clock gates (64)
+     - 0.17
+     -
+
+The flip-flops and the clock tree take 39.55 mW, and most of it goes to
+banks that load in few cycles. The SRAM accesses are the function (the four
+reads and one write of each delay line in every frame, and the reads of the
+banks) and stay as they are.
+
+Gated banks
+-----------
+
+Each bank below gets clock gates (``cwe_clock_gate``, the kit's
+sg13g2_slgcp_1) whose enable is the bank's load condition. The register's
+code holds no second copy of the condition, so the gate is its load enable
+and the hold multiplexer in front of each flip-flop leaves the netlist. A
+gate serves at least 8 flip-flops. A bank that stands in more than one pin
+band takes one gate in each band, so that no gated clock crosses a strip.
+
+.. list-table:: Gated banks of D0
+   :header-rows: 1
+   :widths: 24 9 27 12 16 12
+
+   * - bank
+     - flip-flops
+     - gate enable
+     - reset value
+     - gates
+     - loads in
+   * - power-iteration accumulators ``y_re[k]``, ``y_im[k]``
+     - 928
+     - ``acc_y_en`` and ``acc_target`` = k
+     - none
+     - 16, one per accumulator (58 flip-flops)
+     - 3.6% on average
+   * - power-iteration weights ``weights``
+     - 384
+     - ``accept_start`` or ``norm_valid``
+     - none
+     - 16, one per lane
+     - 0.48%
+   * - power-iteration pipeline (scaled entry, picked weights, products)
+     - 172
+     - any stage from ``req_*`` to ``norm_valid`` holds a valid item, or
+       ``running``
+     - none
+     - 3
+     - about 61%
+   * - power-iteration row sum ``row_sum_*``
+     - 58
+     - ``acc_row_en``
+     - none
+     - 1
+     - 58%
+   * - power-iteration magnitude ``magnitude_or``
+     - 28
+     - ``acc_y_en`` and ``acc_use_row_sum``
+     - none
+     - 1
+     - 6.8%
+   * - combiner active weights ``active_weights``
+     - 384
+     - ``swap`` or not ``rst_sync_n``
+     - 1024 + 0j
+     - 16, one per lane
+     - 0.05%
+   * - result transfer register ``result_*``
+     - 429
+     - ``post``
+     - none
+     - 17, one per lane and one for status and counts
+     - 0.05%
+   * - configuration copy ``cfg_*`` (sample domain)
+     - 120
+     - ``load`` or not ``rst_sync_n``
+     - as the registers
+     - 5
+     - under 0.1%
+   * - delays in use ``delay`` (delay line)
+     - 96
+     - ``frame_next`` or not ``rst_sync_n``
+     - 0
+     - 4, one per delay-line pin band
+     - 12.5%
+   * - valid and clip histories
+     - 128
+     - ``frame_tick[0]`` or not ``rst_sync_n``
+     - 0
+     - 2, each with a write select per bit behind it
+     - 12.5%
+   * - transfer buffer ``xfer_*`` (``hclk``)
+     - 120
+     - ``send``
+     - none
+     - 5
+     - under 0.1%
+   * - SRAM read registers ``rdata``
+     - 512
+     - a read of the macro in the cycle before
+     - none
+     - 8, one per SRAM in its pin band
+     - delay lines 50%, banks 27%
+   * - correlator pipeline (crossbar samples, products, diagonal tags)
+     - 150
+     - a pass is in progress or its last items drain
+     - none
+     - 2
+     - about 31%
+   * - correlator write data ``bank_din``
+     - 256
+     - a pass is in progress or its last items drain
+     - none
+     - 4, one per bank in its pin band
+     - about 31%
+
+The counts are for ``MAC_COUNT`` = 2 and come from the RTL, 3,765
+flip-flops behind about 100 gates. The share of cycles in which a bank loads
+is derived from the schedule of the workload run, whose integrations of 8
+passes and 8 products take 26 windows, 1,872 cycles. The correlator is busy
+in 568 of them (30.3%) and the power iteration in 1,128 (60.3%). The
+measured shares are given in `Results of D0`_. In the long integrations of
+real use the power iteration is idle almost always.
+
+The histories are written one entry at a time, at the write pointer, so their
+gates open once a frame and a write select per bit stays behind each gate.
+They keep that logic and are not counted among the hold multiplexers that the
+gates remove.
+
+Rules of the gates:
+
+- A register with a reset value takes its load condition OR the inverted
+  synchronized reset (``~rst_sync_n``) as the enable of its gate, so that its
+  clock runs while the reset is asserted. The reset is asynchronous, but a
+  simulation that starts in reset sees no reset edge, and a gated register
+  would keep its start value (F1).
+- The ``hclk`` domain has no reset synchronizer in the block, so its
+  registers with a reset value stay ungated (the register file and its
+  delays, about 120 flip-flops).
+- A pipeline's gate stays open in every cycle in which any of its stages
+  holds a valid item, not only while new items issue, so that the last items
+  drain (F2). The tag and valid registers of the pipelines carry resets and
+  stay ungated.
+- Every enable comes from flip-flops of the gate's own clock through shallow
+  logic, or from an input port of its domain within the port's budget (F3).
+  Before the frame timer locks, ``frame_next`` is the ``snap_valid`` port.
+- ``scan_en`` opens every gate through its test enable. Spare flip-flops,
+  synchronizers, the SRAM clocks and the registers of the frame timer stay
+  ungated.
+- The SRAM read register of a macro loads only in the cycle after a read of
+  that macro, taken from a flip-flop in the wrapper that registers the
+  macro's enables. The macro holds its output between reads, and every
+  consumer uses the read register in the cycle after it loads, which
+  includes the reads of the power iteration.
+
+Power estimate
+--------------
+
+A gated flip-flop that does not load takes about 0.02 uW (C0's shadow
+register), against 4.3 to 7.2 uW clocked in C0's instance table. The
+accumulators keep about 1.5 uW each, because their inputs follow a sum that
+all 16 share. Each bank saves its C0 power times the share of cycles in
+which it does not load.
+
+.. list-table:: Estimate of D0's power on the workload, from C0's instance table (run r25)
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - item
+     - C0 mW
+     - saved mW
+     - basis
+   * - accumulators
+     - 4.50
+     - 3.0
+     - 1.5 uW kept, 3.6% loads
+   * - power-iteration weights, pipeline, row sum, magnitude
+     - 3.70
+     - 2.6
+     - the shares of `Gated banks`_
+   * - combiner active weights
+     - 1.85
+     - 1.85
+     - one swap an integration
+   * - result transfer register
+     - 2.09
+     - 2.1
+     - one post an integration
+   * - configuration copy, delays in use, histories, transfer buffer
+     - 2.53
+     - 2.4
+     - 12.5% or fewer loads
+   * - SRAM read registers
+     - 3.38
+     - 2.0
+     - delay lines 50%, banks 27%
+   * - correlator pipeline and write data
+     - 2.42
+     - 1.7
+     - 30.3% busy
+   * - gated banks together (3,766 flip-flops)
+     - 20.47
+     - about 15.7
+     -
+   * - leaf clock buffers below the new gates
+     - 7.59 (all leaves)
+     - about 4
+     - 65% of the sinks, idle about 85%
+   * - hold multiplexers that the gates replace
+     -
+     - about 0.5
+     - about 2,400 fewer cells
+   * - new gates and their enables
+     -
+     - about -0.5
+     - about 100 gates at 2.7 uW and the enable logic
+   * - D0
+     - 64.70
+     - about 19.7
+     - about 45 mW
+
+A gated flip-flop keeps the internal power of its data pin where its input
+still toggles, which the estimate counts only for the accumulators, so D0 is
+expected at about 45 to 47 mW against the goal of 51.7 mW, a margin of about
+5 mW for what the estimate misses (F5). The sizing recovery of
+`Timing plan of D0`_ is not counted.
+
+Timing plan of D0
+-----------------
+
+C0 holds +0.381 ns of setup, on the capture and operand registers loaded from
+the delay line's late pick (``u_delay_line.pick_late``), and +0.025 ns of hold
+(run r25). D0 does not regate these registers.
+
+- Gate insertion. A gate delays its flip-flops' clock by its own delay, so
+  paths between gated and ungated registers see that skew. The tree is built
+  with the gates as nodes below C0's trunk and taps and balances gated and
+  ungated sinks to one latency, as C0's tree does for the capture gates. Each
+  gate is placed at the centroid of its flip-flops, and the flow reports the
+  tree's power by level before and after.
+- Gating checks. Each enable must reach its gate before the rising edge at
+  the gate, which stands upstream of its flip-flops and so sees the clock
+  earlier than they do. Sign-off times these checks at the slow corner. The
+  enables taken from ``snap_valid`` before lock are timed within its 3.3 ns
+  input budget (F3).
+- Launch moves. A gated launching register launches later, which eases hold
+  at its loads and costs setup. The correlator's write data held only
+  +0.035 ns at the fast corner into the banks in C0, and its gates stand one
+  in each pin band (F4).
+- SRAM clocks. The read registers behind a gate take their clock later than
+  the macro, which keeps the rule of `Clocking`_ that an SRAM clock is never
+  later than its read flip-flops.
+- Sizing recovery. After closure a scripted stage downsizes cells on paths
+  with positive setup slack. It stops where a path would fall below a setup
+  margin of 0.40 ns at the slow corner on the flow's extraction
+  (``recover_setup_margin``), which is above C0's worst class of +0.381 ns,
+  so the recovery spends none of that margin, and it keeps hold, slew,
+  capacitance and fan-out within their limits. Spares, clock-tree cells,
+  clock gates and SRAM read registers are not resized.
+
+Floorplan and spares of D0
+--------------------------
+
+The floorplan is C0's, read by query (SRAM places, pins, straps and bands).
+The hold logic that the gates replace leaves the netlist, so the placed
+utilization falls below C0's, and D0 derives its own band from its trial
+synthesis and holds it in the floorplan check. Spares stay at least 2% of
+the routed cell area, checked on the routed layout.
+
+Verification of D0
+------------------
+
+Function is held by every run of the locked testbench on D0's RTL and on its
+synthesized and routed netlists, from the gate-level starts that sign-off
+uses, and by coverage and mutants of the D0 RTL in sign-off. Each netlist is
+proven equal to the D0 RTL. Each changed unit is compared with C0's by a
+formal tool where one can decide it, and the result is recorded as it came.
+D0's own checks are C0's: floorplan and scan, spare share, the four-state
+check, the shift through every chain, the SRAM clocks, the feed points, and
+the drop-in check against C0 (pins, straps, outline and die area).
+
+.. list-table:: Review rows of D0 and what covers them
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - row
+     - fix in this section
+     - covering test or run
+   * - F1
+     - gated registers with a reset value open on ``~rst_sync_n``; ``hclk``
+       registers with a reset value stay ungated
+     - every locked bench run on D0's RTL, synthesized and routed netlists,
+       from sign-off's gate-level starts; the ``resets`` run
+   * - F2
+     - pipeline gates stay open while any stage holds a valid item
+     - the ``workload`` run and the ITER 1, 2 and 32 runs against the model
+   * - F3
+     - enables from flip-flops or from an input port within its budget
+     - sign-off timing of ``cwe_d0``, the gating checks of the enables
+   * - F4
+     - one gate per pin band; gated and ungated sinks balanced to one latency
+     - D0's run record, the gates' placement and the hold of the bank inputs
+       at the fast corner
+   * - F5
+     - estimate bank by bank from C0's instance table, about 45 to 47 mW
+       against the goal of 51.7 mW
+     - sign-off power of ``cwe_d0`` and the run record's table by part
+       against C0's
+
+Results of D0
+-------------
+
+To be given by the run that signs D0 off.
+
 Integration notes
 =================
 
