@@ -103,8 +103,18 @@ $(PNR_DIR)/11_route.odb: $(PNR_DIR)/11_route.inputs
 $(eval $(call stamp,$(PNR_DIR)/12_eco.inputs,flow/eco.tcl flow/timing.tcl flow/spare_map.tcl $(STAGE_SETTINGS) $(ROUTER_OPTIONS) $(PNR_DIR)/11_route.odb $(SDC_FILES),$(TOOL_VERSIONS)))
 $(PNR_DIR)/12_eco.odb: $(PNR_DIR)/12_eco.inputs
 	$(call pnr_stage,flow/eco.tcl,$@)
+ifeq ($(POWER_RECOVERY),)
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_slack.csv: $(PNR_DIR)/12_eco.odb
 	@test -f $@
+else
+# A revision whose description sets POWER_RECOVERY downsizes cells with setup slack beyond its margin after
+# the repair of the routed layout, and its final layout is that of this stage.
+$(eval $(call stamp,$(PNR_DIR)/13_recover.inputs,flow/recover_power.tcl flow/timing.tcl flow/spare_map.tcl $(STAGE_SETTINGS) $(ROUTER_OPTIONS) $(PNR_DIR)/12_eco.odb $(SDC_FILES),$(TOOL_VERSIONS)))
+$(PNR_DIR)/13_recover.odb: $(PNR_DIR)/13_recover.inputs
+	$(call pnr_stage,flow/recover_power.tcl,$@)
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_slack.csv: $(PNR_DIR)/13_recover.odb
+	@test -f $@
+endif
 endif
 
 # GDS of the routed block with the kit's cell and SRAM layouts
@@ -230,3 +240,35 @@ CLASS_SPEF ?= $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
 path-classes: $(CLASS_DB)
 	CLASS_DB=$(CLASS_DB) CLASS_SPEF=$(CLASS_SPEF) $(PNR_ENV) $(PNR) scripts/path_classes.tcl \
 	  > $(basename $(CLASS_DB))_classes.log 2>&1; status=$$?; grep "^path_classes" $(basename $(CLASS_DB))_classes.log; [ $$status -eq 0 ]
+
+# power of sign-off's instance table by cell class and register bank, with the clock cells taken from the
+# clock nets of the routed DEF, and the same on a copy with one line that does not read, which must fail
+.PHONY: power-table power-table-bad clock-tree-power clock-tree-power-bad
+POWER_TABLE_TSV ?= $(SIGNOFF_OUT)/power/instances.tsv
+POWER_TABLE_DEF ?= $(PNR_DIR)/final.def
+POWER_TABLE = python3 scripts/power_table.py --def $(POWER_TABLE_DEF)
+power-table:
+	$(POWER_TABLE) $(POWER_TABLE_TSV) $(POWER_TABLE_ARGS)
+power-table-bad:
+	@test -f $(POWER_TABLE_TSV) || { echo "power-table-bad: $(POWER_TABLE_TSV) does not exist"; exit 1; }
+	@copy=$$(mktemp --suffix=.tsv) || exit 1; \
+	sed '2a this line is not a row of the table' $(POWER_TABLE_TSV) > $$copy || { rm -f $$copy; exit 1; }; \
+	$(POWER_TABLE) $$copy > $$copy.log; status=$$?; message=$$(cat $$copy.log); rm -f $$copy $$copy.log; \
+	if [ $$status -eq 1 ] && echo "$$message" | grep -q ":3: "; then echo "power-table-bad: PASS, line 3 does not read"; \
+	else echo "power-table-bad: FAIL, exit $$status, not 1 at line 3: $$message"; exit 1; fi
+
+# power of the clock trees by level, from the same table, and the same on a copy of the table without the
+# root buffer of the clk trunk, which must fail
+TREE_POWER_DIR ?= $(PNR_DIR)
+TREE_POWER_ENV = TREE_DB=$(TREE_POWER_DIR)/final.odb TREE_CLOCKS="clk hclk"
+clock-tree-power:
+	TREE_TABLE=$(POWER_TABLE_TSV) $(TREE_POWER_ENV) $(PNR) scripts/clock_tree_power.tcl \
+	  > $(TREE_POWER_DIR)/clock_tree_power.log 2>&1; status=$$?; grep "^clock_tree_power" $(TREE_POWER_DIR)/clock_tree_power.log; [ $$status -eq 0 ]
+clock-tree-power-bad:
+	@test -f $(POWER_TABLE_TSV) || { echo "clock-tree-power-bad: $(POWER_TABLE_TSV) does not exist"; exit 1; }
+	@copy=$$(mktemp --suffix=.tsv) || exit 1; \
+	awk -F'\t' '$$1 != "clk_trunk_root"' $(POWER_TABLE_TSV) > $$copy || { rm -f $$copy; exit 1; }; \
+	TREE_TABLE=$$copy $(TREE_POWER_ENV) $(PNR) scripts/clock_tree_power.tcl > $$copy.log 2>&1; status=$$?; \
+	message=$$(grep "^clock_tree_power: FAIL" $$copy.log); rm -f $$copy $$copy.log; \
+	if [ $$status -eq 1 ] && echo "$$message" | grep -q "clk_trunk_root"; then echo "clock-tree-power-bad: PASS, $$message"; \
+	else echo "clock-tree-power-bad: FAIL, exit $$status without a missing clk_trunk_root"; exit 1; fi
