@@ -272,3 +272,18 @@ clock-tree-power-bad:
 	message=$$(grep "^clock_tree_power: FAIL" $$copy.log); rm -f $$copy $$copy.log; \
 	if [ $$status -eq 1 ] && echo "$$message" | grep -q "clk_trunk_root"; then echo "clock-tree-power-bad: PASS, $$message"; \
 	else echo "clock-tree-power-bad: FAIL, exit $$status without a missing clk_trunk_root"; exit 1; fi
+
+# share of clock edges that each clock gate passes in the power run of sign-off, by bank of gates, and the
+# same on a copy of the activity with one line that does not read, which must fail
+.PHONY: gate-shares gate-shares-bad
+GATE_SHARES_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+GATE_SHARES = python3 scripts/gate_shares.py --netlist $(PNR_DIR)/final.v
+gate-shares:
+	$(GATE_SHARES) --activity $(GATE_SHARES_ACTIVITY) $(GATE_SHARES_ARGS)
+gate-shares-bad:
+	@test -f $(GATE_SHARES_ACTIVITY) || { echo "gate-shares-bad: $(GATE_SHARES_ACTIVITY) does not exist"; exit 1; }
+	@copy=$$(mktemp --suffix=.tcl) || exit 1; \
+	sed '2a set "::so::activity(clk)" {fast 0.5}' $(GATE_SHARES_ACTIVITY) > $$copy || { rm -f $$copy; exit 1; }; \
+	$(GATE_SHARES) --activity $$copy > $$copy.log; status=$$?; message=$$(cat $$copy.log); rm -f $$copy $$copy.log; \
+	if [ $$status -eq 1 ] && echo "$$message" | grep -q ":3: unread"; then echo "gate-shares-bad: PASS, line 3 does not read"; \
+	else echo "gate-shares-bad: FAIL, exit $$status, not 1 at line 3: $$message"; exit 1; fi
