@@ -15,16 +15,24 @@ include $(REVISION)/revision.mk
 endif
 
 # design description; revision A1 names its own (eco/cwe_a1.json)
+# One interpreter reads it and prints the assignments, joined by %%, for make to evaluate. Every CI step
+# starts several makes, and a read of its own for each value took 0.2 s.
 DESIGN_FILE ?= design.json
-DESIGN_JSON := import json; d = json.load(open("$(DESIGN_FILE)"))
-TOP := $(shell python3 -c '$(DESIGN_JSON); print(d["top"])')
-RTL_FILES := $(shell python3 -c '$(DESIGN_JSON); print(" ".join(d["files"]))')
+define newline
+
+
+endef
+DESIGN_VALUES := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_FILE)")); bench = d["bench"]; \
+	print("%%".join([ \
+	"TOP := " + d["top"], \
+	"RTL_FILES := " + " ".join(d["files"]), \
+	"BENCH_TOP := " + bench["top"], \
+	"BENCH_FILES := " + " ".join(bench["files"]), \
+	"BENCH_RUNS := " + " ".join(run.replace(" ", ",") for run in bench["plusargs"]), \
+	"BENCH_DEFINES := " + " ".join("-D" + name for name in bench.get("defines", [])), \
+	"CLK_PERIOD := " + str(d["clocks"][0]["period_ns"])]))')
+$(eval $(subst %%,$(newline),$(DESIGN_VALUES)))
 RTL_INCLUDES := $(wildcard rtl/*.svh)
-BENCH_TOP := $(shell python3 -c '$(DESIGN_JSON); print(d["bench"]["top"])')
-BENCH_FILES := $(shell python3 -c '$(DESIGN_JSON); print(" ".join(d["bench"]["files"]))')
-BENCH_RUNS := $(shell python3 -c '$(DESIGN_JSON); print(" ".join(run.replace(" ", ",") for run in d["bench"]["plusargs"]))')
-BENCH_DEFINES := $(shell python3 -c '$(DESIGN_JSON); print(" ".join("-D" + name for name in d["bench"].get("defines", [])))')
-CLK_PERIOD := $(shell python3 -c '$(DESIGN_JSON); print(d["clocks"][0]["period_ns"])')
 SDC_FILES := $(wildcard constraints/*.sdc)
 FUNC_SDC := constraints/cwe_func.sdc
 SHIFT_SDC := constraints/cwe_shift.sdc
@@ -84,6 +92,7 @@ include eco/a1.mk
 include b0/b0.mk
 include c0/c0.mk
 include c1/c1.mk
+include d0/d0.mk
 include tests/bench_cases.mk
 
 # the flow through placement, held to the constraints, macro rules and supply connections
@@ -185,12 +194,18 @@ ci-signoff:
 
 CI_STEPS := ci-signoff ci-flow equiv early check-floorplan floorplan-bad-band bench-cases-placed bench-cases-bad-netlist \
 	dropin-bad-cases a1-ci-signoff b0-ci-signoff b0-ci-flow b0-equiv b0-early b0-check-floorplan b0-bench-cases-placed \
-	c0-ci-flow c0-equiv c0-early c0-check-floorplan c0-floorplan-bad-outline c0-spare-reach-bad c1-ci-signoff
+	c0-ci-flow c0-equiv c0-early c0-check-floorplan c0-floorplan-bad-outline c0-spare-reach-bad c1-ci-signoff \
+	d0-ci-signoff d0-ci-flow d0-equiv d0-early d0-check-floorplan
+# The B0 steps after b0-ci-flow take b0-place as made (-o, which sub-makes do not inherit). Their targets
+# would first run b0-synth and b0-place, two makes that check synthesis and placement, which the B0 make
+# of each target checks again through its own prerequisites.
+CI_PLACED_B0 := b0-equiv b0-early b0-check-floorplan b0-bench-cases-placed
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	  case " $(CI_PLACED_B0) " in *" $$step "*) options="-o b0-place";; *) options="";; esac; \
+	  if $(MAKE) --no-print-directory $$options $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	  echo "ci: $$step took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
@@ -200,42 +215,46 @@ ci:
 views: $(VIEW_FILES)
 	@test -n "$(VIEW_FILES)" || { echo "views: the layout flow names no hand-off views (VIEW_FILES)"; exit 1; }
 
-# The whole sign-off of the five revisions: A0, A1 by its change script on A0's routed database, B0, C0,
-# and C1 by its change script on C0's routed database, each by the sign-off command and then the project's
-# own checks. The rules and the patched sources that every layout reads are made first. The layouts and
-# views are then built in two makes side by side, A0, A1 and B0 in one and C0 and C1 in the other, whose
-# stages write to folders of their own. The runs of the sign-off command go after them, four at once at
-# most because four took 45 GB of the machine's 47 GB, and the fifth starts when one ends. They are called
-# directly, not as make targets, because makes at once would rewrite the stamps of the stages that A0, A1
-# and B0 share. Every step runs, the machine's peak memory is logged, and the target fails if any step
-# failed. Because the recipe calls $(MAKE), make -n runs it for real: never use it to preview this target.
+# The whole sign-off of the six revisions: A0, A1 by its change script on A0's routed database, B0, C0,
+# C1 by its change script on C0's routed database, and D0, each by the sign-off command and then the
+# project's own checks. The rules and the patched sources that every layout reads are made first. The
+# layouts and views are then built in two makes side by side, A0, A1 and B0 in one and C0, C1 and D0 in the
+# other, whose stages write to folders of their own. The runs of the sign-off command go after them,
+# SIGNOFF_JOBS at once, and each further run starts when one ends. They are called directly, not as make
+# targets, because makes at once would rewrite the stamps of the stages that A0, A1 and B0 share. Every
+# step runs, the machine's peak memory is logged, and the target fails if any step failed. Because the
+# recipe calls $(MAKE), make -n runs it for real: never use it to preview this target.
 SIGNOFF_OUT ?= build/signoff/cwe
 SIGNOFF_FLAGS ?=
+# Four runs at once peaked at 45,257 MB of the machine's 48,327 MB in r25. Where the peak that the last
+# run logged (build/signoff/memory_mb.log) came within 2 GB of the machine's memory, give SIGNOFF_JOBS=3.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_A0 = signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 SIGNOFF_A1 = signoff run $(A1_SIGNOFF_CONFIG) --out $(A1_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 SIGNOFF_B0 = signoff run $(B0_SIGNOFF_CONFIG) --out $(B0_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 SIGNOFF_C0 = $(C0_MAKE) signoff-run
 SIGNOFF_C1 = $(C1_MAKE) signoff-run
-SIGNOFF_RUNS := cwe cwe_a1 cwe_b0 cwe_c0 cwe_c1
-SIGNOFF_CHECKS := own-checks-a0 own-checks-a1 own-checks-b0 own-checks-c0 own-checks-c1
+SIGNOFF_D0 = $(D0_MAKE) signoff-run
+SIGNOFF_RUNS := cwe cwe_a1 cwe_b0 cwe_c0 cwe_c1 cwe_d0
+SIGNOFF_CHECKS := own-checks-a0 own-checks-a1 own-checks-b0 own-checks-c0 own-checks-c1 own-checks-d0
 .PHONY: $(SIGNOFF_CHECKS) signoff-run
 signoff:
 	@echo "signoff: the extraction rules and the patched sources"; \
-	$(MAKE) --no-print-directory rules b0-rtl c1-sources || { echo "signoff: the build failed"; exit 1; }; \
+	$(MAKE) --no-print-directory rules b0-rtl c1-sources d0-rtl || { echo "signoff: the build failed"; exit 1; }; \
 	mkdir -p build/signoff; passed=0; failed=0; \
 	( while sleep 10; do free -m | awk '/^Mem:/ {print $$3}'; done ) > build/signoff/memory_mb.log & sampler=$$!; \
-	echo "signoff: every layout and its views, A0, A1 and B0 beside C0 and C1, logs in build/signoff"; \
+	echo "signoff: every layout and its views, A0, A1 and B0 beside C0, C1 and D0, logs in build/signoff"; \
 	$(MAKE) --no-print-directory layout a1-layout a1-synth a1-eco-netlist b0-layout $(VIEWS_DIR)/a0/checks.passed a1-views b0-views \
 	  > build/signoff/build_a0_a1_b0.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory c0-layout c0-views c1-layout c1-eco-netlist c1-views > build/signoff/build_c0_c1.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory c0-layout c0-views c1-layout c1-eco-netlist c1-views d0-layout d0-views \
+	  > build/signoff/build_c0_c1_d0.log 2>&1 & second=$$!; \
 	built=1; \
-	for build in "build_a0_a1_b0 $$first" "build_c0_c1 $$second"; do \
+	for build in "build_a0_a1_b0 $$first" "build_c0_c1_d0 $$second"; do \
 	  set -- $$build; \
 	  wait $$2 || { built=0; echo "signoff: the build of $$1 failed"; tail -n 30 build/signoff/$$1.log; }; \
 	done; \
 	[ $$built -eq 1 ] || { kill $$sampler; exit 1; }; \
-	echo "signoff: cwe, cwe_a1, cwe_b0, cwe_c0 and cwe_c1, $(SIGNOFF_JOBS) at once, logs in build/signoff"; \
+	echo "signoff: cwe, cwe_a1, cwe_b0, cwe_c0, cwe_c1 and cwe_d0, $(SIGNOFF_JOBS) at once, logs in build/signoff"; \
 	declare -A runs; \
 	for name in $(SIGNOFF_RUNS); do \
 	  while [ $$(jobs -pr | grep -vx $$sampler | wc -l) -ge $(SIGNOFF_JOBS) ]; do wait -n; done; \
@@ -246,6 +265,7 @@ signoff:
 	    cwe_b0) $(SIGNOFF_B0) > build/signoff/$$name.log 2>&1 & ;; \
 	    cwe_c0) $(SIGNOFF_C0) > build/signoff/$$name.log 2>&1 & ;; \
 	    cwe_c1) $(SIGNOFF_C1) > build/signoff/$$name.log 2>&1 & ;; \
+	    cwe_d0) $(SIGNOFF_D0) > build/signoff/$$name.log 2>&1 & ;; \
 	  esac; \
 	  runs[$$name]=$$!; \
 	done; \
@@ -315,6 +335,7 @@ own-checks-c1: c1-sources
 	$(C1_MAKE) spare-hops-bad
 	$(C1_MAKE) bench-netlists
 	$(C1_MAKE) clip-timing-swap
+	$(C1_MAKE) eco-stop-fanout-bad eco-stop-moved-bad clip-timing-swap-bad
 	python3 scripts/check_dropin.py --reference-lef $(VIEWS_DIR)/c0/$(TOP).lef --lef $(VIEWS_DIR)/c1/$(TOP).lef \
 	  --reference-def build/c0/pnr/final.def --def $(C1_DIR)/pnr/final.def
 
@@ -325,7 +346,11 @@ signoff-c0: b0-rtl
 	$(C0_MAKE) layout $(VIEWS_DIR)/c0/checks.passed
 	$(SIGNOFF_C0)
 
+signoff-d0: d0-rtl
+	$(D0_MAKE) layout $(VIEWS_DIR)/d0/checks.passed
+	$(SIGNOFF_D0)
+
 clean:
 	rm -rf build/rtl build/bench build/synth build/ref build/equiv build/ci build/signoff-ci build/signoff-early $(PNR_DIR) build/a1 build/signoff-ci-a1 $(VIEWS_DIR) $(RULES_DIR) \
 	  build/b0 build/signoff-ci-b0 build/signoff-early-b0 build/bench-cases build/mutant-methods \
-	  build/c0 build/signoff-early-c0 build/c1 build/signoff-ci-c1
+	  build/c0 build/signoff-early-c0 build/c1 build/signoff-ci-c1 build/d0 build/signoff-ci-d0 build/signoff-early-d0

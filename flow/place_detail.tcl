@@ -11,6 +11,40 @@ set_timing_derate -early [expr {1.0 - $ocv_derate}]
 set_timing_derate -late [expr {1.0 + $ocv_derate}]
 set_estimate_rc
 
+# clock gates at the centroid of their flip-flops
+# A revision that sets clock_gate_centroids moves each gate there before legalizing, so that its gated clock
+# stays short and the tree below it starts among its sinks.
+if {[info exists clock_gate_centroids] && $clock_gate_centroids} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match *slgcp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        set x 0.0
+        set y 0.0
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set box [[$iterm getInst] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr sinks
+        }
+        if {$sinks == 0} {
+            error "place_detail: clock gate [$inst getName] drives no sink"
+        }
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        $inst setLocation [expr {round($x / $sinks - $width / 2.0)}] [expr {round($y / $sinks - $height / 2.0)}]
+        incr moved
+    }
+    puts "place_detail: $moved clock gates moved to the centroid of their flip-flops"
+}
+
 # legalize
 detailed_placement
 optimize_mirroring
