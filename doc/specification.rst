@@ -2617,11 +2617,11 @@ band takes one gate in each band, so that no gated clock crosses a strip.
      - 0.48%
    * - power-iteration pipeline (scaled entry, picked weights, products)
      - 172
-     - any stage from ``req_*`` to ``norm_valid`` holds a valid item, or
-       ``running``
+     - the valid bit of the item that the stage takes: ``data_read`` for the
+       scaled entry and the picked weights, ``scaled_read`` for the products
      - none
      - 3
-     - about 61%
+     - about 58%
    * - power-iteration row sum ``row_sum_*``
      - 58
      - ``acc_row_en``
@@ -2678,13 +2678,14 @@ band takes one gate in each band, so that no gated clock crosses a strip.
      - delay lines 50%, banks 27%
    * - correlator pipeline (crossbar samples, products, diagonal tags)
      - 150
-     - a pass is in progress or its last items drain
+     - ``pass_active``, which lasts until the last write data of the pass
+       has loaded
      - none
      - 2
      - about 31%
    * - correlator write data ``bank_din``
      - 256
-     - a pass is in progress or its last items drain
+     - ``pass_active``
      - none
      - 4, one per bank in its pin band
      - about 31%
@@ -2712,10 +2713,12 @@ Rules of the gates:
 - The ``hclk`` domain has no reset synchronizer in the block, so its
   registers with a reset value stay ungated (the register file and its
   delays, about 120 flip-flops).
-- A pipeline's gate stays open in every cycle in which any of its stages
-  holds a valid item, not only while new items issue, so that the last items
-  drain (F2). The tag and valid registers of the pipelines carry resets and
-  stay ungated.
+- A pipeline's gate stays open in every cycle in which one of its stages
+  takes a valid item, not only while new items issue, so that the last items
+  drain (F2). In the power iteration each stage's gate follows the valid bit
+  of the item that it takes, and a flush item, which uses none of these
+  stages, does not open them. The tag and valid registers of the pipelines
+  carry resets and stay ungated.
 - Every enable comes from flip-flops of the gate's own clock through shallow
   logic, or from an input port of its domain within the port's budget (F3).
   Before the frame timer locks, ``frame_next`` is the ``snap_valid`` port.
@@ -2867,7 +2870,8 @@ the drop-in check against C0 (pins, straps, outline and die area).
      - every locked bench run on D0's RTL, synthesized and routed netlists,
        from sign-off's gate-level starts; the ``resets`` run
    * - F2
-     - pipeline gates stay open while any stage holds a valid item
+     - a pipeline stage's gate opens for every valid item that the stage
+       takes, the last items of a product or a pass included
      - the ``workload`` run and the ITER 1, 2 and 32 runs against the model
    * - F3
      - enables from flip-flops or from an input port within its budget
