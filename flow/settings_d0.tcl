@@ -2,10 +2,11 @@
 # grid and clock trunk it keeps
 
 # floorplan
-# Placeholder band until D0's trial synthesis sets its own: it holds C0's netlist (65.35% placed in C0)
-# and a gated netlist down to 60%, since the gates replace the hold logic of about 3,100 flip-flops.
-set utilization_min 0.600
-set utilization_max 0.670
+# The band is one point either side of the trial placement of the gated netlist (62.64%), as C0 takes one
+# point either side of its own. The gates replace the hold logic of about 2,500 flip-flops, so D0 places
+# 2.7 points below C0 in the same core.
+set utilization_min 0.616
+set utilization_max 0.636
 
 # spares
 # The share is held on the routed cell area, and D0 takes the fraction of A0 and B0 for the dense groups
