@@ -287,3 +287,17 @@ gate-shares-bad:
 	$(GATE_SHARES) --activity $$copy > $$copy.log; status=$$?; message=$$(cat $$copy.log); rm -f $$copy $$copy.log; \
 	if [ $$status -eq 1 ] && echo "$$message" | grep -q ":3: unread"; then echo "gate-shares-bad: PASS, line 3 does not read"; \
 	else echo "gate-shares-bad: FAIL, exit $$status, not 1 at line 3: $$message"; exit 1; fi
+
+# each clock gate against its flip-flops, and the worst paths into the gate enables, the covariance bank
+# inputs and the write data, at the slow corner for setup and the fast corner for hold, on the parasitics
+# of a sign-off run, each corner in a session of its own
+.PHONY: gate-report
+GATE_REPORT_DB ?= $(PNR_DIR)/final.odb
+gate-report:
+	@test -f $(GATE_REPORT_DB) || { echo "gate-report: $(GATE_REPORT_DB) does not exist"; exit 1; }
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  log=$(PNR_DIR)/gate_report_$${corner%%_*}.log; \
+	  GATE_DB=$(GATE_REPORT_DB) GATE_SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef GATE_CORNER=$${corner%%_*} $(PNR_ENV) \
+	    $(PNR) scripts/gate_report.tcl > $$log 2>&1; status=$$?; \
+	  grep "^gate_report: \(slow\|fast\|[0-9]* gates\|cannot\|no \)" $$log; [ $$status -eq 0 ] || exit 1; \
+	done
