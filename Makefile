@@ -94,6 +94,7 @@ include c0/c0.mk
 include c1/c1.mk
 include d0/d0.mk
 include tests/bench_cases.mk
+include tests/d0_bench_cases.mk
 
 # the flow through placement, held to the constraints, macro rules and supply connections
 CI_DIR ?= build/ci
@@ -195,7 +196,7 @@ ci-signoff:
 CI_STEPS := ci-signoff ci-flow equiv early check-floorplan floorplan-bad-band bench-cases-placed bench-cases-bad-netlist \
 	dropin-bad-cases a1-ci-signoff b0-ci-signoff b0-ci-flow b0-equiv b0-early b0-check-floorplan b0-bench-cases-placed \
 	c0-ci-flow c0-equiv c0-early c0-check-floorplan c0-floorplan-bad-outline c0-spare-reach-bad c1-ci-signoff \
-	d0-ci-signoff d0-ci-flow d0-equiv d0-early d0-check-floorplan
+	d0-ci-signoff d0-ci-flow d0-equiv d0-early d0-check-floorplan d0-bench-cases-mutant
 # The B0 steps after b0-ci-flow take b0-place as made (-o, which sub-makes do not inherit). Their targets
 # would first run b0-synth and b0-place, two makes that check synthesis and placement, which the B0 make
 # of each target checks again through its own prerequisites.

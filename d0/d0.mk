@@ -69,4 +69,5 @@ own-checks-d0: d0-rtl
 	$(D0_MAKE) spare-share-bad-two-fifths
 	$(D0_MAKE) floorplan-bad-outline
 	$(D0_MAKE) equiv-routed
+	$(D0_MAKE) d0-bench-cases D0_BENCH_CASES_NETLISTS="$(D0_DIR)/synth/cwe_synth.v $(D0_DIR)/pnr/final.v"
 	$(MAKE) --no-print-directory d0-dropin
