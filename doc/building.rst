@@ -9,8 +9,8 @@ through the GDS, its last stage repairing on each corner's extraction, and
 Views
 =====
 
-``make views`` writes the hand-off views of the five revisions into
-``build/views/a0``, ``a1``, ``b0``, ``c0`` and ``c1``: GDS, LEF, netlist,
+``make views`` writes the hand-off views of the six revisions into
+``build/views/a0``, ``a1``, ``b0``, ``c0``, ``c1`` and ``d0``: GDS, LEF, netlist,
 spare-cell map, Liberty and SPEF for each corner, and an SDC for each mode and
 corner with every port budget resolved to numbers, with the list of used
 spares for A1 and C1. It then reads each SDC in the open timer with the views
@@ -64,6 +64,30 @@ change stage on C0's database in folders of their own under ``build/c1``,
 with fanout limits of 5 and 6 and with one cell moved by a site. Each run
 must stop with exit 1 and the message of its own stop, ahead of the router.
 
+Revision D0
+===========
+
+D0 is described in ``d0/revision.mk`` in the same way as C0. Its sources are
+C0's with ``d0/cwe_d0.patch``, which ``make d0-rtl`` applies to a copy under
+``build/d0/src``, and it reads C0's layout settings and then its own
+(``flow/settings_d0.tcl``). ``make d0-layout`` builds D0 through the GDS, with
+the clock gates placed at the centroid of their flip-flops before legalizing
+and the sizing-recovery stage (``flow/recover_power.tcl``) after the repair
+of the routed layout, and ``make d0-views`` writes its views. ``make
+d0-dropin`` compares D0's pins, outline and die area in its LEF and its
+TopMetal1 straps in its routed DEF with C0's, and fails on any difference.
+
+The power and clock reports read the files of a sign-off run. ``make
+d0-power-table`` groups the instance table of the power check by cell class
+and register bank (``scripts/power_table.py``), ``make d0-clock-tree-power``
+sums it by level of the clock trees, ``make d0-gate-shares`` gives the share
+of clock edges that each bank of gates passes on the power run's activity,
+and ``make d0-gate-report`` gives each gate's distance from its flip-flops and
+the worst paths into the gate enables and the covariance banks. The same
+targets run for C0 with the ``c0-`` prefix. ``make power-table-bad``, ``make
+clock-tree-power-bad`` and ``make gate-shares-bad`` run the scripts on a bad
+copy of their input, on which each must fail.
+
 Correlator width
 ================
 
@@ -76,9 +100,10 @@ Continuous integration
 
 ``make ci`` is the test command. For A0 it runs the sign-off command's lock,
 design, bench, coverage and mutation checks, for A1 the same on the A1 RTL,
-and for B0 and C1 the lock, design and bench checks (B0's sources are A1's,
-and the step stops if they ever differ; C1's are C0's with the C1 patch, its
-bench and model with the C1 bench patch). For A0 and B0 it runs the flow
+and for B0, C1 and D0 the lock, design and bench checks (B0's sources are
+A1's, and the step stops if they ever differ; C1's are C0's with the C1
+patch, its bench and model with the C1 bench patch; D0's are C0's with the
+D0 patch). For A0 and B0 it runs the flow
 through placement with its constraint, macro and supply gate, the equivalence
 check of the placed netlist against the RTL, the early sign-off of the placed
 design, the floorplan and scan check and the bench cases of the B0 review on
@@ -87,7 +112,11 @@ placement with the same gate, the equivalence check, the early sign-off and
 the floorplan check with C0's band, the floorplan check on copies of the
 placed design with a pin off the south edge, two pins out of order and a die
 that is not 2:1, and the spare-reach check with a reach of 1 um, each of which
-must fail; and the drop-in check and the bench cases on their failing inputs.
+must fail; for D0 the flow through placement with the same gate, the
+equivalence check, the early sign-off and the floorplan check with D0's band;
+and the drop-in check and the bench cases on their failing inputs. The B0
+steps after B0's placement take it as made, and each make reads its design
+description once.
 C0 reads B0's RTL, so its sign-off bench, coverage and mutation checks are
 B0's. The layouts of A1 and C1 are changes of routed databases, which CI does
 not build. Each step prints its time.
@@ -95,10 +124,11 @@ not build. Each step prints its time.
 Sign-off
 ========
 
-``make signoff`` rebuilds every result of the five revisions, A0, A1 and B0
-in one make beside C0 and C1 in another, runs the sign-off command for
-``cwe``, ``cwe_a1``, ``cwe_b0``, ``cwe_c0`` and ``cwe_c1``, four at once and
-the fifth when one ends, logs the machine's peak memory, and then runs the
+``make signoff`` rebuilds every result of the six revisions, A0, A1 and B0
+in one make beside C0, C1 and D0 in another, runs the sign-off command for
+``cwe``, ``cwe_a1``, ``cwe_b0``, ``cwe_c0``, ``cwe_c1`` and ``cwe_d0``,
+``SIGNOFF_JOBS`` (4) at once and each further one when one ends, logs the
+machine's peak memory, and then runs the
 project's own checks of each: the floorplan and scan check, the spare share of
 the routed layout (``make spare-share``, and once on a copy with a fifth of
 the groups taken out, which must fail), the four-state check that no control
@@ -116,8 +146,14 @@ netlist with the RTL (``make c0-equiv-routed``) and the spare reach of the
 fallbacks (``make c0-spare-reach``), and for C1 the equivalence of its ECO and
 routed netlists with the C1 RTL, the slack of the paths through its used
 spares, their reach from its routed timing and once on lost slack, every bench
-run on its ECO and routed netlists, the clip-timing swap and the comparison of
-its abstract with C0's. It fails if any of them fails. ``make a1-signoff``
+run on its ECO and routed netlists, the clip-timing swap, its bad cases and
+the change stops on bad inputs, and the comparison of its abstract with C0's,
+and for D0 C0's own checks on D0's layout (with the spare share on a copy
+without two fifths of the groups, since D0's share holds 2% without one
+fifth), the equivalence of the routed netlist with the D0 RTL and the drop-in
+check against C0. It fails if any of them fails. Where the peak memory that a
+run logs comes within 2 GB of the machine's, ``SIGNOFF_JOBS=3`` runs fewer
+at once. ``make a1-signoff``
 runs the A1 part alone.
 
 Checks outside sign-off
@@ -157,5 +193,5 @@ Repository
 The specification, the interface, the integration notes and the review table
 are in ``doc/``, the run records in ``runs/``, the A1 and C1 RTL patches and
 the C1 bench patch in ``eco/``, the B0 make fragment and design description in
-``b0/``, and the descriptions and make fragments of C0 and C1 in ``c0/`` and
-``c1/``.
+``b0/``, and the descriptions and make fragments of C0, C1 and D0, with the D0
+RTL patch, in ``c0/``, ``c1/`` and ``d0/``.

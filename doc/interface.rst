@@ -196,7 +196,7 @@ A snapshot is taken when ``snap_valid`` is high at a frame start. The first
 arrive every 8 cycles or be absent for whole frames. A ``snap_valid`` off the
 frame phase is a framing error. The snapshot is dropped, STATUS.FRAME_ERR is
 set, and the phase moves to it. ``snap_data`` is sampled in the same cycle as
-``snap_valid``. ``snap_clip`` is sampled with it in A0, A1, B0 and C0, and one
+``snap_valid``. ``snap_clip`` is sampled with it in A0, A1, B0, C0 and D0, and one
 cycle later in C1.
 
 .. list-table:: Clip timing of each revision
@@ -205,7 +205,7 @@ cycle later in C1.
    * - revision
      - ``snap_clip`` of a frame sampled at
      - value at the other edge
-   * - A0, A1, B0, C0
+   * - A0, A1, B0, C0, D0
      - the edge that samples ``snap_valid`` (E0)
      - ignored
    * - C1
@@ -220,7 +220,7 @@ edge. In C1 the clip bit of a frame without ``snap_valid`` is masked.
 
 In A0 ``snap_clip`` is only counted: CLIP_COUNT counts the valid aligned
 snapshots of the captured windows in which any of the 16 sources was
-clipped. In A1, B0 and C0 such a snapshot is also skipped: the window takes the
+clipped. In A1, B0, C0 and D0 such a snapshot is also skipped: the window takes the
 first K valid aligned snapshots with no clipped source, and a window with
 fewer than K of them contributes zero for the slots left over.
 
