@@ -93,6 +93,7 @@ include b0/b0.mk
 include c0/c0.mk
 include c1/c1.mk
 include d0/d0.mk
+include tests/formal/d0_units.mk
 include tests/bench_cases.mk
 include tests/d0_bench_cases.mk
 
