@@ -174,6 +174,15 @@ These targets run outside ``make signoff``:
   of the routed layout.
 - ``make layer-rc`` fits the estimated stages' layer values to a sign-off
   extraction.
+- ``make d0-unit-proofs`` compares each changed unit of D0 with C0's on
+  formal miters, and ``make d0-unit-proofs-bad`` sees it find a difference in
+  a copy of D0 with one enable changed.
+- ``make d0-bench-cases`` runs the D0 bench case ``carry16``
+  (``tests/cases/d0_bench.patch``) on D0's RTL and the netlists that
+  ``D0_BENCH_CASES_NETLISTS`` names; D0's own checks run it on the
+  synthesized and routed netlists. ``make d0-bench-cases-mutant``, which CI
+  runs, requires it to fail on a copy of D0's RTL with the sign-off survivor
+  that it was written for, and to pass on D0's and C0's RTL.
 
 Tools
 =====

@@ -15,7 +15,9 @@ and A1, as described in `Revision B0`_. Revision C0 is a full-layer
 revision in a die 25% smaller, with its own abstract (`Revision C0`_).
 Revision C1 is the metal-only respin of C0 for a down-converter that presents
 the clip bit one cycle after ``snap_valid``, and it keeps the abstract of C0
-(`Revision C1`_). The ports and registers are specified in the Culion-CWE
+(`Revision C1`_). Revision D0 is a full-layer revision of C0 with clock
+gates for power, which drops into C0's place with C0's abstract pins
+(`Revision D0`_). The ports and registers are specified in the Culion-CWE
 interface document, and the behaviour behind them in the Culion-CWE
 specification.
 
@@ -33,7 +35,8 @@ built A0, A1 and B0 again with the added spare groups, ran their sign-off and
 wrote their views (see `Sign-off results`_). Run r21 built C0, and run r22,
 the release run of release 1.2, rebuilt it byte for byte and signed it off.
 Run r24 built C1 on the routed database of C0, ran its sign-off and wrote its
-views. A few figures that do not depend on the layout come from earlier runs
+views. Run r27, the release run of release 1.4, rebuilt A0, A1, B0, C0 and C1
+byte for byte, built D0 and signed off all six. A few figures that do not depend on the layout come from earlier runs
 and name them.
 
 Views
@@ -1311,3 +1314,106 @@ delays of C0:
    * - slow_1p08V_125C
      - 1.593 ns
      - 1.593 ns
+
+Revision D0
+===========
+
+D0 is the low-power derivative of C0. It carries C0's function exactly, the
+A1 function with ``snap_clip`` sampled with ``snap_valid`` (E0), at C0's
+clocks, and drops into C0's place in the chip: the same outline of
+1,860.00 x 929.88 um, the same pins at the same positions and on the same
+layers, and the same TopMetal1 straps, so the feed points and the pin table
+of `Revision C0`_ hold unchanged. Its cells are synthesized, placed and
+routed afresh, so D0 is not metal-compatible with C0 or C1, and the late clip
+bit of C1 is not carried into it. A down-converter whose clip bit comes with
+``snap_valid`` can take C0 or D0, and one whose clip bit lags by a cycle
+needs C1. ``make d0-views`` writes D0's views into ``build/views/d0`` with the
+file names and contents of `Views`_, and holds the worst slack of every mode
+and corner of them within 20 ps of the flow's final figures, as for A0. D0
+has no list of used spares, because it uses none.
+
+What changes
+------------
+
+D0 gates the clocks of the register banks that load in few cycles: the power
+iteration's accumulators, weights and pipeline, the combiner's active
+weights, the result transfer register, the configuration copies and the
+transfer buffer, the delays in use, the valid and clip histories, the SRAM
+read registers and the correlator's pipeline and write data. It has
+164 clock gates (sg13g2_slgcp_1) against C0's 64. Every gate opens
+while ``scan_en`` is high, so the scan sequence of `Scan`_ is unchanged.
+Spare flip-flops, synchronizers and the SRAM clocks stay ungated.
+
+.. list-table:: D0 against C0 at the chip
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - item
+     - C0
+     - D0
+   * - clock gates
+     - 64 (capture, input register, combiner shadow)
+     - 164, the 100 added ones on the banks listed above
+   * - timing models and constraints
+     - ``build/views/c0``
+     - ``build/views/d0``, with D0's own clock arrivals in the comment of each
+       SDC (``clk`` 1.17 ns at the slow corner, run r27)
+   * - ``clk`` to ``out_valid`` in the timing models, fast, typical, slow
+     - 0.659, 0.990, 1.593 ns (run r21)
+     - 0.849, 1.354, 2.266 ns (run r27)
+   * - spare-cell map
+     - ``build/views/c0/cwe_spares.csv``, 123 groups, 2.38% of the routed
+       cell area
+     - ``build/views/d0/cwe_spares.csv``, 124 groups, 2.56% of the routed
+       cell area (run r27)
+   * - power on the workload, typical corner (estimate)
+     - 64.70 mW
+     - 44.22 mW (run r27)
+   * - static IR drop from the feed points (estimate)
+     - VDD 0.225%, VSS 0.154%
+     - VDD 0.14%, VSS 0.12% (run r27), against the block's 1.5%
+   * - sign-off level
+     - ``cwe_c0``
+     - ``cwe_d0``, C0's limits and a power goal of 51.7 mW
+
+What stays
+----------
+
+.. list-table:: D0 as C0 at the chip
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - in D0
+   * - pins
+     - The names, layers, positions and order of the C0 pin table.
+       ``make d0-dropin`` compares the pins and outline of D0's LEF and the
+       TopMetal1 straps of its routed layout with those of C0, and fails on
+       any difference.
+   * - outline
+     - 1,860.00 x 929.88 um (1,729,577 um\ :sup:`2`)
+   * - supply straps and feed points
+     - The TopMetal1 straps of C0 and the 216 VDD and 216 VSS feed points of
+       `Revision C0`_.
+   * - port budgets, drivers and loads
+     - as in `Port budgets`_, with A0's periods
+   * - clocks and resets
+     - As in `Clocks and resets`_. Each reset lasts at least 40 ns with both
+       clocks running. The gated registers with a reset value are reset
+       asynchronously as in C0, and their gates also open while the
+       synchronized ``rst_n`` is low.
+   * - scan
+     - Eight chains, no chain mixing the clocks, the test sequence of `Scan`_
+       and the shift at 25 MHz. The chain lengths follow from D0's own
+       placement.
+   * - registers
+     - The register map and behaviour of A1 and C0 (Culion-CWE interface
+       document).
+
+In D0's timing models ``out_valid`` leaves 0.67 ns later than in C0's at the
+slow corner. The cause was not traced. The outputs stay within the output
+budget of `Port budgets`_, which sign-off holds.
+
+Run r27, the release run of release 1.4, built D0 from a fresh clone and
+signed it off at its limits: setup +0.479 ns at the slow corner, hold
++0.040 ns, DRC and LVS clean. The record of D0 is run r26.

@@ -2889,7 +2889,149 @@ the drop-in check against C0 (pins, straps, outline and die area).
 Results of D0
 -------------
 
-To be given by the run that signs D0 off.
+The release run r27 signed D0 off at its locked limits, C0's with the power
+goal. Timing is the worst over both modes.
+
+.. list-table:: Revision D0 against its limits (run r27)
+   :header-rows: 1
+   :widths: 34 24 21 21
+
+   * - figure
+     - limit
+     - C0 (run r27)
+     - D0 (run r27)
+   * - power on the workload, typical corner
+     - at most 51.7 mW
+     - 64.70 mW
+     - 44.22 mW
+   * - setup slack, slow corner, 5% OCV, 0.22 / 0.30 ns uncertainty
+     - at least 0
+     - +0.381 ns
+     - +0.479 ns
+   * - hold slack, slow and fast corners, 50 ps uncertainty
+     - at least 0
+     - +0.025 ns
+     - +0.040 ns
+   * - static IR drop per rail (estimate)
+     - 3%
+     - VDD 0.22%, VSS 0.15%
+     - VDD 0.14%, VSS 0.12%
+   * - DRC and LVS
+     - clean, no waiver
+     - 0 markers, LVS clean
+     - 0 markers, LVS clean
+   * - die, pins, TopMetal1 straps
+     - C0's
+     - 1,860.00 x 929.88 um
+     - as C0 (``make d0-dropin``)
+   * - cells synthesized, flip-flops, clock gates
+     - ceiling 64,000
+     - 38,022, 5,701, 64
+     - 32,778, 5,709, 164
+   * - placed utilization before repair and the clock tree
+     - 61.6% to 63.6%
+     - 65.35%
+     - 62.64%
+   * - spare share of the routed cell area
+     - at least 2%
+     - 2.38%
+     - 2.56% (124 groups)
+   * - output interval, latency at delay 0
+     - 8 cycles, 17 cycles
+     - 8, 14
+     - 8, 14
+
+.. list-table:: Power on the workload by part (``make c0-power-table``, ``make d0-power-table``, run r27)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - part
+     - C0 mW
+     - D0 mW
+     - change
+   * - flip-flops
+     - 28.15
+     - 14.21
+     - -13.94
+   * - clock-tree buffers and inverters, trunk
+     - 11.86
+     - 6.10
+     - -5.76
+   * - clock gates
+     - 0.17
+     - 0.43
+     - +0.26
+   * - SRAMs
+     - 13.29
+     - 12.95
+     - -0.34
+   * - other buffers, inverters and hold cells
+     - 5.29
+     - 5.11
+     - -0.18
+   * - other logic
+     - 5.94
+     - 5.42
+     - -0.52
+   * - total
+     - 64.70
+     - 44.22
+     - -20.48
+
+The 3,765 flip-flops of the gated banks fell from 20.47 mW to 6.21 mW (the
+accumulators from 4.50 to 1.57 mW, the SRAM read registers from 3.38 to
+2.06 mW, the write data from 1.54 to 0.70 mW, and most other gated banks to
+under 0.1 mW), and the clock tree by 5.8 mW, more than the 4 mW estimated.
+D0's tree has 1,543 buffers and inverters against C0's 1,152, but 1,195 of
+them stand below a gate and toggle only in the cycles that it passes
+(``make d0-clock-tree-power``: 1.27 mW below the gates, 4.43 mW above them
+and in the trunk). The SRAMs fell by 0.34 mW with
+their gated read registers. D0 lands 1 to 3 mW below the estimate of about
+45 to 47 mW.
+
+.. list-table:: Share of clock edges that the gates pass on the workload (``make d0-gate-shares``, run r27)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - gates
+     - share
+   * - accumulators
+     - 0.41% to 6.63%, mean 3.52%
+   * - power-iteration weights
+     - 0.47%
+   * - power-iteration pipeline and row sum
+     - 56.32%
+   * - power-iteration magnitude
+     - 6.63%
+   * - combiner active weights
+     - 0.17%
+   * - result transfer register
+     - 0.05%
+   * - configuration copy
+     - 0.13%
+   * - delays in use, histories
+     - 12.53%
+   * - transfer buffer (``hclk``)
+     - 0.03%
+   * - delay-line read registers
+     - 49.61%
+   * - covariance read registers
+     - 26.43%
+   * - correlator pipeline and write data
+     - 30.20%
+
+The shares of the gates with a reset value include the cycles in reset.
+``make d0-unit-proofs`` compares each changed unit of D0 with C0's on miters
+from reset, with ``scan_en`` held at 0, the clock gates read as enables and
+the SRAMs cut at their pins, and proves all seven equal without a bound:
+``cwe_sram_64x64``, ``cwe_cdc``, ``cwe_ahb_regs``, ``cwe_delay_line`` and
+``cwe_combiner`` by PDR, ``cwe_correlator`` (smtbmc with Z3) and
+``cwe_power_iter`` (smtbmc with Yices) by 2-induction with stated lemmas. The
+multipliers are cut, with equal products assumed once both copies have
+loaded equal operands, and the read register of an SRAM is assumed to start
+holding the macro's output, where C0's stands after any cycle without a
+read. The flow's own setup slack of D0 (+0.393 ns) reads 86 ps below
+sign-off's, and its hold within 1 ps.
 
 Integration notes
 =================

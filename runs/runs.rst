@@ -207,6 +207,24 @@ router's checker or the kit's deck as noted in the record.
      - as r23, r22 and r24
      - 0 (kit deck), LVS clean, all five
      - as r23, r22 and r24
+   * - `r26 <r26_d0_power.rst>`_
+     - a936ae2, D0
+     - routed with sizing recovery, sign-off (first run on the earlier patch failed its RTL check), 44.22 mW
+     - +0.479 (worst of both clocks, sign-off)
+     - 0
+     - +0.040
+     - 0
+     - 0 (kit deck), LVS clean
+     - 721,879
+   * - `r27 <r27_release.rst>`_
+     - a936ae2, all six, release 1.4
+     - ``make signoff`` from a fresh clone, SIGNOFF PASS for all six levels, DEFs of A0 to C1 as r25
+     - as r25, D0 as r26
+     - 0
+     - as r25 and r26
+     - as r25 and r26
+     - 0 (kit deck), LVS clean, all six
+     - as r25 and r26
 
 Records without a layout: `r19 <r19_weight_hold.rst>`_ (the weight-hold property of mutant 9 proven by
 k-induction with invariants, and a bounded case that fails on a mutated control unit),
@@ -220,5 +238,6 @@ checks seen to fail).
 ``signoff.csv`` holds the main figures of the release runs, written by the sign-off command's ``--record``
 in ``make signoff SIGNOFF_FLAGS=--record``, which later runs are compared with: the rows of ``cwe``,
 ``cwe_a1`` and ``cwe_b0`` from r25 (the layouts of r23), the rows of ``cwe_c0`` from r22, which r25 wrote
-again unchanged, and the rows of ``cwe_c1`` from r25. Releases 1.1 and 1.2 held the rows of the earlier A0,
+again unchanged, the rows of ``cwe_c1`` from r25, which r27 wrote again unchanged with those of A0 to C0, and the rows of
+``cwe_d0`` from r27. Releases 1.1 and 1.2 held the rows of the earlier A0,
 A1 and B0 from r16.

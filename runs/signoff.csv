@@ -74,3 +74,18 @@ cwe_c1,setup_slack_ns,0.362946
 cwe_c1,synth_cells,38039
 cwe_c1,timed_endpoints,26405
 cwe_c1,wire_length_um,3.26474e+06
+cwe_d0,bench_out_interval_cycles,8
+cwe_d0,bench_out_latency_cycles,14
+cwe_d0,cell_area_um2,721879
+cwe_d0,core_area_um2,1.67335e+06
+cwe_d0,die_area_um2,1.72958e+06
+cwe_d0,excepted_endpoints,2914
+cwe_d0,exceptions,10
+cwe_d0,hold_slack_ns,0.039878
+cwe_d0,max_delays_ns,57.3529
+cwe_d0,period_ns,7.3529
+cwe_d0,power_mw,44.2174
+cwe_d0,setup_slack_ns,0.479346
+cwe_d0,synth_cells,32778
+cwe_d0,timed_endpoints,26631
+cwe_d0,wire_length_um,3.16294e+06
