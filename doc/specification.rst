@@ -2845,6 +2845,29 @@ utilization falls below C0's, and D0 derives its own band from its trial
 synthesis and holds it in the floorplan check. Spares stay at least 2% of
 the routed cell area, checked on the routed layout.
 
+.. list-table:: Trial synthesis and placement of D0 in C0's core of 242 rows (1,673,352 um\ :sup:`2`)
+   :header-rows: 1
+
+   * - item
+     - C0
+     - D0
+   * - cells as synthesized, with the SRAMs
+     - 990,430 um\ :sup:`2`
+     - 944,841 um\ :sup:`2`
+   * - flip-flops, clock gates
+     - 5,701, 64
+     - 5,709, 164
+   * - placed utilization before repair and the clock tree
+     - 65.35%
+     - 62.64%
+   * - band of the floorplan check
+     - 64.1% to 66.0%
+     - 61.6% to 63.6%
+
+D0's band is one point either side of its trial placement, as C0's is. D0
+takes 124 spare groups at a fraction of 2.5% of the placed cell area, the
+fraction of A0 and B0, where C0 keeps its 2.2%.
+
 Verification of D0
 ------------------
 
