@@ -2865,8 +2865,8 @@ the routed cell area, checked on the routed layout.
      - 61.6% to 63.6%
 
 D0's band is one point either side of its trial placement, as C0's is. D0
-takes 124 spare groups at a fraction of 2.5% of the placed cell area, the
-fraction of A0 and B0, where C0 keeps its 2.2%.
+takes 124 spare groups with the spare fraction of A0 and B0 (2.5%), where C0
+keeps its 2.2%.
 
 Verification of D0
 ------------------
