@@ -15,7 +15,7 @@ sign-off runs 105 (C1's started at 22:14 when C0's ended, D0's at 22:31 when A0'
 The picture is D0's routed layout of this run.
 
 The clone stood outside the folder that holds the locked limits, so the lock check was not applicable in
-it (``N/A lock there is no ../shared/lock``), and each level counts one check fewer than in r25. ``signoff
+it (the lock check printed N/A), and each level counts one check fewer than in r25. ``signoff
 lock`` in the working checkout on the same commit gave ``LOCK PASS`` (6 locked files unchanged).
 
 Verdicts
