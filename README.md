@@ -104,6 +104,9 @@ Open:
   inverted) is caught by the project's own bench case `carry16` (`make d0-bench-cases-mutant`, in CI),
   which runs outside the sign-off command's checks and gives no coverage figure. Survivors 27 and 108 are
   read from the RTL as changing no port, which no tool has proven; 10 and 91 are C0's survivors 9 and 91.
+- CI runs above its aim of 20 minutes on an idle machine (21 min 28 s and 22 min 58 s on the last two
+  commits). A0's and A1's sign-off steps, whose coverage and mutation checks run on two different RTLs,
+  take 8 of its minutes.
 - `make d0-unit-proofs` proves D0's seven changed units equal to C0's with `scan_en` held at 0, cut
   multipliers, an assumed start of the SRAM read registers and, for the correlator and the power
   iteration, stated lemmas; the power iteration's proof rests on Yices alone. It runs outside `make
@@ -144,10 +147,14 @@ Open:
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on a clean clone. CI passed its 28 steps in 18
-minutes 13 seconds from a fresh clone with an empty HOME on commit a936ae2, beside the layouts of the
-release run r27. The D0 steps took 139 s of it, and reading each design description once per make and
-taking B0's placement as made in the B0 steps after it saved about 70 to 80 s against release 1.3.
+The test command is `make ci`, which `.ci/run` calls on a clean clone. CI passed its 29 steps from a
+fresh clone with an empty HOME in 21 minutes 28 seconds on commit 02e0b18 and in 22 minutes 58 seconds on
+commit f5746d6, each with nothing beside it, and 28 of them (all but `d0-bench-cases-mutant`, 7 s) in 18
+minutes 13 seconds on commit a936ae2 beside the layouts of the release run r27. The same steps took 10% to
+20% longer in the later runs (the A0 sign-off step 206, 216 and 249 s), so the machine's speed moved
+between them. The D0 steps take about 3 minutes. Reading each design description once per make and
+taking B0's placement as made in the B0 steps after it saved about 70 to 80 s against release 1.3, which
+was not enough to keep CI under the aim of 20 minutes on an idle machine.
 
 The build, the revision targets, `make signoff` and the checks outside it are described in the build
 reference, `doc/building.rst`. The other documents are in `doc/` and the run records in `runs/`. Besides
