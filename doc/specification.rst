@@ -2845,7 +2845,7 @@ utilization falls below C0's, and D0 derives its own band from its trial
 synthesis and holds it in the floorplan check. Spares stay at least 2% of
 the routed cell area, checked on the routed layout.
 
-.. list-table:: Trial synthesis and placement of D0 in C0's core of 242 rows (1,673,352 um\ :sup:`2`)
+.. list-table:: Trial synthesis and placement of D0 in C0's core of 242 rows (1,673,352 um\ :sup:`2`, runs r25 and r27)
    :header-rows: 1
 
    * - item

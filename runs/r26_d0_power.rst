@@ -167,7 +167,7 @@ Not done or weak
 - The proofs of the correlator and the power iteration rest on lemmas and on cut multipliers, and the one
   of the power iteration on Yices alone, which the requirements allow since no sum there is wider than
   32 bits. Scan shift is out of their scope (``scan_en`` held at 0).
-- The flow reads D0's setup 86 ps below sign-off's, beyond the aim of 50 ps. The pending list is locked for
-  this release, so its flow-vs-signoff row does not name D0.
+- The flow reads D0's setup 86 ps below sign-off's, beyond the aim of 50 ps (pending row
+  ``d0-flow-vs-signoff``).
 - The sizing recovery saved little (on a copy of C0 it saved 0.19 mW); its share of D0's saving was not
   measured apart.

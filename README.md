@@ -28,7 +28,8 @@ the ECO netlists of A1 and C1 are byte-identical to release 1.3's (record r25), 
 The commits after a936ae2 add the records r26 and r27, the rows that r27 wrote in `runs/signoff.csv`, the
 D0 results in the documents, the D0 bench case `carry16` with its mutant target (now in CI and in D0's own
 checks), the formal comparison of D0's changed units with C0's (`make d0-unit-proofs`), the gate report
-script and the tools table. Both new checks were run by hand on r27's build and passed. None of these
+script, the tools table, D0's floorplan table in the specification, the CI figures and the pending rows of
+the misses found after r27. Both new checks were run by hand on r27's build and passed. None of these
 commits changes a layout, view or a result of r27. The chip team's hand-off is described in
 `doc/integration.rst`.
 
@@ -59,11 +60,13 @@ Release 1.4: `make signoff` on commit a936ae2, from a fresh clone, gave SIGNOFF 
 `cwe_a1` (A1), `cwe_b0` (B0), `cwe_c0` (C0), `cwe_c1` (C1) and `cwe_d0` (D0), each at its locked limits,
 and every own check of the six revisions passed (record r27). D0 meets its power goal with 44.22 mW
 against at most 51.7 mW. The clone stood outside the folder of the locked limits, so the lock check was not
-applicable there; `signoff lock` in the working checkout on the same commit passed. `tb/pending`, which
-is locked for this release, lists three project items under keys of the project's own: the three mutants
-that survive the testbench and are proven unreachable only by the project's unit miters, the flow's setup
-slack reading more than 50 ps from sign-off's, and C0's band mouths reading over the usable tracks of the
-track budget (1.23 on the global placement) while the global route has no overflow. No check of the
+applicable there; `signoff lock` in the working checkout on the same commit passed. `tb/pending` lists seven project items
+under keys of the project's own, each with its figure: the three mutants of A0 to C1 that survive the
+testbench and are proven unreachable only by the project's unit miters, the flow's setup slack reading more
+than 50 ps from sign-off's in A0 to C1 and in D0 (two rows), C0's band mouths reading over the usable tracks
+of the track budget (1.23 on the global placement) while the global route has no overflow, CI over its
+20-minute aim, D0's mutation survivors, and the clip-timing swap's judgement, which is not the one first
+asked for. No check of the
 sign-off command is pending.
 
 Closed: the specification, the RTL of every unit (frozen at commit b515711), the reference model and the
@@ -92,8 +95,7 @@ Open:
 - The flow's final setup slack reads below sign-off's by more than the aim of 50 ps in A0 and A1 (70 ps
   at the slow corner in `func` mode and 107 ps on the `scan_out` ports in `shift` mode, run r23), in C0
   (43 and 104 ps, run r21) and in C1 (41 and 105 ps, run r24). B0's reads within 6 ps (run r23).
-  D0's reads 86 ps below in `func` (record r26). The pending row does not name D0, because the pending
-  list is locked for this release.
+  D0's reads 86 ps below in `func` (record r26, pending row `d0-flow-vs-signoff`).
 - C0's band mouths read up to 1.23 of their usable tracks on the global placement while the global route
   has no overflow, and the mouth limit of 1.25 comes from the floorplan trials of run r20. The three trials
   that were not chosen were not routed in detail.
