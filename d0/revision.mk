@@ -21,3 +21,7 @@ POWER_TOML := signoff/cwe_c0_outline.toml
 SIGNOFF_PARASITICS := build/signoff/cwe_d0/parasitics
 # the sizing recovery after the repair of the routed layout, at the margin that flow/settings_d0.tcl gives
 POWER_RECOVERY := 1
+# D0's spares take about 2.5% of the routed cell area, at which a copy without a fifth of the groups still
+# holds 2%, so its bad copy lacks the groups numbered 0, 1, 5, 6, 10, 11 and so on, two fifths of them.
+SPARE_SHARE_TAKEN := 0156
+SPARE_SHARE_TAKEN_PART := two fifths

@@ -186,12 +186,16 @@ SPARE_SHARE = python3 scripts/spare_share.py --settings flow/settings.tcl $(addp
 spare-share:
 	@test -f $(SPARE_SHARE_DEF) || { echo "spare-share: $(SPARE_SHARE_DEF) does not exist (make route)"; exit 1; }
 	$(SPARE_SHARE) --def $(SPARE_SHARE_DEF)
+# A revision whose share holds 2% without a fifth of its groups takes out more, by the last digits of the
+# group numbers (SPARE_SHARE_TAKEN) and with the part that it names (SPARE_SHARE_TAKEN_PART).
+SPARE_SHARE_TAKEN ?= 05
+SPARE_SHARE_TAKEN_PART ?= a fifth
 spare-share-bad:
 	@test -f $(SPARE_SHARE_DEF) || { echo "spare-share-bad: $(SPARE_SHARE_DEF) does not exist (make route)"; exit 1; }
 	@copy=$$(mktemp --suffix=.def) || exit 1; \
-	sed -E 's/\bspare_([0-9]*[05])_/taken_\1_/g' $(SPARE_SHARE_DEF) > $$copy || { rm -f $$copy; exit 1; }; \
+	sed -E 's/\bspare_([0-9]*[$(SPARE_SHARE_TAKEN)])_/taken_\1_/g' $(SPARE_SHARE_DEF) > $$copy || { rm -f $$copy; exit 1; }; \
 	$(SPARE_SHARE) --def $$copy; status=$$?; rm -f $$copy; \
-	[ $$status -eq 1 ] && echo "spare-share-bad: PASS, a fifth of the groups fewer is under the share" \
+	[ $$status -eq 1 ] && echo "spare-share-bad: PASS, $(SPARE_SHARE_TAKEN_PART) of the groups fewer is under the share" \
 	  || { echo "spare-share-bad: FAIL, exit $$status, not 1"; exit 1; }
 
 # sram clocks against their read flip-flops, on the parasitics of the last sign-off timing run

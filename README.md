@@ -29,7 +29,8 @@ The commits after a936ae2 add the records r26 and r27, the rows that r27 wrote i
 D0 results in the documents, the D0 bench case `carry16` with its mutant target (now in CI and in D0's own
 checks), the formal comparison of D0's changed units with C0's (`make d0-unit-proofs`), the gate report
 script, the tools table, D0's floorplan table in the specification, the CI figures and the pending rows of
-the misses found after r27. Both new checks were run by hand on r27's build and passed. None of these
+the misses found after r27, and two make targets written once instead of twice (the D0 bench cases on the
+shared bench-case runner, and D0's bad spare-share copy as a setting of the shared one). Both new checks were run by hand on r27's build and passed. None of these
 commits changes a layout, view or a result of r27. The chip team's hand-off is described in
 `doc/integration.rst`.
 
