@@ -152,7 +152,7 @@ Open:
 
 The test command is `make ci`, which `.ci/run` calls on a clean clone. CI passed its 29 steps from a
 fresh clone with an empty HOME in 21 minutes 28 seconds on commit 02e0b18 and in 22 minutes 58 seconds on
-commit f5746d6, each with nothing beside it, and 28 of them (all but `d0-bench-cases-mutant`, 7 s) in 18
+commit f5746d6 and in 22 minutes 28 seconds on commit 16208b5, each with nothing beside it, and 28 of them (all but `d0-bench-cases-mutant`, 7 s) in 18
 minutes 13 seconds on commit a936ae2 beside the layouts of the release run r27. The same steps took 10% to
 20% longer in the later runs (the A0 sign-off step 206, 216 and 249 s), so the machine's speed moved
 between them. The D0 steps take about 3 minutes. Reading each design description once per make and
