@@ -3,7 +3,8 @@ kit = "ihp-sg13g2"
 cells = 64000
 
 [limits]
-ir_drop_pct = 3.0
+# the block's share of the 3% static IR drop per rail; the chip's grid above the feed points takes the other 1.5%
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "Metal5"
