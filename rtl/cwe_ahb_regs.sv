@@ -163,7 +163,7 @@ module cwe_ahb_regs (
   assign xfer_idle = ~cfg_req & ~cfg_ack_seen;
   assign send = xfer_idle & apply_pending;
   assign resend = xfer_idle & ~apply_pending & ~cfg_loaded_seen;
-  assign apply_busy = apply_pending | cfg_req | cfg_ack_seen;
+  assign apply_busy = apply_pending | cfg_req | cfg_ack_seen | ~cfg_loaded_seen;
 
   // hresetn leaves an apply pending, which sends the reset values
   always_ff @(posedge hclk or negedge hresetn) begin
