@@ -781,11 +781,12 @@ the register map.
        contribute zero.
    * - STATUS bit 6 (SAT), address 0x04
      - Reserved, reads 0, writes ignored.
-     - Sticky. Set at the ``hclk`` edge at which DONE rises if that result's
-       integration saw a saturated output, so it reads 1 from the first read
-       in which DONE reads 1. A write of one clears it, unless it is set at
-       the same edge. ``hresetn`` clears it, and a result still held after
-       ``hresetn`` alone sets it again when DONE rises.
+     - Sticky. Set at the ``hclk`` edge at which DONE rises if a saturated
+       output came between the previous result load (or ``rst_n``) and the
+       load of that result, so it reads 1 from the first read in which DONE
+       reads 1. A write of one clears it, unless it is set at the same edge.
+       ``hresetn`` clears it, and a result still held after ``hresetn`` alone
+       sets it again when DONE rises.
 
 The timing of ``ahb_hrdata[6]`` changes in A1, because SAT is ORed into it
 ahead of its output buffer. In both revisions the worst ``hclk`` setup path

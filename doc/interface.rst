@@ -5,11 +5,12 @@ Culion-CWE interface
 The block ``cwe`` has a snapshot input and a combined output in the sample
 clock domain (``clk``), an AHB-Lite slave in the fabric clock domain
 (``hclk``, 100 MHz), and scan ports. The two clocks are asynchronous. ``clk``
-runs at 136 MHz (7.3529 ns) in revisions A0, A1 and C0 and at 160 MHz
-(6.25 ns) in revision B0. B0 and C0 behave as A1 at every port and register,
-and C0 places the pins of the same order and groups at its own positions on
-its smaller die. The behaviour
-behind the ports is specified in the Culion-CWE specification.
+runs at 160 MHz (6.25 ns) in revision B0 and at 136 MHz (7.3529 ns) in
+revisions A0, A1, C0, C1 and D0. Every revision except A0 has the A1 function
+(the clip skip and STATUS.SAT) and behaves as A1 at every port and register,
+with the clip timing of C1 given in `Snapshot input`_. C0, C1 and D0 place the
+pins of the same order and groups at C0's positions on its smaller die. The
+behaviour behind the ports is specified in the Culion-CWE specification.
 
 Ports
 =====
@@ -52,7 +53,7 @@ in the ``func`` mode unless marked ``shift``.
      - 1
      - ``clk``
      - clock
-     - sample clock, 7.3529 ns in A0, A1 and C0, 6.25 ns in B0
+     - sample clock, 6.25 ns in B0, 7.3529 ns in the others
    * - ``rst_n``
      - in
      - 1
@@ -220,9 +221,9 @@ edge. In C1 the clip bit of a frame without ``snap_valid`` is masked.
 
 In A0 ``snap_clip`` is only counted: CLIP_COUNT counts the valid aligned
 snapshots of the captured windows in which any of the 16 sources was
-clipped. In A1, B0, C0 and D0 such a snapshot is also skipped: the window takes the
-first K valid aligned snapshots with no clipped source, and a window with
-fewer than K of them contributes zero for the slots left over.
+clipped. In every other revision such a snapshot is also skipped: the window
+takes the first K valid aligned snapshots with no clipped source, and a window
+with fewer than K of them contributes zero for the slots left over.
 
 Output
 ------
@@ -327,10 +328,11 @@ STATUS.DONE is 0 and the held result while it is 1.
      -
      - 6
      - SAT
-     - A0: R; A1, B0 and C0: R, W1 clears
+     - A0: R. Others: R, W1 clears
      - 0
-     - A0: reads 0. A1, B0 and C0: a result arrived (DONE rose) whose integration saw a
-       saturated output, since SAT was last cleared
+     - A0: reads 0. Others: since SAT was last cleared, a result arrived
+       (DONE rose) with a saturated output between the previous result load
+       (or ``rst_n``) and its own load
    * - 0x08
      - INT_LEN
      - 13:0
@@ -405,16 +407,28 @@ STATUS.DONE is 0 and the held result while it is 1.
 Writes to CTRL.ENABLE, INT_LEN, ITER, OUT_SHIFT and DELAYk change only the
 registers. The sample domain runs them after the next APPLY has completed.
 Delays and OUT_SHIFT take effect at the next frame start after the transfer,
-ENABLE at the next window boundary, INT_LEN and ITER at the next integration
-start. A transfer whose delays differ from those in use in any lane, or which
-clears ENABLE, abandons an integration that is collecting windows or running
-passes.
+and INT_LEN and ITER at the next integration start. ENABLE at 1 takes effect
+at the next window boundary, where an integration then starts unless one is
+in progress. ENABLE at 0 takes effect when the transfer is loaded in the
+sample domain, and that load abandons an integration that is collecting
+windows or running passes. A transfer whose delays differ from those in use
+in any lane abandons such an integration at the frame start at which the new
+delays take effect, unless the power iteration has started by then.
 
 A write of one to STATUS.DONE acknowledges the held result. The readback then
 stays at the acknowledged result until DONE reads 0. The sample domain clears
 OVERRUN and FRAME_ERR when the acknowledge reaches it. BUSY, OVERRUN and
 FRAME_ERR pass a synchronizer and lag the sample domain by up to three
 ``hclk`` cycles.
+
+In the sample domain FRAME_ERR is set at the ``clk`` edge after the edge that
+samples the off-phase ``snap_valid``. BUSY is set one ``clk`` cycle after the
+window boundary at which an integration starts. It is cleared one cycle after
+the boundary at which the next integration may start (B' in the Culion-CWE
+specification, section Integration), and two cycles after the load that
+clears ENABLE, or the frame start at which a differing delay set takes
+effect, when either abandons the integration. Where BUSY would be set and
+cleared at the same edge, it stays 1.
 
 Use
 ---
@@ -438,8 +452,10 @@ Requests that meet
    * - APPLY while APPLY_BUSY is 1
      - The APPLY is queued. When the transfer in flight is complete, the
        registers as they stand then are copied and sent. Several APPLYs while
-       busy give one further transfer. APPLY_BUSY stays 1 until that transfer
-       is complete. No AHB transfer waits.
+       busy give one further transfer. An APPLY whose data phase ends at the
+       edge that copies a queued APPLY is queued for one more transfer,
+       which carries the ENABLE value of that write. APPLY_BUSY stays 1 until
+       the last transfer is complete. No AHB transfer waits.
    * - register write while APPLY_BUSY is 1
      - The transfer in flight is not changed. A queued APPLY sends the value
        that stands when its copy is made.
@@ -455,32 +471,35 @@ Requests that meet
      - Ignored.
    * - read of a result register while DONE is 0
      - Returns 0.
-   * - A1, B0 and C0: write of one to STATUS bit 6 at the ``hclk`` edge at which
+   * - All but A0: write of one to STATUS bit 6 at the ``hclk`` edge at which
        SAT is set
      - SAT stays set.
-   * - A1, B0 and C0: write of one to STATUS bits 0 and 6 together while DONE is 1
-     - The result is acknowledged and SAT is cleared; a later result sets it
-       again if its integration saw a saturated output.
-   * - A1, B0 and C0: ``hresetn`` while a result is held
-     - SAT reads 0 after the reset, and is set again when DONE rises if the
-       held result's integration saw a saturated output.
-   * - A1, B0 and C0: saturated output while the previous result is held (the new
+   * - All but A0: write of one to STATUS bits 0 and 6 together while DONE is 1
+     - The result is acknowledged and SAT is cleared. A later result sets it
+       again by the rule given for SAT.
+   * - All but A0: ``hresetn`` while a result is held
+     - SAT reads 0 after the reset. DONE rises again for the held result and
+       sets SAT under the same rule as at its first arrival.
+   * - All but A0: saturated output while the previous result is held (the new
        result is dropped)
      - The saturation is carried to the next result that is loaded.
    * - end of integration while the previous result is held
      - The new result is dropped and OVERRUN is set. The new weights swap in
        regardless. The readback keeps the older result, and its weights
        differ from those in use.
-   * - overrun or framing error in the ``clk`` cycle in which the acknowledge
-       clears the flags
-     - The order is free. The flag may read either value afterwards.
+   * - overrun in the ``clk`` cycle in which the acknowledge clears the flags
+     - The order is free. OVERRUN may read either value afterwards.
+   * - framing error sampled at the ``clk`` edge before the one at which the
+       acknowledge clears the flags
+     - The error is kept, and FRAME_ERR reads 1 afterwards. One sampled at an
+       earlier edge is cleared.
    * - delay change in the frame of a capture
      - The frame completes with the delays in effect at its E0. The new delays
        apply from the next frame start. An integration in collection or in
        passes is abandoned, and a new one starts at the first window boundary
        after the new delays took effect.
-   * - delay change while the power iteration runs or waits for the next
-       integration
+   * - delay change that takes effect while the power iteration runs or
+       waits for the next integration
      - The schedule does not change. The new delays apply from the next frame
        start.
    * - APPLY whose delays equal those in use

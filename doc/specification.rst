@@ -310,15 +310,18 @@ is idle while the iteration runs, and the two never use a bank in the same
 cycle. At L = 16,384 an integration captures 16,384 windows of 72 cycles,
 8.67 ms at 136 MHz and 7.37 ms at 160 MHz.
 
-An integration starts at the next boundary when CTRL.ENABLE is in effect and
-no integration or iteration is in progress. Two events abandon an integration
-that is collecting windows or running passes: a delay set that differs from
-the current one in any lane, and ENABLE going to 0. A pass already running
-completes, no further pass runs, and no iteration or result follows. With
-ENABLE at 1, a new integration starts at the first boundary after the new
-delays took effect. Because W is E4 of frame 0, every frame of that first
+An integration starts at any boundary at which CTRL.ENABLE is in effect and
+no integration or iteration is in progress, including the boundary at which
+ENABLE takes effect. Two events abandon an integration that is collecting
+windows or running passes. A delay set that differs from the current one in
+any lane abandons it at the frame start at which the set takes effect, and
+ENABLE going to 0 abandons it at the load of its transfer. A pass already
+running completes, no further pass runs, and no iteration or result follows.
+With ENABLE at 1, a new integration starts at the first boundary after the
+new delays took effect. Because W is E4 of frame 0, every frame of that first
 window already uses the new delays. Once the power iteration has started, a
-delay change or ENABLE going to 0 does not change the schedule. The iteration
+delay set taking effect or ENABLE going to 0 does not change the schedule,
+also when either takes effect at the edge of B + L + 1 itself. The iteration
 completes and its result is posted, and with ENABLE at 0 no new integration
 starts. BUSY is then cleared at B'.
 
@@ -514,9 +517,10 @@ APPLY or a resend is pending. An APPLY while busy is queued. The registers are
 copied into the buffer when the handshake is idle again, and the copy is sent.
 
 Delays and OUT_SHIFT take effect at the next frame E0 after the load, INT_LEN
-and ITER at the next integration start, and ENABLE at the next window
-boundary. The sample-side reset values are ENABLE 0, L = 16, I = 8,
-OUT_SHIFT 8 and every delay 0, which are the values of the AHB reset.
+and ITER at the next integration start, ENABLE at 1 at the next window
+boundary and ENABLE at 0 at the load itself. The sample-side reset values are
+ENABLE 0, L = 16, I = 8, OUT_SHIFT 8 and every delay 0, which are the values
+of the AHB reset.
 
 ``cfg_loaded`` is a sample-domain flag, cleared by ``rst_n`` and synchronized
 to ``hclk``. While it reads 0, the handshake is idle and ``hresetn`` is high,
