@@ -96,6 +96,7 @@ include d0/d0.mk
 include tests/formal/d0_units.mk
 include tests/bench_cases.mk
 include tests/d0_bench_cases.mk
+include tests/apply_busy_cases.mk
 
 # the flow through placement, held to the constraints, macro rules and supply connections
 CI_DIR ?= build/ci
@@ -197,7 +198,7 @@ ci-signoff:
 CI_STEPS := ci-signoff ci-flow equiv early check-floorplan floorplan-bad-band bench-cases-placed bench-cases-bad-netlist \
 	dropin-bad-cases a1-ci-signoff b0-ci-signoff b0-ci-flow b0-equiv b0-early b0-check-floorplan b0-bench-cases-placed \
 	c0-ci-flow c0-equiv c0-early c0-check-floorplan c0-floorplan-bad-outline c0-spare-reach-bad c1-ci-signoff \
-	d0-ci-signoff d0-ci-flow d0-equiv d0-early d0-check-floorplan d0-bench-cases-mutant
+	d0-ci-signoff d0-ci-flow d0-equiv d0-early d0-check-floorplan d0-bench-cases-mutant apply-busy-case apply-busy-case-bad
 # The B0 steps after b0-ci-flow take b0-place as made (-o, which sub-makes do not inherit). Their targets
 # would first run b0-synth and b0-place, two makes that check synthesis and placement, which the B0 make
 # of each target checks again through its own prerequisites.
@@ -293,6 +294,7 @@ signoff-a0: layout views
 
 own-checks-a0: own-checks-layout
 	$(MAKE) --no-print-directory spare-share-bad
+	$(MAKE) --no-print-directory apply-busy-case-netlists APPLY_BUSY_REVISION=a0 APPLY_BUSY_NETLISTS=$(PNR_DIR)/final.v
 
 # the project's own checks of a routed layout, on the parasitics of its sign-off run
 .PHONY: own-checks-layout
@@ -313,6 +315,7 @@ own-checks-a1: a1-own-checks
 own-checks-b0: b0-own-checks
 	$(MAKE) --no-print-directory b0-dropin
 	$(MAKE) --no-print-directory b0-bench-cases-routed
+	$(MAKE) --no-print-directory apply-busy-case-netlists APPLY_BUSY_REVISION=b0 APPLY_BUSY_NETLISTS=build/b0/pnr/final.v
 
 signoff-b0: b0-layout b0-views
 	$(SIGNOFF_B0)
@@ -322,6 +325,7 @@ own-checks-c0: b0-rtl
 	$(C0_MAKE) floorplan-bad-outline
 	$(C0_MAKE) equiv-routed
 	$(C0_MAKE) spare-reach
+	$(MAKE) --no-print-directory apply-busy-case-netlists APPLY_BUSY_REVISION=c0 APPLY_BUSY_NETLISTS=build/c0/pnr/final.v
 
 # The own checks of C1 run in makes that read its description, with C0's scan chains, since the change keeps
 # them, and end with the comparison of C1's abstract, straps and outline with C0's.
@@ -340,6 +344,7 @@ own-checks-c1: c1-sources
 	$(C1_MAKE) eco-stop-fanout-bad eco-stop-moved-bad clip-timing-swap-bad
 	python3 scripts/check_dropin.py --reference-lef $(VIEWS_DIR)/c0/$(TOP).lef --lef $(VIEWS_DIR)/c1/$(TOP).lef \
 	  --reference-def build/c0/pnr/final.def --def $(C1_DIR)/pnr/final.def
+	$(MAKE) --no-print-directory apply-busy-case-netlists APPLY_BUSY_REVISION=c1 APPLY_BUSY_NETLISTS=$(C1_DIR)/pnr/final.v
 
 signoff-c1: c1-layout c1-eco-netlist c1-views
 	$(SIGNOFF_C1)

@@ -57,3 +57,4 @@ own-checks-d0: d0-rtl
 	$(D0_MAKE) equiv-routed
 	$(D0_MAKE) d0-bench-cases D0_BENCH_CASES_NETLISTS="$(D0_DIR)/synth/cwe_synth.v $(D0_DIR)/pnr/final.v"
 	$(MAKE) --no-print-directory d0-dropin
+	$(MAKE) --no-print-directory apply-busy-case-netlists APPLY_BUSY_REVISION=d0 APPLY_BUSY_NETLISTS=$(D0_DIR)/pnr/final.v

@@ -95,6 +95,7 @@ a1-own-checks: a1-rtl
 	$(MAKE) --no-print-directory check-sram-clocks SRAM_CHECK_DIR=$(A1_PNR_DIR) SIGNOFF_PARASITICS=$(A1_SIGNOFF_OUT)/parasitics
 	$(MAKE) --no-print-directory power-sources POWER_DIR=$(A1_PNR_DIR)
 	$(A1_MAKE) bench-widths BENCH_DIR=$(A1_DIR)/bench
+	$(MAKE) --no-print-directory apply-busy-case-netlists APPLY_BUSY_REVISION=a1 APPLY_BUSY_NETLISTS=$(A1_PNR_DIR)/final.v
 
 # the crossing entry of A1 against the spare flip-flops that the change took, and against a copy that
 # names others, which must fail
