@@ -94,6 +94,13 @@ if {[llength [$block getInsts]] != $start_cells} {
     error "eco: the cell count changed from $start_cells to [llength [$block getInsts]]"
 }
 
+# no net of the change over the fanout limit
+foreach net [lsort -unique $joined] {
+    if {[load_count $net] > 8} {
+        error "eco: [$net getName] drives [load_count $net] loads after the change, over the fanout limit of 8"
+    }
+}
+
 # the changed nets routed again
 foreach net [lsort -unique $touched] {
     set wire [$net getWire]

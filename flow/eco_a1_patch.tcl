@@ -73,18 +73,35 @@ proc clock_port {inst} {
     error "eco: the clock of [$inst getName] leads to no port"
 }
 
+proc load_count {net} {
+    llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
 # A net that already drives as many loads as the Liberty's fanout limit of 8 gives the new load to the net
-# ahead of its buffer, which carries the same signal.
+# ahead of its buffer, which carries the same signal, or else to the output of a buffer behind it that has
+# room. A synthesized netlist, which has no such limit, may keep the full net.
 proc net_with_room {net} {
     set limit 8
     set found $net
-    while {[llength [lmap iterm [$found getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] >= $limit} {
+    while {[load_count $found] >= $limit} {
         if {[catch {driver_of $found} driver] || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-            return $net
+            break
         }
         set found [[[$driver getInst] findITerm A] getNet]
     }
-    return $found
+    if {[load_count $found] < $limit} {
+        return $found
+    }
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+            set copy [[$load findITerm X] getNet]
+            if {$copy ne "NULL" && [load_count $copy] < $limit} {
+                return $copy
+            }
+        }
+    }
+    return $net
 }
 
 proc join_pin {inst pin net} {
@@ -102,6 +119,9 @@ proc join_pin {inst pin net} {
     }
     $iterm connect $net
     lappend ::touched $net
+    if {[$iterm isInputSignal]} {
+        lappend ::joined $net
+    }
 }
 
 proc new_net {name} {
@@ -123,6 +143,7 @@ proc move_loads {from to} {
 
 set eco_record {}
 set touched {}
+set joined {}
 
 # clip skip
 # accept_clean = accept AND NOT aligned_clip, as a multiplexer whose input for a clipped snapshot is tied low

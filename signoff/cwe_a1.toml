@@ -17,12 +17,12 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "cl
 layers = ["TopMetal1"]
 reason = "A1 changes Metal1 to Metal5 and their vias only, and the power grid on TopMetal1 stays as in A0"
 
-# The carried saturation bit (result_sat, on spare_92_sdfrbp) is loaded with the result register and read by
+# The carried saturation bit (result_sat, on spare_83_sdfrbp) is loaded with the result register and read by
 # the SAT flag (spare_25_sdfrbp) and the STATUS read only at the rise of the synchronized request. The spares
 # are those that flow/eco_a1.tcl takes, as its record lists them, and make a1-crossing-spares checks
 # these names against the routed netlist.
 [[crossing]]
 scheme = "qualified"
-from = ["spare_92_sdfrbp"]
+from = ["spare_83_sdfrbp"]
 to = ["spare_25_sdfrbp", "ahb_hrdata"]
 reason = "the carried saturation bit is held with the result register from the request until the acknowledge and read under the synchronized request"
