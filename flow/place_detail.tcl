@@ -45,6 +45,65 @@ if {[info exists clock_gate_centroids] && $clock_gate_centroids} {
     puts "place_detail: $moved clock gates moved to the centroid of their flip-flops"
 }
 
+# lookup flip-flops among four spare groups
+# A revision that sets lookup_spare_centre moves the lookup flip-flops of lanes 0 and 8 to the centre of the
+# four spare multiplexers nearest them before legalizing. The metal change for a clip bit one cycle late
+# (C1) puts one multiplexer ahead of each of them, and where the placer leaves them near one corner of the
+# square of spare groups around them, the farthest group lies beyond the spares' reach.
+if {[info exists lookup_spare_centre] && $lookup_spare_centre} {
+    set block [ord::get_db_block]
+    set flops {}
+    foreach register {u_delay_line.clip_a u_delay_line.clip_b u_delay_line.valid_a[0] u_delay_line.valid_b[0]} {
+        set found {}
+        foreach inst [$block getInsts] {
+            if {[string first "$register\$" [string map {\\ ""} [$inst getName]]] == 0} {
+                lappend found $inst
+            }
+        }
+        if {[llength $found] != 1} {
+            error "place_detail: [llength $found] cells for the register $register"
+        }
+        lappend flops [lindex $found 0]
+    }
+    set x 0.0
+    set y 0.0
+    foreach flop $flops {
+        lassign [$flop getLocation] fx fy
+        set x [expr {$x + $fx / 4.0}]
+        set y [expr {$y + $fy / 4.0}]
+    }
+    set ranked {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_mux2_1"} {
+            lassign [$inst getLocation] mx my
+            lappend ranked [list $inst [expr {abs($mx - $x) + abs($my - $y)}]]
+        }
+    }
+    if {[llength $ranked] < 4} {
+        error "place_detail: [llength $ranked] spare multiplexers, four needed"
+    }
+    set muxes [lmap pick [lrange [lsort -real -index 1 $ranked] 0 3] {lindex $pick 0}]
+    set cx 0.0
+    set cy 0.0
+    foreach mux $muxes {
+        lassign [$mux getLocation] mx my
+        set cx [expr {$cx + $mx / 4.0}]
+        set cy [expr {$cy + $my / 4.0}]
+    }
+    set far 0.0
+    foreach mux $muxes {
+        lassign [$mux getLocation] mx my
+        set far [expr {max($far, abs($mx - $cx) + abs($my - $cy))}]
+    }
+    foreach flop $flops {
+        $flop setLocation [expr {round($cx)}] [expr {round($cy)}]
+    }
+    set dbu [$block getDefUnits]
+    puts [format "place_detail: 4 lookup flip-flops moved from (%.1f, %.1f) to (%.1f, %.1f) um, %.1f um from the farthest of %s" \
+        [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {$cx / $dbu}] [expr {$cy / $dbu}] [expr {$far / $dbu}] \
+        [join [lmap mux $muxes {$mux getName}] ", "]]
+}
+
 # legalize
 detailed_placement
 optimize_mirroring

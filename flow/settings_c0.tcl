@@ -32,12 +32,12 @@ set centre_pin_fraction 0.585
 set place_density 0.66
 
 # spares
-# C0 keeps the count that it was built with, which holds 2.38% of the routed cell area, so that its layout
-# stays that of release 1.2.
+# C0 keeps the spare count that it was first built with.
 set spare_fraction 0.022
 # The bands between the pairs are lower than the grid pitch, so grid points that fall on a strip move into
 # the nearest band.
 set spare_grid_shift 1
+set lookup_spare_centre 1
 
 # clock trunk
 # The root may drive eight taps, the fanout limit of the cell Liberty, so the 49 um north band takes the tap
