@@ -22,7 +22,7 @@ $(eval $(call stamp,$(PNR_DIR)/eco.inputs,flow/eco_c1.tcl flow/timing.tcl flow/s
 	$(C1_BASE)/final.odb $(SDC_FILES),$(TOOL_VERSIONS)))
 $(PNR_DIR)/final.odb: $(PNR_DIR)/eco.inputs
 	$(C1_PNR_ENV) $(PNR) flow/eco_c1.tcl > $(PNR_DIR)/eco.log 2>&1 || { tail -n 30 $(PNR_DIR)/eco.log; exit 1; }
-$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/eco_c1.csv $(PNR_DIR)/spares.csv $(PNR_DIR)/final_slack.csv: $(PNR_DIR)/final.odb
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/eco_c1.csv $(PNR_DIR)/eco_c1_pins.csv $(PNR_DIR)/spares.csv $(PNR_DIR)/final_slack.csv: $(PNR_DIR)/final.odb
 	@test -f $@
 
 # C0's synthesized netlist with the same change, its added cells named as the spares that the layout took.
@@ -52,9 +52,10 @@ $(EQUIV_DIR)/eco.passed: $(EQUIV_DIR)/eco.inputs
 
 # slack of the paths through each used spare, into the lookup flip-flops and through the moved pins, on
 # sign-off's parasitics of C1 where they exist and on the change stage's own otherwise
-ECO_PATHS_ENV = PATHS_DB=$(PNR_DIR)/final.odb PATHS_RECORD=$(PNR_DIR)/eco_c1.csv PATHS_SIGNOFF_SPEF=$(SIGNOFF_PARASITICS) \
+ECO_PATHS_ENV = PATHS_DB=$(PNR_DIR)/final.odb PATHS_RECORD=$(PNR_DIR)/eco_c1.csv PATHS_PINS=$(PNR_DIR)/eco_c1_pins.csv \
+	PATHS_SIGNOFF_SPEF=$(SIGNOFF_PARASITICS) \
 	PATHS_OWN_SPEF=$(PNR_DIR)/parasitics
-eco-paths: $(PNR_DIR)/final.odb $(PNR_DIR)/eco_c1.csv
+eco-paths: $(PNR_DIR)/final.odb $(PNR_DIR)/eco_c1.csv $(PNR_DIR)/eco_c1_pins.csv
 	@status=0; \
 	for corner in slow fast; do \
 	  PATHS_CORNER=$$corner PATHS_CSV=$(PNR_DIR)/eco_paths_$$corner.csv $(ECO_PATHS_ENV) $(PNR_ENV) $(PNR) scripts/eco_paths.tcl \
@@ -85,10 +86,10 @@ spare-hops-bad:
 	  || { cat $(PNR_DIR)/spare_hops_bad.log; echo "spare-hops-bad: FAIL, exit $$status, not 1"; exit 1; }
 
 # The change stage on bad inputs, each in a folder of its own, where it must stop with exit 1 and the
-# message of its stop. Every copy of a net that the change joins has room at a fanout limit of 7, so the
-# limit is set lower: at 5 the delay bit that an AOI21 takes on two pins would get a sixth load, and at 6 no
-# copy of the inverse of frame_tick[1] has room. A cell moved by one site must stop the placement check.
-# Each run stops ahead of the router.
+# message of its stop. The change fits the Liberty's fanout limit of 8 and stops at 7, so the limit is set
+# lower: at 5 the delay bit that an AOI21 takes on two pins would get a sixth load, and at 6 no copy of
+# frame_tick[1] has room. A cell moved by one site must stop the placement check. Each run stops ahead of
+# the router.
 .PHONY: eco-stop-fanout-bad eco-stop-moved-bad
 C1_STOP_SETTINGS := tests/cases/c1/stop_settings.tcl
 C1_STOP_FANOUT_DIR := $(C1_DIR)/bad_fanout
@@ -119,9 +120,10 @@ eco-stop-fanout-bad:
 eco-stop-moved-bad:
 	@test -f $(C1_BASE)/final.odb || { echo "eco-stop-moved-bad: $(C1_BASE)/final.odb does not exist (make c0-layout)"; exit 1; }
 	@$(call eco_stop,$(C1_STOP_MOVED_DIR),$(C1_STOP_MOVE),); status=$$?; \
-	stop="eco: the cells changed, _65029_ first"; \
-	if [ $$status -eq 1 ] && grep -q "^Error: .*$$stop" $(C1_STOP_MOVED_DIR)/eco.log; then \
-	  echo "eco-stop-moved-bad: PASS, $$(grep -o "$$stop.*" $(C1_STOP_MOVED_DIR)/eco.log)"; \
+	moved=$$(sed -n 's/^move_cell: \(.*\) moved from .*/\1/p' $(C1_STOP_MOVED_DIR)/eco.log); \
+	stop="eco: the cells changed, $$moved first"; \
+	if [ $$status -eq 1 ] && [ -n "$$moved" ] && grep '^Error: ' $(C1_STOP_MOVED_DIR)/eco.log | grep -qF "$$stop"; then \
+	  echo "eco-stop-moved-bad: PASS, $$(grep -oF "$$stop" $(C1_STOP_MOVED_DIR)/eco.log)"; \
 	else \
 	  tail -n 5 $(C1_STOP_MOVED_DIR)/eco.log; echo "eco-stop-moved-bad: FAIL, exit $$status without the stop '$$stop'"; exit 1; \
 	fi

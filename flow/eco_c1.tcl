@@ -33,14 +33,6 @@ proc placement {} {
 set start_placement [placement]
 
 # cells, registers and nets
-proc cell_named {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-        error "eco: no cell $name"
-    }
-    return $inst
-}
-
 # A register's cell is named after it, with the bus index escaped and the mapped type behind a '$'.
 proc register_cell {name} {
     set found {}
@@ -197,28 +189,6 @@ proc source_cell {net} {
     [driver_of $net] getInst
 }
 
-# A cell that the change rewires must still have the function of C0's netlist, in any size.
-proc check_cell {name function} {
-    set master [[[cell_named $name] getMaster] getName]
-    if {![string match sg13g2_${function}_* $master]} {
-        error "eco: $name is $master, not a $function"
-    }
-}
-
-# A pin is moved only while it carries the signal that C0's netlist has there.
-proc check_pin {name pin signal polarity} {
-    set iterm [[cell_named $name] findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco: $name/$pin is not connected"
-    }
-    lassign [signal_on [$iterm getNet]] found sign
-    if {$found ne $signal || $sign != $polarity} {
-        set want [expr {$polarity ? $signal : "the inverse of $signal"}]
-        set have [expr {$sign ? $found : "the inverse of $found"}]
-        error "eco: $name/$pin carries $have, not $want"
-    }
-}
-
 proc join_pin {inst pin net} {
     global fanout_limit
     set iterm [$inst findITerm $pin]
@@ -317,10 +287,22 @@ proc take_spare {masters anchors output} {
     use_spare $best $anchors $output
 }
 
+# the distance from a spare to the farthest of the cells that it joins
+proc farthest_gap {inst anchors} {
+    set far 0.0
+    foreach anchor $anchors {
+        lassign [location_of $anchor] x y
+        set far [expr {max($far, [distance $inst $x $y])}]
+    }
+    return $far
+}
+
 # A NOR2 of the change is a spare NOR2 or a spare AOI21 with its two AND inputs joined, whichever is nearer.
-# Only two spare groups lie within reach of the delay bits of lane 0, which need three such gates.
 proc take_nor {anchors a b output} {
-    set gate [take_spare {sg13g2_nor2_1 sg13g2_a21oi_1} $anchors [$output getName]]
+    join_nor [take_spare {sg13g2_nor2_1 sg13g2_a21oi_1} $anchors [$output getName]] $a $b $output
+}
+
+proc join_nor {gate a b output} {
     if {[[$gate getMaster] getName] eq "sg13g2_a21oi_1"} {
         join_pin $gate A1 $a
         join_pin $gate A2 $a
@@ -336,39 +318,225 @@ proc take_nor {anchors a b output} {
 # the spare map of C1 is C0's, with the used spares listed in the change record
 write_spare_map $out/spares.csv
 
-# cells and pins before the change
-# The load of frame_clip: the AOI22 holds on the inverse of the snapshot load (A1, A2) and takes snap_clip on
-# the load (B1, B2). The history write decode takes frame_tick[0] on two NOR3 inputs through an inverter and on
-# two NAND3 inputs, and the clear of a stretched frame shares the NAND3 input's net.
-foreach {name function} {_65029_ a22oi _32842_ nor3 _64514_ nor3 _32853_ nand3 _32866_ nand3 _64473_ and2} {
-    check_cell $name $function
+# gates of C0 by their function
+# Repair may resize, restructure and rename the gates of C0's synthesized netlist, so the pins that the
+# change moves are found by what they carry and what they reach, and each gate's Liberty function is read
+# where its logic must be known.
+proc liberty_function {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set pins [get_lib_pins */[[$inst getMaster] getName]/[[$iterm getMTerm] getName]]
+            set function [get_property [lindex $pins 0] function]
+            if {$function eq "" || [string first ^ $function] >= 0} {
+                error "eco: [$inst getName] has the function '$function', which the change does not evaluate"
+            }
+            return $function
+        }
+    }
+    error "eco: [$inst getName] has no output"
 }
-check_pin _65029_ A1 _33877_ 1
-check_pin _65029_ A2 u_snap_in.frame_clip 1
-check_pin _65029_ B1 snap_clip 1
-check_pin _65029_ B2 _33877_ 0
-check_pin _32842_ C u_snap_in.frame_tick\[0\] 0
-check_pin _64514_ C u_snap_in.frame_tick\[0\] 0
-check_pin _32853_ A u_snap_in.frame_tick\[0\] 1
-check_pin _32866_ B u_snap_in.frame_tick\[0\] 1
-check_pin _64473_ B u_snap_in.frame_tick\[0\] 1
+
+proc input_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    return $nets
+}
+
+proc is_register {inst} {
+    expr {[$inst findITerm Q] ne "NULL" || [[$inst getMaster] isBlock]}
+}
+
+# whether a gate's inputs lead to one of the signals within a few gates
+proc leads_to {inst signals depth} {
+    dict for {pin net} [input_nets $inst] {
+        set name [lindex [signal_on $net] 0]
+        if {[lsearch -exact $signals $name] >= 0} {
+            return 1
+        }
+        set source [source_of $net]
+        if {$depth > 0 && $source ne "" && ![is_register $source] && [leads_to $source $signals [expr {$depth - 1}]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# the gate behind the buffers and inverters ahead of a net, or nothing for a register or port
+proc source_of {net} {
+    set name [lindex [signal_on $net] 0]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        return ""
+    }
+    return $inst
+}
+
+# the value of a net in the logic ahead of it, from values of its leaf signals
+proc net_value {net values} {
+    lassign [signal_on $net] name polarity
+    if {[dict exists $values $name]} {
+        set value [dict get $values $name]
+    } else {
+        set inst [source_of $net]
+        set function [liberty_function $inst]
+        dict for {pin input} [input_nets $inst] {
+            set function [regsub -all "\\m$pin\\M" $function [net_value $input $values]]
+        }
+        set value [expr [string map {* & + |} $function]]
+    }
+    expr {$polarity ? $value : !$value}
+}
+
+# register families that a gate's output reaches, each with the register pin
+proc registers_after {inst} {
+    set found {}
+    set seen {}
+    set queue [list [list $inst 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item gate depth
+        foreach output [$gate getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach iterm [[$output getNet] getITerms] {
+                set load [$iterm getInst]
+                if {![$iterm isInputSignal] || [lsearch -exact $seen $load] >= 0} {
+                    continue
+                }
+                lappend seen $load
+                if {[is_register $load]} {
+                    set family [regsub -all {\[[0-9]+\]} [lindex [split [plain_name $load] \$] 0] {[]}]
+                    dict set found $family.[[$iterm getMTerm] getName] 1
+                } elseif {$depth < 8} {
+                    lappend queue [list $load [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    dict keys $found
+}
+
+# pins that the change moves
+# The flip-flop of frame_clip takes snap_clip on the snapshot load and holds otherwise. The walk from its D
+# pin goes through every gate that leads to frame_clip or snap_clip, and the one other signal that enters
+# there is the load, in the polarity that the gates' functions show.
+set clip_signals {u_snap_in.frame_clip snap_clip}
+set clip_pins {}
+set clip_gates {}
+set walk [list [[[register_cell u_snap_in.frame_clip] findITerm D] getNet]]
+while {[llength $walk]} {
+    set walk [lassign $walk net]
+    set gate [source_of $net]
+    if {$gate eq "" || [lsearch -exact $clip_gates $gate] >= 0} {
+        continue
+    }
+    lappend clip_gates $gate
+    foreach iterm [$gate getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set input [$iterm getNet]
+        lassign [signal_on $input] name polarity
+        set source [source_of $input]
+        if {[lsearch -exact $clip_signals $name] >= 0} {
+            continue
+        } elseif {$source ne "" && ![is_register $source] && [leads_to $source $clip_signals 3]} {
+            lappend walk $input
+        } else {
+            lappend clip_pins [list $gate [[$iterm getMTerm] getName] $name $polarity]
+        }
+    }
+}
+set load_signals [lsort -unique [lmap pin $clip_pins {lindex $pin 2}]]
+if {[llength $load_signals] != 1} {
+    error "eco: the gates ahead of frame_clip take [llength $load_signals] signals besides frame_clip and snap_clip: $load_signals"
+}
+set load_signal [lindex $load_signals 0]
+set d_net [[[register_cell u_snap_in.frame_clip] findITerm D] getNet]
+set load_polarity ""
+foreach candidate {1 0} {
+    set fits 1
+    foreach held {0 1} {
+        foreach clip {0 1} {
+            foreach load {0 1} {
+                set values [dict create u_snap_in.frame_clip $held snap_clip $clip $load_signal $load]
+                set want [expr {($load == $candidate) ? $clip : $held}]
+                if {[net_value $d_net $values] != $want} {
+                    set fits 0
+                }
+            }
+        }
+    }
+    if {$fits} {
+        set load_polarity $candidate
+        break
+    }
+}
+if {$load_polarity eq ""} {
+    error "eco: the gates ahead of frame_clip are no multiplexer of snap_clip and frame_clip on $load_signal"
+}
+set moves {}
+foreach pin $clip_pins {
+    lassign $pin gate name signal polarity
+    lappend moves [list $gate $name u_snap_in.frame_tick\[0\] [expr {$polarity == $load_polarity}]]
+}
+
+# The write decode of the histories: every pin that carries frame_tick[0] into logic whose registers are
+# all history entries, at least one of them a clip entry, moves to frame_tick[1] in the same polarity. The
+# clear of a stretched frame reaches only the valid history and keeps frame_tick[0].
+set decode_pins 0
+foreach copy [copies_of [register_q u_snap_in.frame_tick\[0\]]] {
+    lassign $copy net polarity
+    foreach iterm [$net getITerms] {
+        set gate [$iterm getInst]
+        if {![$iterm isInputSignal] || [repeater_kind $gate] ne "" || [is_register $gate]} {
+            continue
+        }
+        set reached [registers_after $gate]
+        set others [lsearch -all -inline -not -regexp $reached {^u_delay_line\.(valid|clip)_history\[\]\.D$}]
+        if {[llength $others] == 0 && [lsearch -exact $reached {u_delay_line.clip_history[].D}] >= 0} {
+            lappend moves [list $gate [[$iterm getMTerm] getName] u_snap_in.frame_tick\[1\] $polarity]
+            incr decode_pins
+        }
+    }
+}
+if {$decode_pins == 0} {
+    error "eco: no pin carries frame_tick\[0\] into the write decode of the histories"
+}
+foreach move $moves {
+    lassign $move gate pin signal polarity
+    puts "eco: [plain_name $gate] ([[$gate getMaster] getName])/$pin moves to [expr {$polarity ? "" : "the inverse of "}]$signal"
+}
+
+# lookups: register and lane
 set lookups {
-    clip_a {u_delay_line.clip_a _64842_ a}
-    clip_b {u_delay_line.clip_b _64889_ b}
-    valid_a {u_delay_line.valid_a[0] _64209_ a}
-    valid_b {u_delay_line.valid_b[0] _64248_ b}
+    clip_a {u_delay_line.clip_a a}
+    clip_b {u_delay_line.clip_b b}
+    valid_a {u_delay_line.valid_a[0] a}
+    valid_b {u_delay_line.valid_b[0] b}
 }
 dict for {name lookup} $lookups {
-    lassign $lookup register driver
-    check_pin [[register_cell $register] getName] D $driver 1
+    set register [lindex $lookup 0]
+    set source [source_of [[[register_cell $register] findITerm D] getNet]]
+    if {$source eq "" || [is_register $source]} {
+        error "eco: the lookup flip-flop $register takes no gate on D"
+    }
 }
 
 global_route -start_incremental
 
-# bypass multiplexers
-# The four multiplexers are assigned together: of the ways to give each lookup flip-flop a spare of its own,
-# the one whose farthest spare is nearest, and then the one with the least total distance. The four nearest
-# spares of each flip-flop hold that assignment, because the other three flip-flops take at most three.
+# bypass multiplexers and the AND2 of the clip flag
+# The four multiplexers and the AND2 that feeds the two clip multiplexers are assigned together: of the
+# ways to give each lookup flip-flop a spare multiplexer of its own, each with the AND2 whose farthest
+# cell is nearest, the one whose farthest distance is least, and then the one with the least total
+# distance. The four nearest spares of each flip-flop hold that assignment, because the other three
+# flip-flops take at most three. The AND2 is measured to the flip-flops of frame_valid and frame_clip and
+# to the two clip multiplexers, and taken from the eight nearest their centre.
 set flops {}
 set nearest {}
 foreach name [dict keys $lookups] {
@@ -378,6 +546,10 @@ foreach name [dict keys $lookups] {
     set ranked [lsort -real -index 1 [lmap inst [free_spares sg13g2_mux2_1] {list $inst [distance $inst $x $y]}]]
     lappend nearest [lrange $ranked 0 3]
 }
+set flag_cells [list [register_cell u_snap_in.frame_valid] [register_cell u_snap_in.frame_clip]]
+lassign [centre_of [concat $flag_cells $flops]] x y
+set ranked [lsort -real -index 1 [lmap inst [free_spares sg13g2_and2_1] {list $inst [distance $inst $x $y]}]]
+set and_candidates [lmap pick [lrange $ranked 0 7] {lindex $pick 0}]
 set best ""
 foreach a [lindex $nearest 0] {
     foreach b [lindex $nearest 1] {
@@ -387,11 +559,20 @@ foreach a [lindex $nearest 0] {
                 if {[llength [lsort -unique [lmap pick $picks {lindex $pick 0}]]] < 4} {
                     continue
                 }
-                set gaps [lmap pick $picks {lindex $pick 1}]
+                set and_gate ""
+                foreach inst $and_candidates {
+                    set gap [farthest_gap $inst [concat $flag_cells [list [lindex $a 0] [lindex $b 0]]]]
+                    if {$and_gate eq "" || $gap < $and_gap} {
+                        set and_gate $inst
+                        set and_gap $gap
+                    }
+                }
+                set gaps [concat [lmap pick $picks {lindex $pick 1}] [list $and_gap]]
                 set worst [tcl::mathfunc::max {*}$gaps]
                 set total [tcl::mathop::+ {*}$gaps]
                 if {$best eq "" || $worst < $best_worst || ($worst == $best_worst && $total < $best_total)} {
                     set best [lmap pick $picks {lindex $pick 0}]
+                    set clip_and $and_gate
                     set best_worst $worst
                     set best_total $total
                 }
@@ -403,8 +584,9 @@ set muxes {}
 foreach name [dict keys $lookups] flop $flops inst $best {
     dict set muxes $name [use_spare $inst [list $flop] fallback_${name}_next]
 }
+use_spare $clip_and [concat $flag_cells [list [dict get $muxes clip_a] [dict get $muxes clip_b]]] fallback_clip_new
 
-# delay 0 of lane 0
+# delay 0 of lanes 0 and 8
 # Each detector gate is taken nearest the centre of the cells that drive its inputs, and measured to the
 # farthest of them.
 set bits {}
@@ -416,13 +598,64 @@ foreach bit {0 1 2 3 4 5 48 49 50 51 52 53} {
 proc bit_cells {args} {
     lmap bit $args {source_cell [dict get $::bits $bit]}
 }
+
+foreach {part low high} {low 48 49 mid 50 51 high 52 53} {
+    set net [new_net fallback_lane8_${part}_any]
+    set gate [take_spare sg13g2_or2_1 [bit_cells $low $high] [$net getName]]
+    join_pin $gate A [dict get $bits $low]
+    join_pin $gate B [dict get $bits $high]
+    join_pin $gate X $net
+    set lane8_$part $net
+    set lane8_${part}_gate $gate
+}
+
+# The three NORs of lane 0 and the first NOR of lane 8 are assigned together, as the multiplexers are: of
+# the ways to give each a spare of its own among the eight NOR2s and AOI21s nearest their inputs, the one
+# whose farthest input is nearest, and then the one with the least total distance. Only two spare groups
+# lie within reach of the six delay bits of lane 0, and taken nearest first, their four NOR gates leave
+# none within reach for the last pair or for lane 8.
+set nors [list \
+    lane0_low [bit_cells 0 1] [list [dict get $bits 0] [dict get $bits 1]] \
+    lane0_mid [bit_cells 2 3] [list [dict get $bits 2] [dict get $bits 3]] \
+    lane0_high [bit_cells 4 5] [list [dict get $bits 4] [dict get $bits 5]] \
+    lane8_low4 [list $lane8_low_gate $lane8_mid_gate] [list $lane8_low $lane8_mid]]
+set anchors {}
+foreach {part cells inputs} $nors {
+    lappend anchors {*}$cells
+}
+lassign [centre_of $anchors] x y
+set ranked [lsort -real -index 1 [lmap inst [concat [free_spares sg13g2_nor2_1] [free_spares sg13g2_a21oi_1]] \
+    {list $inst [distance $inst $x $y]}]]
+set candidates [lmap pick [lrange $ranked 0 7] {lindex $pick 0}]
+set best ""
+foreach a $candidates {
+    foreach b $candidates {
+        foreach c $candidates {
+            foreach d $candidates {
+                set picks [list $a $b $c $d]
+                if {[llength [lsort -unique $picks]] < 4} {
+                    continue
+                }
+                set gaps [lmap inst $picks {part cells inputs} $nors {farthest_gap $inst $cells}]
+                set worst [tcl::mathfunc::max {*}$gaps]
+                set total [tcl::mathop::+ {*}$gaps]
+                if {$best eq "" || $worst < $best_worst || ($worst == $best_worst && $total < $best_total)} {
+                    set best $picks
+                    set best_worst $worst
+                    set best_total $total
+                }
+            }
+        }
+    }
+}
+foreach inst $best {part cells inputs} $nors {
+    set name [expr {$part eq "lane8_low4" ? "fallback_lane8_low4_zero" : "fallback_${part}_zero"}]
+    set $part [new_net $name]
+    set ${part}_gate [join_nor [use_spare $inst $cells $name] {*}$inputs [set $part]]
+}
+
 lassign [location_of [register_cell u_snap_in.frame_tick\[1\]]] x y
 set tick [net_for u_snap_in.frame_tick\[1\] 1 $x $y]
-
-foreach {part low high} {low 0 1 mid 2 3 high 4 5} {
-    set lane0_$part [new_net fallback_lane0_${part}_zero]
-    set lane0_${part}_gate [take_nor [bit_cells $low $high] [dict get $bits $low] [dict get $bits $high] [set lane0_$part]]
-}
 
 set lane0_low4 [new_net fallback_lane0_low4_zero]
 set lane0_low4_gate [take_spare sg13g2_and2_1 [list $lane0_low_gate $lane0_mid_gate] [$lane0_low4 getName]]
@@ -442,20 +675,21 @@ join_pin $gate A $lane0_low4
 join_pin $gate B $lane0_high_tick
 join_pin $gate X $take_a
 
-# delay 0 of lane 8
-foreach {part low high} {low 48 49 mid 50 51 high 52 53} {
-    set net [new_net fallback_lane8_${part}_any]
-    set gate [take_spare sg13g2_or2_1 [bit_cells $low $high] [$net getName]]
-    join_pin $gate A [dict get $bits $low]
-    join_pin $gate B [dict get $bits $high]
-    join_pin $gate X $net
-    set lane8_$part $net
-    set lane8_${part}_gate $gate
-}
+# copies of frame_tick[1]
+# C0's frame_tick[1] drives six loads and has no copy, and the change adds six more, so two spare inverters
+# in series give its inverse for the NOR3 of the history decode and a second copy with room.
+set tick_n [new_net fallback_tick1_n]
+set tick_n_gate [take_spare sg13g2_inv_1 [list [register_cell u_snap_in.frame_tick\[1\]]] [$tick_n getName]]
+lassign [location_of $tick_n_gate] x y
+join_pin $tick_n_gate A [net_for u_snap_in.frame_tick\[1\] 1 $x $y]
+join_pin $tick_n_gate Y $tick_n
+set tick_copy [new_net fallback_tick1_copy]
+set tick_copy_gate [take_spare sg13g2_inv_1 [list $tick_n_gate] [$tick_copy getName]]
+join_pin $tick_copy_gate A $tick_n
+join_pin $tick_copy_gate Y $tick_copy
 
-set lane8_low4 [new_net fallback_lane8_low4_zero]
-set lane8_low4_gate [take_nor [list $lane8_low_gate $lane8_mid_gate] $lane8_low $lane8_mid $lane8_low4]
-
+lassign [location_of [register_cell u_snap_in.frame_tick\[1\]]] x y
+set tick [net_for u_snap_in.frame_tick\[1\] 1 $x $y]
 set lane8_low4_tick [new_net fallback_lane8_low4_tick_n]
 set lane8_low4_tick_gate [take_spare sg13g2_nand2_1 [list $lane8_low4_gate [source_cell $tick]] [$lane8_low4_tick getName]]
 join_pin $lane8_low4_tick_gate A $lane8_low4
@@ -466,15 +700,13 @@ set take_b [new_net fallback_take_b]
 take_nor [list $lane8_low4_tick_gate $lane8_high_gate] $lane8_low4_tick $lane8_high $take_b
 
 # clip flag of the frame
-# The flip-flop of frame_clip and its buffer drive eight loads each, so the AND takes a copy behind an
-# inverter pair. It is taken nearest the centre of its sources and its two multiplexers, and measured to the
-# farthest of them.
+# The AND2 chosen with the multiplexers takes the copies of frame_valid and frame_clip with room nearest the
+# two clip multiplexers.
 lassign [centre_of [list [dict get $muxes clip_a] [dict get $muxes clip_b]]] x y
 set clip [net_for u_snap_in.frame_clip 1 $x $y]
 set valid [net_for u_snap_in.frame_valid 1 $x $y]
 set clip_new [new_net fallback_clip_new]
-set gate [take_spare sg13g2_and2_1 [list [source_cell $valid] [source_cell $clip] \
-    [dict get $muxes clip_a] [dict get $muxes clip_b]] [$clip_new getName]]
+set gate $clip_and
 join_pin $gate A $valid
 join_pin $gate B $clip
 join_pin $gate X $clip_new
@@ -482,7 +714,7 @@ join_pin $gate X $clip_new
 # bypass of the lookups
 # Each multiplexer keeps the lookup on A0 and takes the frame's flag on the lane's delay-0 term.
 dict for {name lookup} $lookups {
-    lassign $lookup register driver lane
+    lassign $lookup register lane
     set flop [register_cell $register]
     set gate [dict get $muxes $name]
     set lookup_net [[$flop findITerm D] getNet]
@@ -500,32 +732,24 @@ dict for {name lookup} $lookups {
     join_pin $flop D $next
 }
 
-# load of frame_clip on frame_tick[0]
-set cell [cell_named _65029_]
-lassign [location_of $cell] x y
-join_pin $cell A1 [net_for u_snap_in.frame_tick\[0\] 0 $x $y]
-join_pin $cell B2 [net_for u_snap_in.frame_tick\[0\] 1 $x $y]
-
-# history write on frame_tick[1]
-foreach name {_32842_ _64514_} {
-    set cell [cell_named $name]
-    lassign [location_of $cell] x y
-    join_pin $cell C [net_for u_snap_in.frame_tick\[1\] 0 $x $y]
+# moved pins
+# Each moved pin takes the copy of its new signal nearest its gate that has room.
+foreach move $moves {
+    lassign $move gate pin signal polarity
+    lassign [location_of $gate] x y
+    join_pin $gate $pin [net_for $signal $polarity $x $y]
 }
-foreach {name pin} {_32853_ A _32866_ B} {
-    set cell [cell_named $name]
-    lassign [location_of $cell] x y
-    join_pin $cell $pin [net_for u_snap_in.frame_tick\[1\] 1 $x $y]
+set file [open $out/eco_c1_pins.csv w]
+puts $file "instance,cell,pin,signal,polarity"
+foreach move $moves {
+    lassign $move gate pin signal polarity
+    lassign [signal_on [[$gate findITerm $pin] getNet]] found sign
+    if {$found ne $signal || $sign != $polarity} {
+        error "eco: [plain_name $gate]/$pin carries $found in polarity $sign after the change, not $signal in $polarity"
+    }
+    puts $file [join [list [$gate getName] [[$gate getMaster] getName] $pin $signal $polarity] ,]
 }
-
-# pins after the change
-check_pin _65029_ A1 u_snap_in.frame_tick\[0\] 0
-check_pin _65029_ B2 u_snap_in.frame_tick\[0\] 1
-check_pin _32842_ C u_snap_in.frame_tick\[1\] 0
-check_pin _64514_ C u_snap_in.frame_tick\[1\] 0
-check_pin _32853_ A u_snap_in.frame_tick\[1\] 1
-check_pin _32866_ B u_snap_in.frame_tick\[1\] 1
-check_pin _64473_ B u_snap_in.frame_tick\[0\] 1
+close $file
 
 # gates of the change, and cells neither added nor moved
 set gates [llength $eco_record]

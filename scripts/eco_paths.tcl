@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set corner $::env(PATHS_CORNER)
 set database $::env(PATHS_DB)
 set record $::env(PATHS_RECORD)
+set moved_pins $::env(PATHS_PINS)
 set csv $::env(PATHS_CSV)
 set sign_off [dict create slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef]
 
@@ -12,7 +13,7 @@ set spef $::env(PATHS_SIGNOFF_SPEF)/[dict get $sign_off $corner]
 if {![file exists $spef]} {
     set spef $::env(PATHS_OWN_SPEF)/$corner.spef
 }
-foreach path [list $database $record $spef $sdc_file] {
+foreach path [list $database $record $moved_pins $spef $sdc_file] {
     if {![file exists $path]} {
         puts "eco_paths: cannot read $path"
         exit 2
@@ -96,12 +97,21 @@ foreach register {u_delay_line.valid_a[0] u_delay_line.valid_b[0] u_delay_line.c
     }
     lappend objects [list $register lookup -to [get_pins [[lindex $found 0] getName]/D]]
 }
-foreach pin {_65029_/A1 _65029_/B2 _32842_/C _64514_/C _32853_/A _32866_/B} {
-    set found [get_pins -quiet $pin]
+set file [open $moved_pins]
+gets $file
+set moved 0
+while {[gets $file line] >= 0} {
+    lassign [split $line ,] instance cell pin
+    set found [get_pins -quiet $instance/$pin]
     if {![llength $found]} {
-        fail "no pin $pin"
+        fail "no pin $instance/$pin"
     }
-    lappend objects [list $pin moved_pin -through $found]
+    lappend objects [list [string map {\\ ""} $instance]/$pin moved_pin -through $found]
+    incr moved
+}
+close $file
+if {!$moved} {
+    fail "the list $moved_pins names no moved pin"
 }
 
 # delay of a spare's stage on a path, from its input pin to the next cell's pin, cell and output wire

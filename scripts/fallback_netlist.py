@@ -8,35 +8,40 @@ import sys
 
 # pin moves: instance, pin, net on the pin now, net that it takes
 SKIP_OFF_MOVES = [
-    ("_64493_", "B", "_08742_", r"\u_capture.accept"),
+    ("_64681_", "B", "_09218_", r"\u_capture.accept"),
 ]
 
 LATE_CLIP_MOVES = [
-    ("_65029_", "A1", "_01638_", "_00630_"),
-    ("_65029_", "B2", "_32270_", "_00639_"),
-    ("_32842_", "C", "_00630_", "_26481_"),
-    ("_64514_", "C", "_00630_", "_26481_"),
-    ("_32853_", "A", "_00641_", r"\u_snap_in.frame_tick[1]"),
-    ("_32866_", "B", "_00641_", r"\u_snap_in.frame_tick[1]"),
+    ("_65204_", "A1", "_01822_", r"\u_snap_in.frame_tick[0]"),
+    ("_65203_", "B", "_01822_", r"\u_snap_in.frame_tick[0]"),
+    ("_32975_", "B", "_00655_", "fallback_tick1_n"),
+    ("_32960_", "A", "_00641_", "fallback_tick1_copy"),
+    ("_32986_", "C", "_00667_", "fallback_tick1_copy"),
+    ("_64704_", "B", "_00667_", "fallback_tick1_copy"),
 ]
 
 BYPASS_MOVES = [
-    (r"\u_delay_line.clip_a$_DFF_PP0_", "D", "_32599_", "fallback_clip_a_next"),
-    (r"\u_delay_line.clip_b$_DFF_PP0_", "D", "_32646_", "fallback_clip_b_next"),
-    (r"\u_delay_line.valid_a[0]$_DFF_PP0_", "D", "_31970_", "fallback_valid_a_next"),
-    (r"\u_delay_line.valid_b[0]$_DFF_PP0_", "D", "_32009_", "fallback_valid_b_next"),
+    (r"\u_delay_line.clip_a$_DFF_PP0_", "D", "_32658_", "fallback_clip_a_next"),
+    (r"\u_delay_line.clip_b$_DFF_PP0_", "D", "_32705_", "fallback_clip_b_next"),
+    (r"\u_delay_line.valid_a[0]$_DFF_PP0_", "D", "_32115_", "fallback_valid_a_next"),
+    (r"\u_delay_line.valid_b[0]$_DFF_PP0_", "D", "_32205_", "fallback_valid_b_next"),
 ]
 
 # nets that the late clip takes from elsewhere, with an instance that drives each
 LATE_CLIP_DRIVERS = [
-    ("_00630_", "_32841_"),
-    ("_00639_", "_32850_"),
-    ("_26481_", "_58720_"),
+    (r"\u_snap_in.frame_tick[0]", r"\u_snap_in.frame_tick[0]$_DFF_PP0_"),
+    (r"\u_snap_in.frame_tick[1]", r"\u_snap_in.frame_tick[1]$_DFF_PP0_"),
 ]
 
 TICK = r"\u_snap_in.frame_tick[1]"
-FRAME_VALID = "_01320_"
-FRAME_CLIP = "_32474_"
+FRAME_VALID = r"\u_snap_in.frame_valid"
+FRAME_CLIP = r"\u_snap_in.frame_clip"
+
+# the inverse of frame_tick[1] and a second copy, by two inverters in series
+TICK_CELLS = [
+    ("sg13g2_inv_1", "fallback_s18", {"A": TICK, "Y": "fallback_tick1_n"}),
+    ("sg13g2_inv_1", "fallback_s19", {"A": "fallback_tick1_n", "Y": "fallback_tick1_copy"}),
+]
 
 
 def delay_bit(bit):
@@ -58,25 +63,25 @@ BYPASS_CELLS = [
     ("sg13g2_or2_1", "fallback_s9", {"A": delay_bit(52), "B": delay_bit(53), "X": "fallback_lane8_high_any"}),
     ("sg13g2_nor2_1", "fallback_s10",
      {"A": "fallback_lane8_low_any", "B": "fallback_lane8_mid_any", "Y": "fallback_lane8_low4_zero"}),
-    ("sg13g2_nand2_1", "fallback_s11", {"A": "fallback_lane8_low4_zero", "B": TICK, "Y": "fallback_lane8_low4_tick_n"}),
+    ("sg13g2_nand2_1", "fallback_s11", {"A": "fallback_lane8_low4_zero", "B": "fallback_tick1_copy", "Y": "fallback_lane8_low4_tick_n"}),
     ("sg13g2_a21oi_1", "fallback_s12",
      {"A1": "fallback_lane8_low4_tick_n", "A2": "fallback_lane8_low4_tick_n", "B1": "fallback_lane8_high_any",
       "Y": "fallback_take_b"}),
     ("sg13g2_and2_1", "fallback_s13", {"A": FRAME_VALID, "B": FRAME_CLIP, "X": "fallback_clip_new"}),
     ("sg13g2_mux2_1", "fallback_s14",
-     {"A0": "_32599_", "A1": "fallback_clip_new", "S": "fallback_take_a", "X": "fallback_clip_a_next"}),
+     {"A0": "_32658_", "A1": "fallback_clip_new", "S": "fallback_take_a", "X": "fallback_clip_a_next"}),
     ("sg13g2_mux2_1", "fallback_s15",
-     {"A0": "_32646_", "A1": "fallback_clip_new", "S": "fallback_take_b", "X": "fallback_clip_b_next"}),
+     {"A0": "_32705_", "A1": "fallback_clip_new", "S": "fallback_take_b", "X": "fallback_clip_b_next"}),
     ("sg13g2_mux2_1", "fallback_s16",
-     {"A0": "_31970_", "A1": FRAME_VALID, "S": "fallback_take_a", "X": "fallback_valid_a_next"}),
+     {"A0": "_32115_", "A1": FRAME_VALID, "S": "fallback_take_a", "X": "fallback_valid_a_next"}),
     ("sg13g2_mux2_1", "fallback_s17",
-     {"A0": "_32009_", "A1": FRAME_VALID, "S": "fallback_take_b", "X": "fallback_valid_b_next"}),
+     {"A0": "_32205_", "A1": FRAME_VALID, "S": "fallback_take_b", "X": "fallback_valid_b_next"}),
 ]
 
 CHANGES = {
     "skip_off": (SKIP_OFF_MOVES, [], []),
-    "late_clip": (LATE_CLIP_MOVES + BYPASS_MOVES, BYPASS_CELLS, LATE_CLIP_DRIVERS),
-    "late_clip_no_bypass": (LATE_CLIP_MOVES, [], LATE_CLIP_DRIVERS),
+    "late_clip": (LATE_CLIP_MOVES + BYPASS_MOVES, TICK_CELLS + BYPASS_CELLS, LATE_CLIP_DRIVERS),
+    "late_clip_no_bypass": (LATE_CLIP_MOVES, TICK_CELLS, LATE_CLIP_DRIVERS),
 }
 
 # A NOR2 of the change may be laid as an AOI21 with its two AND inputs joined, and the other way round.
