@@ -151,7 +151,9 @@ the change stops on bad inputs, and the comparison of its abstract with C0's,
 and for D0 C0's own checks on D0's layout (with the spare share on a copy
 without two fifths of the groups, since D0's share holds 2% without one
 fifth), the equivalence of the routed netlist with the D0 RTL and the drop-in
-check against C0. It fails if any of them fails. Where the peak memory that a
+check against C0. Every revision's own checks also run the bench case
+``apply_busy_reset`` on its RTL and routed netlist (``make
+apply-busy-case-netlists``). It fails if any of them fails. Where the peak memory that a
 run logs comes within 2 GB of the machine's, ``SIGNOFF_JOBS=3`` runs fewer
 at once. ``make a1-signoff``
 runs the A1 part alone.
@@ -183,6 +185,14 @@ These targets run outside ``make signoff``:
   synthesized and routed netlists. ``make d0-bench-cases-mutant``, which CI
   runs, requires it to fail on a copy of D0's RTL with the sign-off survivor
   that it was written for, and to pass on D0's and C0's RTL.
+- ``make apply-busy-case`` runs the bench case ``apply_busy_reset``
+  (``tests/cases/apply_busy_bench.patch``), which reads STATUS in every
+  ``hclk`` cycle across ``rst_n`` alone, on the RTL of all six revisions.
+  ``make apply-busy-case-bad`` requires its idle part and its transfer part
+  each to fail on a copy of A0's RTL in which APPLY_BUSY leaves out the
+  pending resend. CI runs both, and ``make apply-busy-case-netlists
+  APPLY_BUSY_REVISION=NAME APPLY_BUSY_NETLISTS=FILES`` runs the case on a
+  revision's netlists.
 
 Tools
 =====

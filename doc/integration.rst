@@ -697,17 +697,19 @@ The spares take 16,812 um\ :sup:`2`, 2.17% of the routed cell area of
 773,860 um\ :sup:`2` (run r23). ``make spare-share`` checks that share on the
 routed layout against the limit of 2%.
 
-The added groups moved the cells around them, so the A0 layout of release 1.3
-replaces that of releases 1.0 to 1.2, and with it the A0 views, the spare map
-and the change of A1. The A1 change script ran again on the new A0 database.
-It takes the spare flip-flops ``spare_87`` and ``spare_92`` on ``clk`` and
-``spare_24`` and ``spare_25`` on ``hclk``, and the spare gates of the A1
-change record (``build/a1/pnr/eco_a1.csv``, handed over as
-``cwe_spares_used.csv`` of A1), two of which stand in the added group 103.
-An A0 built from an earlier release therefore cannot take the A1 of release
-1.3. A0 keeps its name, because no parts were made from the earlier A0.
+The A0 layout of release 1.5 is laid out from the RTL in which STATUS.APPLY_BUSY
+covers the resend after ``rst_n`` alone, with the same floorplan, spare grid
+and groups. It replaces the layouts of earlier releases, and with it the A0
+views, the spare map and the change of A1, which the A1 change script made
+again on the new A0 database. The change takes the spare flip-flops
+``spare_88`` and ``spare_83`` on ``clk`` and ``spare_24`` and ``spare_25`` on
+``hclk``, and the spare gates of the A1 change record
+(``build/a1/pnr/eco_a1.csv``, handed over as ``cwe_spares_used.csv`` of A1),
+all from groups of the grid and over the AHB register file. An A0 built from
+an earlier release therefore cannot take the A1 of release 1.5. A0 keeps its
+name, because no parts were made from an earlier A0.
 
-.. list-table:: Spares used by A1 and left for a later change (run r23)
+.. list-table:: Spares used by A1 and left for a later change (run r29)
    :header-rows: 1
 
    * - kind

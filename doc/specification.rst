@@ -1301,7 +1301,7 @@ the weights swap at an E3 as described in `Combiner`_, and one output leaves
 every 8 cycles. Status and readback follow `Configuration and results`_, and
 the ports and registers are those of A1 in the Culion-CWE interface document.
 ``hclk`` stays at 100 MHz and the shift at 25 MHz. The uncertainties, the 5%
-on-chip variation, the corners, the port budgets in nanoseconds, the 3% limit
+on-chip variation, the corners, the port budgets in nanoseconds, the 1.5% limit
 on static IR drop per rail, the spare share of at least 2% and the eight scan
 chains are those of A0. The clip skip rests on the same ``snap_clip`` timing as
 in A1, whose approval by the owner of the down-converter is still open.
@@ -1748,7 +1748,7 @@ named.
      - none set
      - 1.265 ns, 0.362 ns, 53 ps
    * - static IR drop per rail (estimate)
-     - 3%
+     - 1.5%, the block's share of 3%
      - VDD 0.1165%, VSS 0.1037%
    * - DRC (862 rules of the kit's decks) and LVS
      - clean, no waiver
@@ -1812,7 +1812,7 @@ that moved are these, and the others stand.
      - at least 0
      - +0.049 ns
    * - static IR drop per rail (estimate)
-     - 3%
+     - 1.5%, the block's share of 3%
      - VDD 0.101%, VSS 0.147%
    * - placed utilization before repair and the clock tree
      - 47.9% to 49.9%
@@ -1843,7 +1843,7 @@ outline at 65% starting utilization instead of 48%. The die is 1,860.00 x
 929.88 um (1,729,577 um\ :sup:`2`), 25% smaller than the A0 die. Everything
 that the ports, the registers and the reference model see stays as in A1,
 cycle for cycle, and so do the port budgets, the uncertainties, the 5%
-on-chip variation, the corners, the 3% limit on static IR drop per rail, the
+on-chip variation, the corners, the 1.5% limit on static IR drop per rail, the
 spares, the eight scan chains and the routing layers. The pins stay on the
 south edge in the order and groups of the interface document, but at new
 positions, so C0 is not a drop-in for A0. The chip takes a new abstract and the
@@ -2132,19 +2132,20 @@ other edge, and after the second the part no longer takes an on-time one.
    * - clip at E1
      - The load multiplexer of ``frame_clip`` selects on ``frame_tick[0]``.
        The four inputs of the history write decode that carry
-       ``frame_tick[0]`` take ``frame_tick[1]`` or its inverse. A detector of
+       ``frame_tick[0]`` take ``frame_tick[1]`` or its inverse, given by two
+       inverters in series. A detector of
        delay 0 gated by ``frame_tick[1]`` is added for lane 0 and for lane 8,
        with an AND of ``frame_valid`` and ``frame_clip``, and a multiplexer
        is placed ahead of each of ``valid_a[0]``, ``valid_b[0]``, ``clip_a``
        and ``clip_b``.
-     - 17 (4 MUX2, 4 AND2, 4 NOR2, 3 OR2, 1 NAND2, 1 AOI21)
+     - 19 (4 MUX2, 4 AND2, 4 NOR2, 3 OR2, 2 INV, 1 NAND2, 1 AOI21)
      - 0
 
 In terms of the RTL, the first change ties the ``aligned_clip`` input of the
 ``accept_clean`` logic inactive, and the second moves the history write to
 ``frame_tick[1]`` while the clear of a stretched frame stays on
 ``frame_tick[0]``. The gates, pins and counts above are those of C0's
-synthesized netlist of release 1.2, in which ``accept_clean`` is one NAND2
+synthesized netlist of release 1.5, in which ``accept_clean`` is one NAND2
 and the clear is a term of its own. Each change was written into that netlist
 and proven equal to the RTL with the same change by the equivalence checker
 (``make c0-fallback-proofs``, which writes each change into the netlist with
@@ -2195,10 +2196,20 @@ C0 places A0's spare groups over the denser core. The bands between the pairs
 are lower than the pitch of the spare grid, so a grid point that falls on a
 strip moves to the nearest open site within half a pitch
 (``spare_grid_shift``), and every band gets groups. C0 keeps the 2.2% of
-the placed cell area (``spare_fraction``) with which it was built in release
-1.2, so its layout stays that release's. Its 123 groups, more than that share
-asks for because shifted grid points are kept, hold 2.38% of the routed cell
-area (18,300 of 769,480 um\ :sup:`2`), and ``make c0-spare-share`` checks it.
+the placed cell area (``spare_fraction``) with which it was first built. Its
+123 groups, more than that share asks for because shifted grid points are
+kept, hold 2.38% of the routed cell area (18,300 of 767,518 um\ :sup:`2`, run
+r29), and ``make c0-spare-share`` checks it.
+
+The second metal fallback puts a multiplexer ahead of each of the four lookup
+flip-flops of lanes 0 and 8, and each must lie within the 170 um reach of its
+own spare multiplexer. The groups stand about 133 um apart, so a flip-flop
+near one corner of the square of four groups around it has the farthest
+beyond reach. Detailed placement therefore moves the four flip-flops to the
+centre of the four spare multiplexers nearest them before legalizing
+(``lookup_spare_centre``). In C0's layout of release 1.5 this moved them by
+about 70 um, and the four multiplexers that C1 takes lie 126 to 140 um from
+their flip-flops (run r28). D0 takes this setting with the rest of C0's.
 
 Results of C0
 -------------
@@ -2223,7 +2234,7 @@ for byte and signed it off. Timing is the worst over both modes.
      - at least 0
      - +0.025 ns
    * - static IR drop per rail (estimate)
-     - 3%
+     - 1.5%, the block's share of 3%
      - VDD 0.22%, VSS 0.15%
    * - DRC and LVS
      - clean, no waiver
@@ -2260,7 +2271,7 @@ Revision C1
 Revision C1 is a metal-only respin of C0 for a down-converter that presents
 the clip bit of a frame one cycle after ``snap_valid``. It builds the second
 metal fallback of C0 (`Metal fallbacks of the clip skip`_) on C0's routed
-database of release 1.2, and it is to C0 what A1 is to A0: Metal1 and above
+database of release 1.5, and it is to C0 what A1 is to A0: Metal1 and above
 with their vias change, no cell is added or moved, and the base layers, the
 placement, the pins, the outline, the clock tree and the TopMetal1 grid stay
 as in C0. The chip takes no new abstract.
@@ -2289,7 +2300,7 @@ as in C0. The chip takes no new abstract.
      - Metal1 to Metal5 and Via1 to Via4, TopMetal1 as in C0
    * - spare gates used
      - none
-     - 17 from at least four groups, no spare flip-flop
+     - 19 from at least four groups, no spare flip-flop
    * - sign-off level
      - ``cwe_c0``
      - ``cwe_c1``, at C0's limits
@@ -2298,7 +2309,7 @@ Function
 --------
 
 The port list, the clocks, the modes, the corners, the 5% on-chip variation,
-the 3% limit on static IR drop per rail, the eight scan chains and the port
+the 1.5% limit on static IR drop per rail, the eight scan chains and the port
 budgets stay as in C0. The clip bit keeps its 3.3 ns input budget, now to a
 register that loads one cycle later. Outputs come at E14, one per 8 cycles,
 the weights swap as before and the AHB map is unchanged. CLIP_COUNT still
@@ -2325,17 +2336,30 @@ Layout change
 -------------
 
 The change script ``flow/eco_c1.tcl`` reads C0's routed database and runs as
-a layout stage of its own under ``build/c1/pnr``. It finds each cell that it
-rewires by its name in C0's synthesized netlist, which the routed database
-keeps, even where repair resized the cell. Repair has buffered, inverted and
-renamed many of the nets since synthesis, so the script names each signal by
-the register that drives it (``frame_tick[0]``, ``frame_tick[1]``,
-``frame_clip``, ``frame_valid`` and the delay bits), traced through buffers
-and inverters with its polarity. Before it moves a pin it checks that the
-pin is on the signal and polarity that C0's netlist has there, and it stops
-otherwise.
+a layout stage of its own under ``build/c1/pnr``. Repair has resized,
+restructured and renamed C0's gates since synthesis, and has buffered and
+inverted many nets, so the script finds every pin that it moves by what the
+pin carries and what it reaches, never by a gate's name. It names each signal
+by the register or port that drives it (``frame_tick[0]``, ``frame_tick[1]``,
+``frame_clip``, ``snap_clip``, ``frame_valid`` and the delay bits), traced
+through buffers and inverters with its polarity.
 
-.. list-table:: Edits of the C1 change
+The load of ``frame_clip`` is found from the register's D pin. The script
+walks back through every gate that leads to ``frame_clip`` or ``snap_clip``
+within three gates, and requires exactly one other signal to enter there. It
+evaluates the gates' Liberty functions for the eight values of the three
+signals, and stops unless the register's next state is ``snap_clip`` when that
+signal is in one polarity and ``frame_clip`` otherwise. Each pin of that
+signal then takes ``frame_tick[0]`` in the same sense. The write decode of the
+histories is every gate input that carries ``frame_tick[0]``, in either
+polarity, into logic whose registers are all history entries, a clip entry
+among them. Each takes ``frame_tick[1]`` in the same polarity. The AND that
+clears the valid history of a stretched frame reaches no clip entry and keeps
+``frame_tick[0]``. The moved pins are written to
+``build/c1/pnr/eco_c1_pins.csv``, and each is checked for its new signal and
+polarity after the change.
+
+.. list-table:: Edits of the C1 change on the C0 layout of release 1.5
    :header-rows: 1
    :widths: 30 45 25
 
@@ -2343,24 +2367,26 @@ otherwise.
      - edit
      - spare gates
    * - load of ``frame_clip``
-     - the AOI22 that forms the register's next state holds on the inverse of
-       ``frame_tick[0]`` (pin A1) and selects ``snap_clip`` on
-       ``frame_tick[0]`` (pin B2)
+     - the OAI21 that forms the register's next state and the NAND2 ahead of
+       it take ``frame_tick[0]`` in place of the snapshot load
      - none, two pins moved
    * - history write decode
-     - the two NOR3 inputs on the inverse of ``frame_tick[0]`` take the
-       inverse of ``frame_tick[1]``, and the two NAND3 inputs on a copy of
-       ``frame_tick[0]`` take ``frame_tick[1]``; the AND that clears a
+     - the NAND3, NAND3, AND3 and NOR3 inputs on ``frame_tick[0]`` or its
+       inverse take ``frame_tick[1]`` or its inverse; the gate that clears a
        stretched frame stays on ``frame_tick[0]``
      - none, four pins moved
+   * - copies of ``frame_tick[1]``
+     - two inverters in series, for the inverse of ``frame_tick[1]`` and a
+       second copy with room
+     - 2 INV
    * - delay 0 of lane 0
      - NOR of each pair of ``delay[5:0]``, ANDed together and with
        ``frame_tick[1]``
-     - 2 NOR2, 1 AOI21 with its AND inputs joined as a NOR2, 3 AND2
+     - 1 NOR2, 2 AOI21 with their AND inputs joined as NOR2s, 3 AND2
    * - delay 0 of lane 8
      - OR2 of each pair of ``delay[53:48]``, NOR2, NAND2 with
        ``frame_tick[1]``, NOR2
-     - 3 OR2, 2 NOR2, 1 NAND2
+     - 3 OR2, 1 NOR2, 1 AOI21 as a NOR2, 1 NAND2
    * - clip flag of the frame
      - AND2 of ``frame_valid`` and ``frame_clip``
      - 1 AND2
@@ -2370,30 +2396,33 @@ otherwise.
        and selects the frame's flag on the lane's delay-0 term
      - 4 MUX2, four pins moved
 
-The change moves ten pins and takes 17 spare gates, against the limit of 30.
+The change moves ten pins and takes 19 spare gates, against the limit of 30.
 Every spare group holds one gate of each type, so the four multiplexers come
-from four groups at least. They are taken together, so that the farthest of
-the four from the flip-flop that it drives is as near as the free spares
-allow. A greedy pick in turn would leave the last one about 177 um away where
-the joint pick needs 158 um (run r24). The detectors are then taken near
-their inputs, the delay bits of lanes 0 and 8, and the AND2 between
-``frame_clip`` and its two multiplexers. Only two groups lie within 170 um of
-the delay bits of lane 0, so each NOR of a detector takes the nearer of a
-spare NOR2 and a spare AOI21 with its AND inputs joined, and the AOI21 goes
-to the middle pair of lane 0 (run r24). The change record
-(``build/c1/pnr/eco_c1.csv``, also handed over as the list of used spares)
-gives each spare with the cell that its distance is measured to. The script
-stops if a spare would be more than 170 um from that cell, if the change would
-take more than 30 gates, add or move a cell, or put a ninth load on a net.
+from four groups at least. They are taken together with the AND2 of the clip
+flag: of the ways to give each lookup flip-flop a multiplexer of its own
+among its four nearest, each with the AND2 nearest its farthest cell, the
+script takes the one whose farthest distance is least. The AND2 is measured
+to the flip-flops of ``frame_valid`` and ``frame_clip`` and to the two clip
+multiplexers. The four NOR gates of the detectors, three for lane 0 and the
+first of lane 8, are then taken together in the same way among the eight
+NOR2s and AOI21s nearest their inputs. Only two groups lie within 170 um of
+all six delay bits of lane 0, and their four NOR gates, taken nearest first,
+would leave the last pair of lane 0 none within reach. The other detector
+gates are taken nearest the centre of the cells that drive them. The change
+record (``build/c1/pnr/eco_c1.csv``, also handed over as the list of used
+spares) gives each spare with the cell that its distance is measured to. The
+script stops if a spare would be more than 170 um from that cell, if the
+change would take more than 30 gates, add or move a cell, or put a ninth load
+on a net.
 
-The change adds four loads to ``frame_tick[1]``, which drives three in C0,
-and one to ``frame_clip``, whose flip-flop and buffer already drive eight
-each (C0's routed netlist of run r22). A new load goes to a copy of the same signal with room, behind a
-buffer or an inverter pair. Only the nets whose pins changed are routed
-again, on Metal1 to Metal5 with Via1 to Via4. TopVia1 and TopMetal1 stay as
-in C0. The used spares keep their ``dont_touch``. The routed spare share of
-C1 is (18,300.0 - 181.4) / 769,480 um\ :sup:`2` = 2.35% of the standard-cell
-area without the SRAMs, over the limit of 2% (run r24).
+The change adds six loads to ``frame_tick[1]``, which drives six in C0 and has
+no copy there. The flip-flop takes the first inverter and the AND2 of lane 0,
+the first inverter's output the NOR3 input, and the second copy the three
+other decode inputs and the NAND2 of lane 8. A new load goes to a copy of the
+same signal with room, behind a buffer or an inverter pair. Only
+the nets whose pins changed are routed again, on Metal1 to Metal5 with Via1
+to Via4. TopVia1 and TopMetal1 stay as in C0. The used spares keep their
+``dont_touch``.
 
 The paths that the change makes are one cycle long. ``frame_clip`` loads at
 E1 and reaches the lookup flip-flops of lanes 0 and 8 at E2 through the AND2
@@ -2479,7 +2508,7 @@ over both modes.
      - at least 0
      - +0.721 ns and +0.415 ns
    * - static IR drop per rail (estimate)
-     - 3%
+     - 1.5%, the block's share of 3%
      - VDD 0.22%, VSS 0.16%
    * - DRC and LVS
      - clean, no waiver
@@ -2940,7 +2969,7 @@ goal. Timing is the worst over both modes.
      - +0.025 ns
      - +0.040 ns
    * - static IR drop per rail (estimate)
-     - 3%
+     - 1.5%, the block's share of 3%
      - VDD 0.22%, VSS 0.15%
      - VDD 0.14%, VSS 0.12%
    * - DRC and LVS
