@@ -865,12 +865,12 @@ The builder does not balance the taps against each other, so the flow does
 that once the trees stand. A tap buffer can be made smaller, and buffers can be
 put between the trunk and the tap, until the median ``clk`` arrival at the
 tap's flip-flops lies as near as these steps allow to that of the latest tap,
-without passing it. The steps are coarse at the slow corner: a smaller tap
-buffer moves a median by 7 to 66 ps and a delay buffer by about 90 ps. In run
-r08 the tap medians lie within 43 ps of each other, against 48 ps before
-balancing. In run r12 they lie within 61 ps, against 140 ps before balancing,
-because the tap at 714 um stays 54 ps early: its smallest step would pass the
-latest tap.
+without passing it. The steps are coarse at the slow corner: in the A0 layout
+of run r29 a smaller tap buffer moves a median by 52 to 111 ps and a delay
+buffer by 96 ps or more. In run r08 the tap medians lie within 43 ps of each
+other, against 48 ps before balancing. In run r29 they lie within 62 ps, as
+before balancing, because the smallest step of every other tap would pass the
+latest tap (at 113 um), and the tap at 1,017 um stays 62 ps early.
 
 Each SRAM's clock pin must not arrive later than the clock of its read
 flip-flops, because the read data leaves the macro 5.15 to 5.35 ns after the
@@ -980,19 +980,19 @@ on the extraction at stage 12.
 
    * - reading
      - setup, layout B of run r11
-     - setup, run r11
+     - setup, A0 of run r29
      - hold, layout B of run r11
-     - hold, run r11
+     - hold, A0 of run r29
    * - placement estimate
      - +0.022
-     - +0.276
+     - +0.862
      - +0.017
-     - +0.020
+     - +0.014
    * - global-route estimate
      - +0.054
-     - +0.112
+     - +0.410
      - +0.024
-     - +0.020
+     - +0.024
 
 .. list-table::
    :header-rows: 1
@@ -1023,10 +1023,10 @@ on the extraction at stage 12.
        the flow's extraction and sign-off's read hold within 7 ps of each
        other (run r11)
 
-The setup margins of the estimated stages do not bind. On the layout of run
-r11 the same reading gives a wider spread for setup than on layout B, and the
-flow still ends with 1.01 ns of setup slack, because stage 12 repairs on the
-extraction.
+The setup margins of the estimated stages do not bind. On the A0 layout of
+run r29 the same reading gives a far wider spread for setup than on layout B,
+and the flow still ends with 0.634 ns of setup slack, because stage 12
+repairs on the extraction.
 
 Slew is repaired to 40% of the Liberty limit of 2.507 ns (a margin of 60%),
 that is to about 1.0 ns or 14% of the ``clk`` period. The worst setup paths of
@@ -1036,11 +1036,12 @@ of 0.9 to 1.3 ns. Such a stage met the repair margin, but cost up to 1 ns of del
 Flow against sign-off
 ---------------------
 
-On the layout of run r11 the flow's final figures and ``signoff run --only
-slack`` agree within 7 ps for hold and for setup at the fast corner. Setup at
-the slow corner differs by more, with the flow on the pessimistic side:
+On the A0 layout of run r29 the flow's final figures and the slack of the
+sign-off run agree within 16 ps for hold and within 9 ps for setup at the fast
+corner. Setup at the slow corner differs by more, with the flow on the
+pessimistic side:
 
-.. list-table:: Worst slack, flow and sign-off (ns, run r11)
+.. list-table:: Worst slack, flow and sign-off (ns, run r29)
    :header-rows: 1
 
    * - scene
@@ -1049,34 +1050,36 @@ the slow corner differs by more, with the flow on the pessimistic side:
      - hold, flow
      - hold, sign-off
    * - ``func`` slow
-     - 1.0094
-     - 1.0758
-     - 0.1351
-     - 0.1410
+     - 0.6344
+     - 0.7227
+     - 0.1273
+     - 0.1118
    * - ``func`` fast
-     - 2.6359
-     - 2.6344
-     - 0.0223
-     - 0.0226
+     - 2.6419
+     - 2.6330
+     - 0.0236
+     - 0.0191
    * - ``shift`` slow
-     - 27.1179
-     - 27.2299
-     - 0.1351
-     - 0.1410
+     - 27.0122
+     - 27.1291
+     - 0.1724
+     - 0.1803
    * - ``shift`` fast
-     - 28.7643
-     - 28.8126
-     - 0.0630
-     - 0.0649
+     - 28.7271
+     - 28.7288
+     - 0.0503
+     - 0.0509
 
-The 66 ps at ``func`` slow come from the extraction. The router's own timer,
-given sign-off's parasitics of the same layout, reads 1.0754 ns, so the
-timers agree, and the router's extraction reads a few percent more
-capacitance on the long nets of the worst path than sign-off's. The 112 ps at
-``shift`` slow lie on the ``scan_out`` ports, whose output budgets count from
-a reference register that the sign-off command's constraint procedures pick in
-each session. In the flow's session that register gives ``scan_out`` a
-required time 75 ps earlier than in sign-off's.
+The 88 ps of setup at ``func`` slow, and the 16 ps by which the flow reads
+more hold there, come from the extraction. The router's own timer, given
+sign-off's parasitics of the same layout, reads 0.7220 ns of setup and
+0.1123 ns of hold, so the timers agree, and the router's extraction reads
+about 2% more capacitance on the nets of the worst setup path than sign-off's.
+The 117 ps at ``shift`` slow lie on the ``scan_out`` ports, whose output
+budgets count from a reference register that the sign-off command's
+constraint procedures pick in each session. In a session of the router with
+sign-off's parasitics that register gives ``scan_out[0]`` a required time
+98 ps earlier than in sign-off's.
 
 Power grid
 ==========
@@ -1110,8 +1113,8 @@ Test
 
 Full scan uses eight chains. No chain mixes ``clk`` and ``hclk``
 flip-flops, so chains 0 to 6 hold the ``clk`` flip-flops with lengths that
-differ by at most one (790 each in run r08), and chain 7 holds the
-``hclk`` flip-flops (270). No chain ends on the first stage of a synchronizer.
+differ by at most one (791 and 792 in A0 of run r29), and chain 7 holds the
+``hclk`` flip-flops (272). No chain ends on the first stage of a synchronizer.
 Each chain ends on a flip-flop with a reset, so that ``scan_out`` is known
 from the reset on. It is the chain's nearest flip-flop whose data comes from
 flip-flops with a reset alone, or, in a chain without one, the nearest one that
@@ -1136,35 +1139,34 @@ inverter, MUX2, XOR2 and AOI21, 148.8 um\ :sup:`2` in all, and two tie
 cells, which count as cells but not as spares. Repair, hold buffers and the
 clock tree add about 13% to the cell area after the spares are placed, so
 the spares are sized at 2.5% of the placed cell area (``spare_fraction``).
-The dense groups and the grid keep the share of 2.2% with which releases 1.0
-to 1.2 were built (``spare_grid_fraction``), so that their places stay as
-they were, and the groups beyond it go to the open sites over the dense units
-with the least placed cell area around them, where they move the fewest
-cells. In A0 the spare stage places 113 groups, 2.46% of the placed cell
-area, and they hold 2.17% of the routed cell area (16,812 of
-773,860 um\ :sup:`2`, run r23). ``make spare-share`` checks the share on the
-routed DEF of every revision with spares.
+The dense groups and the grid take the share of 2.2% with which releases 1.0
+to 1.2 were built (``spare_grid_fraction``), and the groups beyond it go to
+the open sites over the dense units with the least placed cell area around
+them, where they move the fewest cells. In A0 the spare stage places 113
+groups, 2.45% of the placed cell area, and they hold 2.16% of the routed cell
+area (16,812 of 777,454 um\ :sup:`2`, run r29). ``make spare-share`` checks
+the share on the routed DEF of every revision with spares.
 
-.. list-table:: Spare groups of A0 (run r23)
+.. list-table:: Spare groups of A0 (run r29)
    :header-rows: 1
 
    * - where
      - groups
      - flip-flop clock
-   * - grid over the open bands, 161.2 um apart
+   * - grid over the open bands, 157.6 um apart
      - 71
      - ``clk``
    * - over the capture control
      - 8, and 3 beyond the grid
      - ``clk``
    * - over the control unit
-     - 8, and 2 beyond the grid
+     - 8, and 3 beyond the grid
      - ``clk``
    * - over the combiner and the result register
-     - 7, and 3 beyond the grid
+     - 8, and 2 beyond the grid
      - ``clk``
    * - over the AHB register file
-     - 8, and 3 beyond the grid
+     - 8, and 2 beyond the grid
      - ``hclk``
 
 Spares are placed after global placement, with ``dont_touch`` and with their
@@ -1247,8 +1249,12 @@ placed ahead of the pin's output buffer. Spare inputs leave their tie cells and 
 ``accept`` move to ``accept_clean``. Only the nets whose pins changed are
 routed again, and the script stops if a change takes more than 30 gates.
 A net that already drives eight loads, the Liberty's fanout limit, gives a
-new load to the net ahead of its buffer, which carries the same signal. On
-the layout of run r12 the ``hclk`` reset taken from ``res_ack`` was such a net.
+new load to the net ahead of its buffer, which carries the same signal, or
+else to the output of a buffer behind it that has room, and the script stops
+if a joined net still drives more than eight. On the A0 layout of run r29
+``pi_done`` is such a net: its flip-flop drives eight loads, so the result
+register's load takes the output of the buffer ``fanout48899``, which drives
+four in A0.
 
 .. list-table:: Spares that A1 uses
    :header-rows: 1
@@ -1277,10 +1283,9 @@ the layout of run r12 the ``hclk`` reset taken from ``res_ack`` was such a net.
      - 0
      - ``ahb_hrdata[6]`` = A0 bit 6 OR (address = STATUS AND read)
 
-The saturation change therefore takes 17 gates and the clip skip one (runs
-r09 and r12). The
-flow writes the used spares, with each one's distance from the net that it
-joins, beside the A1 spare-cell map.
+The saturation change therefore takes 17 gates and the clip skip one (run
+r29). The flow writes the used spares, with each one's distance from the net
+that it joins, beside the A1 spare-cell map.
 
 Revision B0
 ===========
@@ -1522,13 +1527,13 @@ arrival. Routed layouts read less than that figure. In run r08 the class kept
 1.09 ns at 136 MHz with SRAM clock leads of 0.10 to 0.20 ns, where the Liberty
 figure gives at least 1.44 ns, and in run r12 it kept 1.317 ns against at
 least 1.39 ns. The read-path budget of B0 is therefore taken from the routed
-paths. Run r12's 1.317 ns less 1.103 ns leaves 0.21 ns, and run r15, the
-first routed B0 layout, keeps +0.171 ns on this class
-(``u_correlator.u_cv0.u_macro/A_DOUT[39]`` to
-``u_correlator.u_cv0.rdata[39]``). That path is the worst setup path of B0,
-so the SRAM read class binds B0. Run r15 also reads 0.244 ns of slew on the
-``A_CLK`` pin of ``u_dl2`` at the slow corner, so the Liberty figure at
-0.06 ns of slew does not describe the routed SRAM clocks.
+paths. Run r12's 1.317 ns less 1.103 ns leaves 0.21 ns, and the B0 layout of
+run r29 keeps +0.161 ns on this class
+(``u_delay_line.u_dl0.u_macro/A_DOUT[9]`` to
+``u_delay_line.u_dl0.rdata[9]``). That path is the worst setup path of B0,
+so the SRAM read class binds B0. On the sign-off parasitics of run r29 the
+``A_CLK`` pin of ``u_dl0`` reads 0.200 ns of slew at the slow corner, so the
+Liberty figure at 0.06 ns of slew does not describe the routed SRAM clocks.
 
 The read flip-flops stay at the SRAM pins, and no SRAM clock pin may arrive
 later than the clock of its read flip-flops, because any lag comes straight
@@ -1551,8 +1556,8 @@ window.
      - how it is met
    * - SRAM read data to read flip-flop
      - 1.317 ns (``u_cv2``)
-     - 0.21 ns from the routed paths (run r12 less 1.103 ns). Run r15 keeps
-       +0.171 ns, the worst setup path of B0.
+     - 0.21 ns from the routed paths (run r12 less 1.103 ns). Run r29 keeps
+       +0.161 ns, the worst setup path of B0.
      - Read flip-flops at the SRAM pins. The SRAM clock never later than its
        read flip-flops (``make check-sram-clocks``).
    * - SRAM inputs (address, write data, enables)
@@ -1605,9 +1610,10 @@ window.
 
 The 136 MHz figures are the worst setup slack of each class in sign-off's
 timing of the A0 layout of run r12. The budgets at 160 MHz were estimated
-from those paths and the Liberty. In the routed B0 layout of run r15 every
-class meets 6.25 ns, and the SRAM read class keeps the least (`Results`_). The
-snapshot inputs are not all registered at their pins, because ``snap_valid``
+from those paths and the Liberty, and the figures were not measured again on
+later A0 layouts. In the routed B0 layout of run r29 every class meets
+6.25 ns, and the SRAM read class keeps the least (`Results`_). The snapshot
+inputs are not all registered at their pins, because ``snap_valid``
 also decides the frame start in the cycle that samples it. Its paths to the
 delay-line enable and delay registers came second only to the power iteration
 in A0, so B0 closes them as a class of their own.
@@ -1662,7 +1668,7 @@ separated.
 
 Synthesis's own estimate, with ideal clocks and wires by fan-out, read a worst
 slack of -0.73 ns at 6.25 ns (run r14). The placed and routed figures of B0
-are those of run r15 (`Results`_).
+are those of run r29 (`Results`_).
 
 Power and IR drop
 -----------------
@@ -1670,7 +1676,7 @@ Power and IR drop
 Before B0 was laid out, power and static IR drop at 160 MHz were estimated
 from the A0 figures of run r12. The dynamic part was scaled by 160 / 136 on
 the same workload, with the same activity per cycle, and the leakage of
-0.01 mW was kept as it is. Run r15 measured both on the B0 layout. Its power
+0.01 mW was kept as it is. Run r29 measured both on the B0 layout. Its power
 rests on the typical corner alone and its IR drop on the SRAM abstract, so
 both remain estimates in the sense of the Culion-CWE integration notes.
 
@@ -1680,17 +1686,17 @@ both remain estimates in the sense of the Culion-CWE integration notes.
    * - figure
      - A0 at 136 MHz (run r12)
      - B0 at 160 MHz, scaled
-     - B0 at 160 MHz (run r15)
+     - B0 at 160 MHz (run r29)
      - limit
    * - total power
      - 66.2 mW
      - about 78 mW
-     - 78.75 mW
+     - 78.58 mW
      -
    * - clock network
      - 13.1 mW
      - about 15.4 mW
-     - 15.25 mW
+     - 15.05 mW
      -
    * - SRAMs
      - 13.3 mW
@@ -1705,51 +1711,51 @@ both remain estimates in the sense of the Culion-CWE integration notes.
    * - static IR drop, VDD
      - 0.097% (1.17 mV)
      - about 0.11% (1.38 mV)
-     - 0.1165% (1.40 mV)
+     - 0.1307% (1.57 mV)
      - 1.5% for the block, 3% in all
    * - static IR drop, VSS
      - 0.107% (1.29 mV)
      - about 0.13% (1.52 mV)
-     - 0.1037% (1.24 mV)
+     - 0.1759% (2.11 mV)
      - 1.5% for the block, 3% in all
 
-The scaled power of about 78 mW was met by the 78.75 mW that run r15 measured,
-and the IR drop of about 0.13% by 0.117% on the worse rail (VDD).
+The scaled power of about 78 mW was met by the 78.58 mW that run r29 measured.
+The IR drop of about 0.13% was exceeded on the worse rail (VSS), which reads
+0.176%, well inside the block's 1.5%.
 
 Results
 -------
 
-Run r15 is the first whole sign-off run of ``cwe_b0``, on the layout of the
-B0 RTL without a timing patch. The table holds its figures against the
-locked limits of B0. Timing is the worst over both modes unless a scene is
-named.
+The release run r29 signed off the B0 layout of release 1.5, on the B0 RTL
+without a timing patch. The table holds its figures against the locked
+limits of B0. Timing is the worst over both modes unless a scene is named.
 
-.. list-table:: Revision B0 against its limits (run r15)
+.. list-table:: Revision B0 against its limits (run r29)
    :header-rows: 1
    :widths: 34 30 36
 
    * - figure
      - limit
-     - B0 (run r15)
+     - B0 (run r29)
    * - setup slack, ``func``, slow corner, 5% OCV, 0.22 / 0.30 ns
        uncertainty
      - at least 0
-     - +0.171 ns (``u_correlator.u_cv0.u_macro/A_DOUT[39]`` to
-       ``u_correlator.u_cv0.rdata[39]``)
+     - +0.161 ns (``u_delay_line.u_dl0.u_macro/A_DOUT[9]`` to
+       ``u_delay_line.u_dl0.rdata[9]``)
    * - hold slack, slow and fast corners, 50 ps uncertainty
      - at least 0
-     - +0.018 ns (fast corner)
+     - +0.066 ns (fast corner)
    * - port budgets (3.3 ns in, 3.7 ns out, 4.5 ns AHB, 10 ns scan in
        ``shift``)
      - as stated
-     - met, port skew 0.115 ns
+     - met, port skew 0.142 ns
    * - ``clk`` latency and skew at the slow corner, clock slew at the
        typical corner
      - none set
-     - 1.265 ns, 0.362 ns, 53 ps
+     - 1.209 ns, 0.271 ns, 54 ps
    * - static IR drop per rail (estimate)
      - 1.5%, the block's share of 3%
-     - VDD 0.1165%, VSS 0.1037%
+     - VDD 0.1307%, VSS 0.1759%
    * - DRC (862 rules of the kit's decks) and LVS
      - clean, no waiver
      - 0 markers, LVS clean
@@ -1758,16 +1764,17 @@ named.
      - 2,305,406 um\ :sup:`2`, the A0 outline
    * - placed utilization before repair and the clock tree
      - 47.9% to 49.9%
-     - 48.86%
-   * - spare cells
-     - at least 2% of cell area
-     - 2.20% of the placed cell area (102 groups)
+     - 48.96%
+   * - spare gates and flip-flops, share of the routed standard-cell area
+     - at least 2%
+     - 2.15% (114 groups, 16,961 of 790,639 um\ :sup:`2`), 2.45% of the
+       placed cell area
    * - cells
      - ceiling 64,000
-     - 38,685 synthesized, 49,777 placed, 787,050 um\ :sup:`2`
+     - 38,683 synthesized, 50,870 placed, 790,639 um\ :sup:`2`
    * - routing
      - none set
-     - 3.92 m of wire, 0 router violations
+     - 3.71 m of wire, 0 router violations
    * - latency at delay 0 (testbench)
      - 17 cycles
      - 14 cycles
@@ -1776,62 +1783,25 @@ named.
      - 8 cycles
    * - power on the workload, typical corner, ``clk`` at 6.25 ns (estimate)
      - none set
-     - 78.75 mW (clock 15.25 mW, SRAMs 15.84 mW, leakage 0.011 mW)
+     - 78.58 mW (clock 15.05 mW, SRAMs 15.84 mW, leakage 0.011 mW)
 
 The flow's own final figures of the same layout agree with sign-off within
-5 ps in ``func``. The flow reads the setup at the slow corner as 0.167 ns
-against sign-off's 0.171 ns and the hold at the fast corner as 0.0207 ns
-against 0.0182 ns. In ``shift`` it reads the setup at the slow corner as
-27.05 ns against 27.03 ns.
+9 ps in ``func``. The flow reads the setup at the slow corner as 0.156 ns
+against sign-off's 0.161 ns and the hold at the fast corner as 0.0665 ns
+against 0.0663 ns. In ``shift`` it reads the setup at the slow corner as
+27.46 ns against 27.45 ns.
 
-Every check of run r15 passed except two, so B0 is not signed off by that
-run. The crossings check failed because one crossing entry of
+Run r15, the first whole sign-off run of ``cwe_b0``, passed every check
+except two. The crossings check failed because one crossing entry of
 ``signoff/cwe_b0.toml`` named a port that an earlier entry had already taken,
 and the configuration has been corrected since. The record check failed
 because the run table ``runs/signoff.csv`` had no row for ``cwe_b0``, which
 only a run with ``--record`` writes. Run r16, the clean build of release 1.1,
 gave SIGNOFF PASS for ``cwe_b0`` with the corrected entry and wrote that row.
-Its B0 layout is byte-identical to the one of run r15, so every figure above
-holds for releases 1.1 and 1.2.
-
-Release 1.3 rebuilt B0 from the spare stage on with 114 spare groups, so that
-the spares hold 2% of the routed cell area (run r23). The figures
-that moved are these, and the others stand.
-
-.. list-table:: Revision B0 in release 1.3 (run r23)
-   :header-rows: 1
-   :widths: 34 30 36
-
-   * - figure
-     - limit
-     - B0 (run r23)
-   * - setup slack, ``func``, slow corner
-     - at least 0
-     - +0.270 ns (SRAM read into the read flip-flops of ``u_dl2``)
-   * - hold slack, slow and fast corners
-     - at least 0
-     - +0.049 ns
-   * - static IR drop per rail (estimate)
-     - 1.5%, the block's share of 3%
-     - VDD 0.101%, VSS 0.147%
-   * - placed utilization before repair and the clock tree
-     - 47.9% to 49.9%
-     - 49.03%
-   * - spare gates and flip-flops, share of the routed standard-cell area
-     - at least 2%
-     - 2.13% (114 groups, 16,961 of 795,395 um\ :sup:`2`)
-   * - cells
-     - ceiling 64,000
-     - 38,685 synthesized, 50,506 placed, 795,395 um\ :sup:`2`
-   * - routing
-     - none set
-     - 3.93 m of wire, 0 router violations
-   * - power on the workload, typical corner (estimate)
-     - none set
-     - 79.29 mW
-
-The flow reads the setup at the slow corner as +0.276 ns and the hold at the
-fast corner as +0.050 ns, within 6 ps and 2 ps of sign-off's.
+Releases 1.1 and 1.2 kept the B0 layout of run r15, and releases 1.3 and 1.4
+that of run r23, which placed 114 spare groups so that the spares hold 2% of
+the routed cell area. Release 1.5 lays B0 out again from the RTL of that
+release, and the figures above are those of its layout.
 
 Revision C0
 ===========
@@ -2010,9 +1980,9 @@ the flow's layer adjustments leave (Metal2 35%, Metal3 50%, Metal4 and Metal5
 
 .. include:: c0_track_budget.rst
 
-Every cut keeps its demand under a third of its tracks (at most 0.56), in
-each channel beside the column as well (at most 0.60). The mouths bind. The
-east mouth of the band between the delay-line pairs takes 1.23 times its
+Every cut keeps its demand under two thirds of its tracks (at most 0.62), in
+each channel beside the column as well (at most 0.69). The mouths bind. The
+west mouth of the band between the covariance pairs takes 1.23 times its
 usable tracks. The capacity leaves out the band's 5 um keep-outs and Metal5
 over the strips next to the band, which the router also uses, so a mouth near
 1.2 still routes. On the trials a worst mouth of 1.23 routed with no gcell
@@ -2020,9 +1990,10 @@ edge over its free tracks, and worst mouths of 1.7 to 2.3 did not (run r20),
 so C0 takes 1.25 on the global placement as the limit of a mouth. Runs r20
 and r21 also counted the budget before placement, on an analytic placement
 of the script's own, whose bunched cells put up to 3.7 times the usable
-tracks through that mouth and decided nothing, so the script no longer
-carries it. The arrangement was chosen on the global route and on the placed
-timing of each arrangement by path class, which run r20 gives.
+tracks through the east mouth of the band between the delay-line pairs and
+decided nothing, so the script no longer carries it. The arrangement was
+chosen on the global route and on the placed timing of each arrangement by
+path class, which run r20 gives.
 
 Pin positions
 -------------
@@ -2034,7 +2005,7 @@ lanes 7 and 8, then the output, fabric and test groups at the east end. The
 centre group moves from the middle of the die to 58.5% of its width, just
 east of the column, so that ``clk`` enters at the foot of the clock trunk.
 
-.. list-table:: Pin groups of C0 (x from the west die edge, run r20)
+.. list-table:: Pin groups of C0 (x from the west die edge, run r29)
    :header-rows: 1
 
    * - group
@@ -2069,8 +2040,8 @@ fanout limit of 8 of the cell Liberty. A band lower than 55 um gets no tap
 (``clock_tap_min_band``), so the sinks of the north band, 52.8 um between the
 top strip and the core edge, take the tap of the top row of strips. Every
 ``clk`` sink takes the tap nearest to it in y. The taps are balanced as
-whole cells allow (in run r21 their median flip-flop arrivals lie within
-94 ps of each other at the slow corner, and no size or delay step brought one
+whole cells allow (in run r29 their median flip-flop arrivals lie within
+85 ps of each other at the slow corner, and no size or delay step brought one
 nearer without passing the latest), and each SRAM clock must not arrive later than its read
 flip-flops. The read flip-flops stand within 20 um of the pin edge of their
 strip, on both sides of the column's middle. The ``hclk`` tree starts at its
@@ -2156,10 +2127,11 @@ change has its two AND inputs joined and serves as a NOR2. Every spare group hol
 draws on at least four groups, one for each multiplexer. Feeding the
 ``snap_clip`` pin straight to the history's write data would need no spare,
 but it puts the buffer tree that carries the write data to the 64 entries
-(about 2.7 ns) behind the 3.3 ns input budget. Timed on C0's routed
-parasitics at the slow corner with OCV, with the moved connections
-estimated, that path keeps about 0.1 ns of setup slack, so the registered
-form is the fallback.
+(about 2.7 ns) behind the 3.3 ns input budget. Timed on the C0 layout on
+which the fallbacks were planned, at the slow corner with OCV and with the
+moved connections estimated, that path kept about 0.1 ns of setup slack, so
+the registered form is the fallback. Neither figure was measured again on
+the layout of release 1.5.
 ``scripts/spare_reach.py`` lists the spare groups within 170 um (Manhattan,
 group centre to the nearest cell), the farthest that A1's signed-off change
 took a spare from its net (run r12), of the logic that each change rewires, from
@@ -2209,17 +2181,16 @@ beyond reach. Detailed placement therefore moves the four flip-flops to the
 centre of the four spare multiplexers nearest them before legalizing
 (``lookup_spare_centre``). In C0's layout of release 1.5 this moved them by
 about 70 um, and the four multiplexers that C1 takes lie 126 to 140 um from
-their flip-flops (run r28). D0 takes this setting with the rest of C0's.
+their flip-flops (run r29). D0 takes this setting with the rest of C0's.
 
 Results of C0
 -------------
 
-The table holds the figures of C0's layout against its locked limits. Run
-r21 signed off that layout with every check passing but the record, which
-only a run with ``--record`` writes, and the release run r22 rebuilt it byte
-for byte and signed it off. Timing is the worst over both modes.
+The table holds the figures of C0's layout against its locked limits. The
+release run r29 signed that layout off with every check passing. Timing is
+the worst over both modes.
 
-.. list-table:: Revision C0 against its limits (runs r21 and r22)
+.. list-table:: Revision C0 against its limits (run r29)
    :header-rows: 1
    :widths: 34 30 36
 
@@ -2228,14 +2199,14 @@ for byte and signed it off. Timing is the worst over both modes.
      - C0
    * - setup slack, slow corner, 5% OCV, 0.22 / 0.30 ns uncertainty
      - at least 0
-     - +0.381 ns (capture and operand registers, from
-       ``u_delay_line.pick_late``)
+     - +0.887 ns (snapshot inputs, from ``snap_valid`` to the delay
+       registers of the delay line)
    * - hold slack, slow and fast corners, 50 ps uncertainty
      - at least 0
-     - +0.025 ns
+     - +0.047 ns
    * - static IR drop per rail (estimate)
      - 1.5%, the block's share of 3%
-     - VDD 0.22%, VSS 0.15%
+     - VDD 0.18%, VSS 0.15%
    * - DRC and LVS
      - clean, no waiver
      - 0 markers, LVS clean
@@ -2250,19 +2221,19 @@ for byte and signed it off. Timing is the worst over both modes.
      - 2.38% routed, 2.65% placed (123 groups)
    * - cells
      - ceiling 64,000
-     - 38,022 synthesized, 769,480 um\ :sup:`2` with the SRAMs routed
+     - 38,129 synthesized, 767,518 um\ :sup:`2` routed without the SRAMs
    * - routing
      - none set
-     - 3.26 m of wire, 0 router violations
+     - 3.23 m of wire, 0 router violations
    * - latency at delay 0 and output interval (testbench)
      - 17 and 8 cycles
      - 14 and 8 cycles
    * - power on the workload, typical corner (estimate)
      - none set
-     - 64.70 mW
+     - 64.39 mW
 
-The flow's own final figures read the setup at the slow corner as +0.338 ns
-and the hold at the fast corner as +0.024 ns, within 43 ps and 1 ps of
+The flow's own final figures read the setup at the slow corner as +0.853 ns
+and the hold at the fast corner as +0.049 ns, within 33 ps and 1 ps of
 sign-off's.
 
 Revision C1
@@ -2428,16 +2399,19 @@ The paths that the change makes are one cycle long. ``frame_clip`` loads at
 E1 and reaches the lookup flip-flops of lanes 0 and 8 at E2 through the AND2
 and a multiplexer, and ``frame_tick[1]`` reaches the write decode and the two
 delay-0 terms. Each multiplexer is also placed in series with the 64:1 lookup
-of its flip-flop, whose setup slack at the slow corner is +1.567 ns
-(``valid_a[0]``), +1.570 ns (``clip_a``), +1.743 ns (``clip_b``) and
-+1.782 ns (``valid_b[0]``) in C0 (run r22), and which gains two spare hops. Every
-decode input that moves takes a shorter launch than in C0. The NAND3 inputs
-take ``frame_tick[1]`` straight from its flip-flop, and the NOR3 inputs one
-inverter after it. The paths from ``frame_valid`` through one multiplexer to
-``valid_a[0]`` and ``valid_b[0]`` cross clock taps. Their hold at the fast
-corner is therefore read in the run record against C0's worst of +0.025 ns (run r22),
-with the setup of the lookups and the slack of the paths through every used
-spare. A hold miss would be mended in the same stage with spare gates used
+of its flip-flop, whose setup slack at the slow corner is +1.467 ns
+(``valid_a[0]``), +1.444 ns (``clip_a``), +1.408 ns (``clip_b``) and
++1.428 ns (``valid_b[0]``) in C0 on the sign-off parasitics of run r29, and
+which gains two spare hops. The NOR3 input of the write decode takes the
+inverse of ``frame_tick[1]`` from the first spare inverter, and the two NAND3
+inputs and the AND3 input take the second copy behind both. In C0 one of
+those NAND3 inputs already stood behind an inverter pair, and the other and
+the AND3 input stood on the flip-flop's own net, so these two take a launch
+two inverters longer. The paths from ``frame_valid`` through one multiplexer
+to ``valid_a[0]`` and ``valid_b[0]`` cross clock taps. Their hold at the fast
+corner is therefore read in the run record against C0's worst of +0.047 ns
+(run r29), with the setup of the lookups and the slack of the paths through
+every used spare. A hold miss would be mended in the same stage with spare gates used
 as delay, within the limit of 30.
 
 Proofs and tests of C1
@@ -2479,19 +2453,20 @@ measured to. A line is fitted to those delays for each cell type with three
 used spares or more, and the steepest slope stands for every type. A spare's
 reach is its distance plus the distance that its worst setup slack would buy
 at that slope, and the limit is the least reach over the used spares. On
-sign-off's extraction of C1 the slope is 3.63 ps per um (the NOR2s, of which
-the one that drives both lane 8 multiplexers sets it), and the limit is
-351 um, set by the multiplexer ahead of ``clip_a`` (run r24). Every used spare lies within
-170 um, which the change script enforces. The spare-reach check of C0
-(`Metal fallbacks of the clip skip`_) keeps its 170 um.
+sign-off's extraction of C1 the slope is 9.67 ps per um (the three AOI21s
+that serve as NOR2s), and the limit is 183 um, set by the first inverter of
+``frame_tick[1]`` at 58 um with +1.213 ns (run r29). Every used spare lies
+within 170 um (the farthest at 161 um), which the change script enforces.
+The spare-reach check of C0 (`Metal fallbacks of the clip skip`_) keeps its
+170 um.
 
 Results of C1
 -------------
 
-The release run r25 signed C1 off at C0's locked limits. Timing is the worst
+The release run r29 signed C1 off at C0's locked limits. Timing is the worst
 over both modes.
 
-.. list-table:: Revision C1 against its limits (runs r24 and r25)
+.. list-table:: Revision C1 against its limits (run r29)
    :header-rows: 1
    :widths: 34 30 36
 
@@ -2500,31 +2475,32 @@ over both modes.
      - C1
    * - setup slack, slow corner, 5% OCV, 0.22 / 0.30 ns uncertainty
      - at least 0
-     - +0.363 ns (C0's worst path, the capture and operand registers)
+     - +0.896 ns (C0's worst path, from ``snap_valid`` to the delay
+       registers of the delay line)
    * - hold slack, slow and fast corners, 50 ps uncertainty
      - at least 0
-     - +0.022 ns
+     - +0.047 ns
    * - paths through the used spares, slow corner setup and fast corner hold
      - at least 0
-     - +0.721 ns and +0.415 ns
+     - +0.971 ns and +0.299 ns
    * - static IR drop per rail (estimate)
      - 1.5%, the block's share of 3%
-     - VDD 0.22%, VSS 0.16%
+     - VDD 0.18%, VSS 0.15%
    * - DRC and LVS
      - clean, no waiver
      - 0 markers, LVS clean
    * - layers, cells and placement against C0
      - Metal1 to Metal5 and their vias only
-     - as C0, 58 nets rerouted, no cell added or moved
+     - as C0, 56 nets rerouted, no cell added or moved
    * - spare gates used
      - at most 30
-     - 17, no spare flip-flop
+     - 19, no spare flip-flop
    * - free spares, share of the routed cell area
      - at least 2%
-     - 2.35%
+     - 2.36%
    * - power on the workload, typical corner (estimate)
      - none set
-     - 64.73 mW
+     - 64.42 mW
 
 Revision D0
 ===========
@@ -2538,7 +2514,8 @@ and the TopMetal1 straps are C0's, so C0's feed points and its pin table in
 the Culion-CWE integration notes hold. D0 is to C0 what B0 is to A0, with
 power instead of speed as the aim. Its goal is the power of the workload run
 of the testbench, at most 51.7 mW at the typical corner on the routed
-netlist with extracted parasitics, which is 80% of C0's 64.70 mW (run r25).
+netlist with extracted parasitics, which is 80% of the 64.70 mW of C0's
+layout of release 1.4 (run r25).
 D0 is not metal-compatible with C0 or C1, and the late clip bit of C1 is not
 carried into D0.
 
@@ -2562,7 +2539,7 @@ carried into D0.
      - every layer
      - every layer new
    * - power on the workload
-     - 64.70 mW (run r25)
+     - 64.39 mW (run r29)
      - at most 51.7 mW
    * - sign-off level
      - ``cwe_c0``
@@ -2580,9 +2557,12 @@ so the power workload is C0's ``workload`` run.
 Where the power goes
 --------------------
 
-C0's sign-off power check of run r25 gives 64.70 mW on the workload. Its
-instance table, grouped by cell class and by register bank with
-``scripts/power_table.py``, is the reason for D0.
+C0's sign-off power check of run r25, on C0's layout of release 1.4, gives
+64.70 mW on the workload. Its instance table, grouped by cell class and by
+register bank with ``scripts/power_table.py``, is the reason for D0. The
+figures of this section and of `Power estimate`_ rest on that layout and are
+kept as the basis of the estimate. The power of C0's layout of release 1.5 by
+part is given in `Results of D0`_.
 
 .. list-table:: Power of C0 on the workload by part (run r25)
    :header-rows: 1
@@ -2839,9 +2819,11 @@ expected at about 45 to 47 mW against the goal of 51.7 mW, a margin of about
 Timing plan of D0
 -----------------
 
-C0 holds +0.381 ns of setup, on the capture and operand registers loaded from
-the delay line's late pick (``u_delay_line.pick_late``), and +0.025 ns of hold
-(run r25). D0 does not regate these registers.
+C0 holds +0.887 ns of setup, from ``snap_valid`` to the delay registers of
+the delay line, and +0.047 ns of hold, from the write enable of the
+covariance banks into ``u_cv3`` at the fast corner (run r29). D0 gates those
+delay registers (the delays in use of `Gated banks`_) and does not regate the
+write-enable register.
 
 - Gate insertion. A gate delays its flip-flops' clock by its own delay, so
   paths between gated and ungated registers see that skew. The tree is built
@@ -2855,18 +2837,18 @@ the delay line's late pick (``u_delay_line.pick_late``), and +0.025 ns of hold
   enables taken from ``snap_valid`` before lock are timed within its 3.3 ns
   input budget (F3).
 - Launch moves. A gated launching register launches later, which eases hold
-  at its loads and costs setup. The correlator's write data held only
-  +0.035 ns at the fast corner into the banks in C0, and its gates stand one
-  in each pin band (F4).
+  at its loads and costs setup. The correlator's write data holds only
+  +0.066 ns at the fast corner into the banks in C0 (on the sign-off
+  parasitics of run r29), and its gates stand one in each pin band (F4).
 - SRAM clocks. The read registers behind a gate take their clock later than
   the macro, which keeps the rule of `Clocking`_ that an SRAM clock is never
   later than its read flip-flops.
 - Sizing recovery. After closure a scripted stage downsizes cells on paths
   with positive setup slack. It stops where a path would fall below a setup
   margin of 0.40 ns at the slow corner on the flow's extraction
-  (``recover_setup_margin``), which is above C0's worst class of +0.381 ns,
-  so the recovery spends none of that margin, and it keeps hold, slew,
-  capacitance and fan-out within their limits. Spares, clock-tree cells,
+  (``recover_setup_margin``), which was set above the +0.381 ns of C0's
+  worst class in its layout of release 1.4 (run r25), and it keeps hold,
+  slew, capacitance and fan-out within their limits. Spares, clock-tree cells,
   clock gates and SRAM read registers are not resized.
 
 Floorplan and spares of D0
@@ -2878,28 +2860,28 @@ utilization falls below C0's, and D0 derives its own band from its trial
 synthesis and holds it in the floorplan check. Spares stay at least 2% of
 the routed cell area, checked on the routed layout.
 
-.. list-table:: Trial synthesis and placement of D0 in C0's core of 242 rows (1,673,352 um\ :sup:`2`, runs r25 and r27)
+.. list-table:: Synthesis and placement of D0 in C0's core of 242 rows (1,673,352 um\ :sup:`2`, run r29)
    :header-rows: 1
 
    * - item
      - C0
      - D0
    * - cells as synthesized, with the SRAMs
-     - 990,430 um\ :sup:`2`
-     - 944,841 um\ :sup:`2`
+     - 990,773 um\ :sup:`2`
+     - 944,479 um\ :sup:`2`
    * - flip-flops, clock gates
      - 5,701, 64
      - 5,709, 164
    * - placed utilization before repair and the clock tree
      - 65.35%
-     - 62.64%
+     - 62.60%
    * - band of the floorplan check
      - 64.1% to 66.0%
      - 61.6% to 63.6%
 
-D0's band is one point either side of its trial placement, as C0's is. D0
-takes 124 spare groups with the spare fraction of A0 and B0 (2.5%), where C0
-keeps its 2.2%.
+D0's band is one point either side of the 62.64% of its trial placement
+(run r27), as C0's is. D0 takes 124 spare groups with the spare fraction of
+A0 and B0 (2.5%), where C0 keeps its 2.2%.
 
 Verification of D0
 ------------------
@@ -2945,33 +2927,33 @@ the drop-in check against C0 (pins, straps, outline and die area).
 Results of D0
 -------------
 
-The release run r27 signed D0 off at its locked limits, C0's with the power
+The release run r29 signed D0 off at its locked limits, C0's with the power
 goal. Timing is the worst over both modes.
 
-.. list-table:: Revision D0 against its limits (run r27)
+.. list-table:: Revision D0 against its limits (run r29)
    :header-rows: 1
    :widths: 34 24 21 21
 
    * - figure
      - limit
-     - C0 (run r27)
-     - D0 (run r27)
+     - C0 (run r29)
+     - D0 (run r29)
    * - power on the workload, typical corner
      - at most 51.7 mW
-     - 64.70 mW
-     - 44.22 mW
+     - 64.39 mW
+     - 44.07 mW
    * - setup slack, slow corner, 5% OCV, 0.22 / 0.30 ns uncertainty
      - at least 0
-     - +0.381 ns
-     - +0.479 ns
+     - +0.887 ns
+     - +0.701 ns
    * - hold slack, slow and fast corners, 50 ps uncertainty
      - at least 0
-     - +0.025 ns
-     - +0.040 ns
+     - +0.047 ns
+     - +0.039 ns
    * - static IR drop per rail (estimate)
      - 1.5%, the block's share of 3%
-     - VDD 0.22%, VSS 0.15%
-     - VDD 0.14%, VSS 0.12%
+     - VDD 0.18%, VSS 0.15%
+     - VDD 0.17%, VSS 0.13%
    * - DRC and LVS
      - clean, no waiver
      - 0 markers, LVS clean
@@ -2982,22 +2964,22 @@ goal. Timing is the worst over both modes.
      - as C0 (``make d0-dropin``)
    * - cells synthesized, flip-flops, clock gates
      - ceiling 64,000
-     - 38,022, 5,701, 64
-     - 32,778, 5,709, 164
+     - 38,129, 5,701, 64
+     - 32,681, 5,709, 164
    * - placed utilization before repair and the clock tree
      - 61.6% to 63.6%
      - 65.35%
-     - 62.64%
+     - 62.60%
    * - spare share of the routed cell area
      - at least 2%
      - 2.38%
-     - 2.56% (124 groups)
+     - 2.52% (124 groups)
    * - output interval, latency at delay 0
      - 8 cycles, 17 cycles
      - 8, 14
      - 8, 14
 
-.. list-table:: Power on the workload by part (``make c0-power-table``, ``make d0-power-table``, run r27)
+.. list-table:: Power on the workload by part (``make c0-power-table``, ``make d0-power-table``, run r29)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -3006,13 +2988,13 @@ goal. Timing is the worst over both modes.
      - D0 mW
      - change
    * - flip-flops
-     - 28.15
-     - 14.21
-     - -13.94
+     - 28.22
+     - 13.96
+     - -14.26
    * - clock-tree buffers and inverters, trunk
-     - 11.86
-     - 6.10
-     - -5.76
+     - 11.03
+     - 6.78
+     - -4.25
    * - clock gates
      - 0.17
      - 0.43
@@ -3022,30 +3004,31 @@ goal. Timing is the worst over both modes.
      - 12.95
      - -0.34
    * - other buffers, inverters and hold cells
-     - 5.29
-     - 5.11
-     - -0.18
+     - 5.69
+     - 4.52
+     - -1.17
    * - other logic
-     - 5.94
-     - 5.42
-     - -0.52
+     - 6.00
+     - 5.44
+     - -0.56
    * - total
-     - 64.70
-     - 44.22
-     - -20.48
+     - 64.39
+     - 44.07
+     - -20.33
 
-The 3,765 flip-flops of the gated banks fell from 20.47 mW to 6.21 mW (the
-accumulators from 4.50 to 1.57 mW, the SRAM read registers from 3.38 to
-2.06 mW, the write data from 1.54 to 0.70 mW, and most other gated banks to
-under 0.1 mW), and the clock tree by 5.8 mW, more than the 4 mW estimated.
-D0's tree has 1,543 buffers and inverters against C0's 1,152, but 1,195 of
-them stand below a gate and toggle only in the cycles that it passes
-(``make d0-clock-tree-power``: 1.27 mW below the gates, 4.43 mW above them
-and in the trunk). The SRAMs fell by 0.34 mW with
-their gated read registers. D0 lands 1 to 3 mW below the estimate of about
-45 to 47 mW.
+The rows are rounded on their own, so they add up to their totals within
+0.01 mW. The 3,765 flip-flops of the gated banks fell from 20.46 mW to
+6.19 mW (the accumulators from 4.50 to 1.56 mW, the SRAM read registers from
+3.40 to 2.02 mW, the write data from 1.54 to 0.69 mW, and most other gated
+banks to under 0.1 mW), and the clock tree by 4.3 mW, about the 4 mW
+estimated. D0's tree has 1,402 buffers and inverters against C0's 1,055, but
+1,041 of them stand below a gate and toggle only in the cycles that it passes
+(``make d0-clock-tree-power``, ``clk`` tree: 1.73 mW below the gates,
+4.45 mW above them and in the trunk). The SRAMs fell by 0.34 mW with their
+gated read registers. D0 lands 1 to 3 mW below the estimate of about 45 to
+47 mW.
 
-.. list-table:: Share of clock edges that the gates pass on the workload (``make d0-gate-shares``, run r27)
+.. list-table:: Share of clock edges that the gates pass on the workload (``make d0-gate-shares``, run r29)
    :header-rows: 1
    :widths: 60 40
 
@@ -3086,8 +3069,9 @@ the SRAMs cut at their pins, and proves all seven equal without a bound:
 multipliers are cut, with equal products assumed once both copies have
 loaded equal operands, and the read register of an SRAM is assumed to start
 holding the macro's output, where C0's stands after any cycle without a
-read. The flow's own setup slack of D0 (+0.393 ns) reads 86 ps below
-sign-off's, and its hold within 1 ps.
+read. These proofs passed on the RTL of release 1.5 (record r28). The flow's
+own setup slack of D0
+(+0.619 ns) reads 82 ps below sign-off's, and its hold within 1 ps.
 
 Integration notes
 =================

@@ -80,6 +80,12 @@ f38982e).
 After the fixes
 ---------------
 
+.. image:: img/r29_eco_c1.png
+
+C1's change on the new C0 (``scripts/eco_picture.py`` on C1's routed DEF of r29, which is this one). The
+lookup flip-flops and their multiplexers sit at the west end of the south band, the delay bits of lanes 0
+and 8 and their detectors in the same band below the east end of the strips.
+
 .. code-block:: text
 
    eco: spare_32_mux2 drives fallback_clip_a_next, 126 um from u_delay_line.clip_a$_DFF_PP0_
@@ -120,7 +126,10 @@ c0-fallback-proofs`` proved both fallbacks and found the late clip without its b
 6) and moved-cell stop, ``eco-paths`` (29 setup and 29 hold slacks, none negative), ``spare-hops``
 (limit 179 um on the change stage's own extraction, farthest spare 161 um), the bench on C1's netlists
 and the clip-timing swap passed. The change fits the fanout limit of 8 and stops at 7, where no copy of
-``frame_tick[1]`` has room. A sign-off run of A0 passed every check but the record, which compares with
+``frame_tick[1]`` has room. ``make d0-unit-proofs`` proved D0's seven changed units equal to C0's on the
+mended RTL (``ahb_regs: proven by PDR (abc pdr), unbounded, in 12 s``, the power iteration by k-induction
+in 180 s), and the A1 change on the new A0 leaves 2.10% of the cell area in free spares
+(``scripts/spare_share.py --used build/a1/pnr/eco_a1.csv``). A sign-off run of A0 passed every check but the record, which compares with
 r27's figures: ``setup_slack_ns: 0.72266, recorded as 0.99055`` and ``wire_length_um: 4.0414e+06,
 recorded as 3.6246e+06``. A netlist run of the new bench case made A0's synthesis again from its copied
 sources, so A0's layout was made again before A1's last run; the case now copies each netlist first.

@@ -225,6 +225,26 @@ router's checker or the kit's deck as noted in the record.
      - as r25 and r26
      - 0 (kit deck), LVS clean, all six
      - as r25 and r26
+   * - `r28 <r28_apply_busy_layouts.rst>`_
+     - f196230 to f38982e, all six
+     - the mended RTL to GDS in the working checkout; C1's change stopped on release 1.2's gate names and
+       then on reach, C0's spare reach of the lookups failed, A1 put a ninth load on ``pi_done``; all
+       routed after the fixes
+     - flow: A0 +0.634, A1 +0.101, B0 +0.156, C0 +0.853, C1 +0.861, D0 +0.619 (worst of both clocks)
+     - 0
+     - flow: +0.024 to +0.067
+     - 0
+     - 0 (router)
+     - as r29
+   * - `r29 <r29_release.rst>`_
+     - f38982e, all six, release 1.5
+     - ``make signoff`` from a fresh clone, SIGNOFF PASS for all six levels, DEFs as r28
+     - A0 +0.723, A1 +0.170, B0 +0.161, C0 +0.887, C1 +0.896, D0 +0.701 (sign-off)
+     - 0
+     - +0.019 (A0, A1), +0.066, +0.047 (C0, C1), +0.039
+     - 0
+     - 0 (kit deck), LVS clean, all six
+     - A0 777,454, B0 790,639, C0 767,518, D0 733,077
 
 Records without a layout: `r19 <r19_weight_hold.rst>`_ (the weight-hold property of mutant 9 proven by
 k-induction with invariants, and a bounded case that fails on a mutated control unit),
@@ -236,8 +256,5 @@ the delay writes, and the survivors' tests) and `r05 <r05_own_checks.rst>`_ (eac
 checks seen to fail).
 
 ``signoff.csv`` holds the main figures of the release runs, written by the sign-off command's ``--record``
-in ``make signoff SIGNOFF_FLAGS=--record``, which later runs are compared with: the rows of ``cwe``,
-``cwe_a1`` and ``cwe_b0`` from r25 (the layouts of r23), the rows of ``cwe_c0`` from r22, which r25 wrote
-again unchanged, the rows of ``cwe_c1`` from r25, which r27 wrote again unchanged with those of A0 to C0, and the rows of
-``cwe_d0`` from r27. Releases 1.1 and 1.2 held the rows of the earlier A0,
-A1 and B0 from r16.
+in ``make signoff SIGNOFF_FLAGS=--record``, which later runs are compared with: the rows of all six levels
+from r29, the layouts of release 1.5. Earlier releases hold the rows of their own layouts.
