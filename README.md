@@ -127,6 +127,9 @@ Open:
   multiplexers cost.
 - C1's change script repeats A1's procedures for nets and pins rather than sharing them, and no hold
   repair with spare gates was needed or tried.
+- A1's change on the A0 of release 1.5 takes spare gates up to 315 um from the point that each joins
+  (`spare_83_mux2`), while the change of run r12, from which C0 and C1 take their reach of 170 um, stayed
+  within 170 um. A1's script has no reach limit. Its least slack is +0.170 ns, on `ahb_hrdata[6]` (r29).
 - The bench cases of `tests/cases/b0_bench.patch` and the C1 bench runs on netlists run outside the
   sign-off command's bench, coverage and mutation checks (the command allows 12 runs): CI runs the first on
   the RTL, the synthesized and the placed netlist of A0 and B0 and shows them failing on a faulty netlist,
