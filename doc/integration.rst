@@ -21,23 +21,21 @@ gates for power, which drops into C0's place with C0's abstract pins
 interface document, and the behaviour behind them in the Culion-CWE
 specification.
 
-In release 1.3 A0 carries 113 spare groups instead of 102. The earlier groups
-keep their places and numbers, but the added groups moved the cells around
-them, so the A0 layout of release 1.3 is not that of releases 1.0 to 1.2. It
-replaces that layout, together with its views, its spare map and the change
-of A1. A1 is a metal-only respin of the release 1.3 A0, and an A0 built from
-an earlier release cannot take it. A0 keeps its name, because no parts were
-made from the earlier A0. B0 was also built again with more spare groups,
-and C0 is unchanged from release 1.2.
+In release 1.5 every full-layer revision (A0, B0, C0 and D0) is laid out
+from the RTL in which STATUS.APPLY_BUSY covers the resend after ``rst_n``
+alone, in the outlines and with the pins and TopMetal1 straps of release 1.4.
+The cells and their placement differ, so each layout of release 1.5
+replaces that of the earlier releases, together with its views and its spare
+map. A1 and C1 are metal-only respins of the release 1.5 A0 and C0, and an A0
+or C0 built from an earlier release cannot take them. A0 keeps its name,
+because no parts were made from an earlier A0.
 
-Every measured figure below is given with the run that made it. Run r23
-built A0, A1 and B0 again with the added spare groups, ran their sign-off and
-wrote their views (see `Sign-off results`_). Run r21 built C0, and run r22,
-the release run of release 1.2, rebuilt it byte for byte and signed it off.
-Run r24 built C1 on the routed database of C0, ran its sign-off and wrote its
-views. Run r27, the release run of release 1.4, rebuilt A0, A1, B0, C0 and C1
-byte for byte, built D0 and signed off all six. A few figures that do not depend on the layout come from earlier runs
-and name them.
+Every measured figure below is given with the run that made it. Run r28 laid
+out the six revisions of release 1.5 in the working checkout, and run r29,
+the release run of release 1.5, rebuilt them from a fresh clone with routed
+DEFs byte-identical to r28's, wrote their views and signed off all six (see
+`Sign-off results`_). A few figures that do not depend on the layout come from
+earlier runs and name them.
 
 Views
 =====
@@ -85,20 +83,23 @@ revisions A1 and C1 also have the list of the spares that they use.
      - run
    * - A0
      - the routed layout of the A0 sign-off
-     - r23
+     - r29
    * - A1
      - the metal-only change of the A0 routed layout
-     - r23
+     - r29
    * - B0
      - the routed layout of the B0 sign-off, written by ``make b0-views``
-     - r23
+     - r29
    * - C0
      - the routed layout of the C0 sign-off, written by ``make c0-views``
-     - r21
+     - r29
    * - C1
      - the metal-only change of the C0 routed layout, written by
        ``make c1-views``
-     - r24
+     - r29
+   * - D0
+     - the routed layout of the D0 sign-off, written by ``make d0-views``
+     - r29
 
 Each corner's SPEF is extracted with the kit's nominal extraction rules, with
 every capacitance scaled by 1.12 at the slow corner, 1.0 at the typical corner
@@ -152,7 +153,7 @@ corner:
    CHECK_ASYNC_INPUTS=rst_n CHECK_SCENE=func_slow CHECK_FIGURES=build/pnr/final_slack.csv CHECK_TOLERANCE=0.020 \
    sta -no_splash -exit scripts/check_handoff_sdc.tcl
 
-.. list-table:: Worst slack of the views in the open timer (ns, run r23)
+.. list-table:: Worst slack of the views in the open timer (ns, run r29)
    :header-rows: 1
 
    * - mode, corner
@@ -161,39 +162,41 @@ corner:
      - A1 setup
      - A1 hold
    * - ``func``, slow_1p08V_125C
-     - 0.9207
-     - 0.1768
-     - 0.9208
-     - 0.1768
+     - 0.6350
+     - 0.1268
+     - 0.0876
+     - 0.1268
    * - ``func``, typ_1p20V_25C
-     - 2.1012
-     - 0.1116
-     - 2.1011
-     - 0.1117
+     - 2.1267
+     - 0.0576
+     - 2.1195
+     - 0.0576
    * - ``func``, fast_1p32V_m40C
-     - 2.7261
-     - 0.0471
-     - 2.7261
-     - 0.0471
+     - 2.6416
+     - 0.0235
+     - 2.6361
+     - 0.0235
    * - ``shift``, slow_1p08V_125C
-     - 27.3859
-     - 0.1768
-     - 27.3841
-     - 0.1768
+     - 27.0124
+     - 0.1728
+     - 27.0139
+     - 0.1731
    * - ``shift``, typ_1p20V_25C
-     - 28.3611
-     - 0.1116
-     - 28.3612
-     - 0.1117
+     - 28.1193
+     - 0.1032
+     - 28.1202
+     - 0.1034
    * - ``shift``, fast_1p32V_m40C
-     - 28.8900
-     - 0.0690
-     - 28.8900
-     - 0.0691
+     - 28.7276
+     - 0.0506
+     - 28.7281
+     - 0.0507
 
-At the slow and fast corners every figure lies within 2 ps of the flow's final
-figure. Sign-off times the layout with the block's own constraints, which
-these files resolve, and does not read the hand-off SDCs.
+At the slow and fast corners every figure lies within 1 ps of the flow's final
+figure, except A1's ``func`` setup at the slow corner, which the open timer
+reads 13 ps below the flow's 0.1005 ns. Sign-off times the layout with the
+block's own constraints, which these files resolve, and does not read the
+hand-off SDCs.
 
 Some figures rest on the SRAM's abstract, in which the macro is a set of pins
 and obstructions, or on the typical corner alone. They are estimates.
@@ -301,10 +304,10 @@ takes the early arrival from its maximum and the late arrival from its
 minimum, and both output delays give back the spread of early and late
 arrival on the clock path that every register shares with the reference,
 which the comment gives. For example, the snapshot inputs of A0 in ``func``
-at the slow corner have ``set_input_delay -max 4.5290``, that is 3.3 ns after
-a ``clk`` arrival of 1.2290 ns (run r23).
+at the slow corner have ``set_input_delay -max 4.5147``, that is 3.3 ns after
+a ``clk`` arrival of 1.2147 ns (run r29).
 
-.. list-table:: Clock arrival at the reference register, early and late (ns, run r23)
+.. list-table:: Clock arrival at the reference register, early and late (ns, run r29)
    :header-rows: 1
 
    * - clock
@@ -313,28 +316,28 @@ a ``clk`` arrival of 1.2290 ns (run r23).
      - A1
    * - ``clk``
      - slow_1p08V_125C
-     - 1.1119, 1.2290
-     - 1.1119, 1.2290
+     - 1.0990, 1.2147
+     - 1.0993, 1.2150
    * - ``clk``
      - typ_1p20V_25C
-     - 0.7064, 0.7808
-     - 0.7065, 0.7809
+     - 0.7003, 0.7740
+     - 0.7005, 0.7742
    * - ``clk``
      - fast_1p32V_m40C
-     - 0.4770, 0.5272
-     - 0.4770, 0.5272
+     - 0.4753, 0.5253
+     - 0.4754, 0.5255
    * - ``hclk``
      - slow_1p08V_125C
-     - 0.9607, 1.0618
-     - 0.9610, 1.0622
+     - 0.9323, 1.0304
+     - 0.9325, 1.0307
    * - ``hclk``
      - typ_1p20V_25C
-     - 0.6226, 0.6881
-     - 0.6228, 0.6884
+     - 0.6049, 0.6686
+     - 0.6050, 0.6687
    * - ``hclk``
      - fast_1p32V_m40C
-     - 0.4318, 0.4773
-     - 0.4320, 0.4774
+     - 0.4202, 0.4644
+     - 0.4205, 0.4648
 
 Crossings and resets at the chip
 --------------------------------
@@ -477,69 +480,69 @@ so the chains, their lengths and their order are those of A0.
      - ``clk``
      - ``scan_in[0]``, ``scan_out[0]``
      - 791
-     - 21
-     - 1, 2, 125, 129, 268, 276, 400, 406, 434, 480, 484, 488, 505, 519, 556,
-       570, 582, 610, 636, 788, 789
-     - r23
+     - 26
+     - 4, 16, 17, 161, 169, 170, 294, 305, 306, 350, 351, 377, 391, 429, 445,
+       458, 503, 535, 550, 568, 619, 634, 663, 773, 781, 789
+     - r29
    * - 1
      - ``clk``
      - ``scan_in[1]``, ``scan_out[1]``
      - 791
-     - 15
-     - 1, 13, 14, 253, 258, 260, 299, 301, 307, 471, 483, 497, 760, 761, 762
-     - r23
+     - 10
+     - 40, 49, 232, 257, 446, 458, 604, 608, 751, 752
+     - r29
    * - 2
      - ``clk``
      - ``scan_in[2]``, ``scan_out[2]``
      - 791
      - 7
-     - 5, 86, 252, 410, 514, 633, 767
-     - r23
+     - 33, 91, 200, 342, 406, 520, 740
+     - r29
    * - 3
      - ``clk``
      - ``scan_in[3]``, ``scan_out[3]``
      - 791
-     - 18
-     - 0, 1, 137, 162, 231, 246, 318, 344, 349, 371, 487, 492, 493, 555, 562,
-       579, 728, 750
-     - r23
+     - 10
+     - 8, 23, 99, 227, 363, 369, 457, 522, 605, 728
+     - r29
    * - 4
      - ``clk``
      - ``scan_in[4]``, ``scan_out[4]``
      - 791
-     - 11
-     - 0, 228, 349, 359, 416, 454, 559, 572, 574, 627, 761
-     - r23
+     - 19
+     - 28, 37, 85, 282, 295, 363, 367, 529, 530, 548, 550, 639, 666, 688, 690,
+       723, 747, 770, 771
+     - r29
    * - 5
      - ``clk``
      - ``scan_in[5]``, ``scan_out[5]``
      - 791
-     - 5
-     - 0, 169, 347, 543, 721
-     - r23
+     - 10
+     - 1, 2, 143, 164, 331, 353, 516, 535, 738, 755 (A1 uses 738 and 755)
+     - r29
    * - 6
      - ``clk``
      - ``scan_in[6]``, ``scan_out[6]``
-     - 791
-     - 25
-     - 0, 1, 2, 108, 109, 110, 117, 134, 135, 146, 150, 151, 155, 161, 165,
-       170, 235, 236, 237, 448, 456, 464, 707, 725, 740 (A1 uses 707 and 725)
-     - r23
+     - 792
+     - 21
+     - 0, 1, 83, 84, 100, 103, 126, 131, 149, 151, 156, 207, 210, 213, 219,
+       221, 248, 478, 485, 712, 726
+     - r29
    * - 7
      - ``hclk``
      - ``scan_in[7]``, ``scan_out[7]``
-     - 273
-     - 11
-     - 52, 62, 70, 106, 113, 143, 148, 155, 177, 184, 191 (A1 uses 70 and 155)
-     - r23
+     - 272
+     - 10
+     - 89, 93, 102, 138, 144, 151, 202, 206, 208, 214 (A1 uses 151 and 214)
+     - r29
 
 The test sequence is:
 
 #. Hold ``rst_n`` and ``hresetn`` high and set ``test_mode`` high. It stays
    high, and static, for the whole test.
 #. Set ``scan_en`` high and shift with ``clk`` and ``hclk`` at 25 MHz
-   (40 ns). A full shift of the longest chain takes 791 cycles, 31.6 us
-   (run r23).
+   (40 ns). A full shift of the longest chain takes 792 cycles, 31.7 us
+   (run r29).
 #. Set ``scan_en`` low for the capture cycles, then high again to shift out.
 
 ``test_mode`` bypasses the reset synchronizer, so ``rst_n`` reaches the
@@ -587,15 +590,15 @@ points to the cell rails, and the chip 1.5% down to the feed points.
      - block budget
      - run
    * - VDD
-     - 0.128% (1.54 mV)
-     - 0.128% (1.54 mV)
+     - 0.113% (1.35 mV)
+     - 0.113% (1.36 mV)
      - 1.5%
-     - r23
+     - r29
    * - VSS
-     - 0.106% (1.27 mV)
-     - 0.106% (1.27 mV)
+     - 0.123% (1.48 mV)
+     - 0.123% (1.47 mV)
      - 1.5%
-     - r23
+     - r29
 
 Power is computed at the typical corner (1.20 V, 25 C) in the ``func`` mode,
 from the activity of the testbench's workload run with ``clk`` at 7.352 ns and
@@ -615,41 +618,41 @@ reads of the workload.
      - A1
      - run
    * - total
-     - 66.3 mW
-     - 66.4 mW
-     - r23
+     - 65.3 mW
+     - 65.4 mW
+     - r29
    * - clock network
-     - 13.3 mW
-     - 13.4 mW
-     - r23
+     - 12.1 mW
+     - 12.1 mW
+     - r29
    * - SRAMs
      - 13.3 mW
      - 13.3 mW
-     - r23
+     - r29
    * - leakage
      - 0.01 mW
      - 0.01 mW
-     - r23
+     - r29
    * - length of the workload run
      - 71.0 us
      - 71.0 us
-     - r23
+     - r29
 
 Spares
 ======
 
-A0 carries 113 spare groups (run r23). Each holds one scan flip-flop
+A0 carries 113 spare groups (run r29). Each holds one scan flip-flop
 (sg13g2_sdfrbp_1) and one each of sg13g2_and2_1, sg13g2_or2_1,
 sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_inv_1, sg13g2_mux2_1, sg13g2_xor2_1 and
 sg13g2_a21oi_1, with a tie-low and a tie-high cell that hold every input. The
 gates are ``dont_touch``, and each flip-flop is clocked by the tree of its
 group's clock and stitched into a scan chain. A metal change cuts a tie and
-connects a net. The dense groups and the grid are those of releases 1.0 to
-1.2, with their places and numbers 0 to 101. The 11 groups beyond the grid
-(numbers 102 to 112) are new in release 1.3 and stand at the open sites with
-the least placed cell area over the dense units.
+connects a net. The 10 groups beyond the grid (numbers 103 to 112) stand at
+the open sites with the least placed cell area over the dense units. The
+numbers and places of the groups are those of the release 1.5 layout and
+differ from those of earlier releases.
 
-.. list-table:: Spare groups of A0 (run r23)
+.. list-table:: Spare groups of A0 (run r29)
    :header-rows: 1
 
    * - where
@@ -665,41 +668,41 @@ the least placed cell area over the dense units.
      - 8 to 15
      - ``clk``
    * - over the combiner
-     - 7
-     - 16 to 22
+     - 8
+     - 16 to 23
      - ``clk``
    * - over the AHB register file
      - 8
-     - 23 to 30
+     - 24 to 31
      - ``hclk``
-   * - grid of 161.2 um over the open core
+   * - grid of 157.6 um over the open core
      - 71
-     - 31 to 101
+     - 32 to 102
      - ``clk``
    * - beyond the grid, over the capture control
      - 3
-     - 102, 106, 110
+     - 103, 107, 111
      - ``clk``
    * - beyond the grid, over the control unit
-     - 2
-     - 103, 107
+     - 3
+     - 104, 108, 112
      - ``clk``
    * - beyond the grid, over the combiner
-     - 3
-     - 104, 108, 111
+     - 2
+     - 105, 109
      - ``clk``
    * - beyond the grid, over the AHB register file
-     - 3
-     - 105, 109, 112
+     - 2
+     - 106, 110
      - ``hclk``
 
-The spares take 16,812 um\ :sup:`2`, 2.17% of the routed cell area of
-773,860 um\ :sup:`2` (run r23). ``make spare-share`` checks that share on the
+The spares take 16,812 um\ :sup:`2`, 2.16% of the routed cell area of
+777,454 um\ :sup:`2` (run r29). ``make spare-share`` checks that share on the
 routed layout against the limit of 2%.
 
 The A0 layout of release 1.5 is laid out from the RTL in which STATUS.APPLY_BUSY
-covers the resend after ``rst_n`` alone, with the same floorplan, spare grid
-and groups. It replaces the layouts of earlier releases, and with it the A0
+covers the resend after ``rst_n`` alone, with the same floorplan and 113
+spare groups. It replaces the layouts of earlier releases, and with it the A0
 views, the spare map and the change of A1, which the A1 change script made
 again on the new A0 database. The change takes the spare flip-flops
 ``spare_88`` and ``spare_83`` on ``clk`` and ``spare_24`` and ``spare_25`` on
@@ -748,15 +751,15 @@ name, because no parts were made from an earlier A0.
      - 0
      - 113 each
    * - scan flip-flop on ``clk``
-     - 102
+     - 103
      - 0
      - 2
-     - 100
+     - 101
    * - scan flip-flop on ``hclk``
-     - 11
+     - 10
      - 0
      - 2
-     - 9
+     - 8
 
 A change may use at most 30 spare gates. Each spare is taken nearest to the
 net that it joins, and a used spare flip-flop keeps its place in its chain.
@@ -791,10 +794,11 @@ the register map.
        sets it again when DONE rises.
 
 The timing of ``ahb_hrdata[6]`` changes in A1, because SAT is ORed into it
-ahead of its output buffer. In both revisions the worst ``hclk`` setup path
-runs from the bus address register to ``ahb_hrdata[2]``, and it keeps
-0.15 ns less slack in A1, where the STATUS decode also loads the bus address
-register (see `Sign-off results`_).
+ahead of its output buffer. In A0 the worst ``hclk`` setup path runs from the
+bus address register to ``ahb_hrdata[20]``. In A1 it runs from the spare
+flip-flop ``spare_24_sdfrbp`` of the SAT logic through seven spare gates to
+``ahb_hrdata[6]``, and it keeps 0.66 ns less slack (see `Sign-off
+results`_).
 
 The clip skip follows the clip timing of the Culion-CWE interface document,
 section Snapshot input, in which A1 samples ``snap_clip`` in the same cycle as
@@ -806,13 +810,11 @@ any other timing makes A1 skip the wrong snapshots.
 Sign-off results
 ================
 
-Run r23 gave SIGNOFF PASS for A0 and B0, each at its own limits, and the
-release run r25 rebuilt the A0, A1 and B0 layouts of r23 byte for byte and
-gave SIGNOFF PASS for A0, A1 and B0. The A1 figures below are those of r25.
-The timing figures are the worst over both modes, unless named, and those of
-B0 are at its ``clk`` period of 6.25 ns.
+The release run r29 gave SIGNOFF PASS for A0, A1 and B0, each at its own
+limits. The timing figures are the worst over both modes, unless named, and
+those of B0 are at its ``clk`` period of 6.25 ns.
 
-.. list-table:: Sign-off figures (runs r23 and r25)
+.. list-table:: Sign-off figures (run r29)
    :header-rows: 1
 
    * - figure
@@ -820,33 +822,33 @@ B0 are at its ``clk`` period of 6.25 ns.
      - A1
      - B0
    * - setup slack, ``func``, slow corner
-     - +0.991 ns
-     - +0.991 ns
-     - +0.270 ns
+     - +0.723 ns
+     - +0.170 ns
+     - +0.161 ns
    * - worst ``hclk`` setup slack
-     - +1.276 ns
-     - +1.127 ns
-     - +2.172 ns
+     - +0.831 ns
+     - +0.170 ns
+     - +1.760 ns
    * - hold slack, slow and fast corners
-     - +0.045 ns
-     - +0.045 ns
-     - +0.049 ns
+     - +0.019 ns
+     - +0.019 ns
+     - +0.066 ns
    * - ``clk`` latency and clock skew, slow corner
-     - 1.16 ns, 0.245 ns
-     - 1.16 ns, 0.245 ns
-     - 1.27 ns, 0.278 ns
+     - 1.15 ns, 0.339 ns
+     - 1.15 ns, 0.340 ns
+     - 1.21 ns, 0.271 ns
    * - clock-pin slew, typical corner
-     - 57 ps
-     - 57 ps
+     - 65 ps
+     - 65 ps
      - 54 ps
    * - placed cells, cell area
-     - 48,280, 773,860 um\ :sup:`2`
-     - 48,280, 773,860 um\ :sup:`2`
-     - 50,506, 795,395 um\ :sup:`2`
+     - 49,497, 777,454 um\ :sup:`2`
+     - 49,497, 777,454 um\ :sup:`2`
+     - 50,870, 790,639 um\ :sup:`2`
    * - wire, vias
-     - 3.62 m, 374,102
-     - 3.63 m, 374,303
-     - 3.93 m, 390,504
+     - 4.04 m, 391,739
+     - 4.05 m, 392,183
+     - 3.71 m, 390,822
    * - DRC, LVS
      - 0 markers, clean
      - 0 markers, clean
@@ -861,18 +863,20 @@ B0 are at its ``clk`` period of 6.25 ns.
      -
 
 The open timer on the views reads the ``func`` setup slack at the slow corner
-as 0.921 ns on A0 and A1 (run r23), 70 ps below sign-off. The views' SPEF
-comes from the router's extraction, which reads a few percent more
-capacitance on the long nets of the worst path than sign-off's extraction, as
-the Culion-CWE specification, section Timing closure, describes.
+as 0.635 ns on A0 and 0.088 ns on A1 (run r29), 88 ps and 82 ps below
+sign-off. The views' SPEF comes from the router's extraction, which reads
+more capacitance than sign-off's extraction, as the Culion-CWE
+specification, section Timing closure, describes. At the slow corner it
+reads 766 pF of wire capacitance on A0 against sign-off's 753 pF (run
+r29).
 
 The equivalence checks compare the netlists with ``scan_en`` at 0 only, and
-the shift is covered by the scan shift simulation. In A0, 231 of 19,391
+the shift is covered by the scan shift simulation. In A0, 215 of 19,388
 compare points of the check against the RTL rest on 20,000 random cycles.
 A1's layout is compared with its ECO netlist, whose equivalence with the A1
-RTL the project's own checks prove, and 231 of 19,400 compare points of its
-check against the A1 RTL rest on random cycles. In B0, 233 of 19,406 compare
-points of the check against the RTL rest on random cycles (run r23).
+RTL the project's own checks prove, and 215 of 19,400 compare points of its
+check against the A1 RTL rest on random cycles. In B0, 216 of 19,400 compare
+points of the check against the RTL rest on random cycles (run r29).
 
 Revision B0
 ===========
@@ -913,35 +917,35 @@ What changes
      - as in `Port budgets`_
      - B0's own, given in the comment of each SDC of ``build/views/b0``
    * - power on the workload, typical corner (estimate)
-     - 66.3 mW and 66.4 mW (run r23)
-     - 79.29 mW (run r23)
+     - 65.3 mW and 65.4 mW (run r29)
+     - 78.58 mW (run r29)
    * - static IR drop from the feed points (estimate)
-     - VDD 0.128%, VSS 0.106% in A0 (run r23)
-     - VDD 0.1005%, VSS 0.1473% (run r23), against the block's 1.5%
+     - VDD 0.113%, VSS 0.123% in A0 (run r29)
+     - VDD 0.1307%, VSS 0.1759% (run r29), against the block's 1.5%
    * - spare-cell map
      - ``cwe_spares.csv`` of A0, 113 groups
-     - ``build/views/b0/cwe_spares.csv``, 114 groups (run r23), because the
+     - ``build/views/b0/cwe_spares.csv``, 114 groups (run r29), because the
        spares are placed afresh. The 12 groups beyond the grid stand 3 over
        each dense unit, and 11 groups have an ``hclk`` flip-flop.
    * - spare share of the routed cell area
-     - 2.17% in A0 (run r23)
-     - 2.13%, 16,961 of 795,395 um\ :sup:`2` (run r23)
+     - 2.16% in A0 (run r29)
+     - 2.15%, 16,961 of 790,639 um\ :sup:`2` (run r29)
 
 The port budgets keep their values in nanoseconds, so the chip's share of
 each ``clk`` port path is unchanged while the block's share shrinks with the
 period. The timing models give these ``clk`` to ``out_valid`` delays:
 
-.. list-table:: ``clk`` to ``out_valid`` in the B0 timing models (run r23)
+.. list-table:: ``clk`` to ``out_valid`` in the B0 timing models (run r29)
    :header-rows: 1
 
    * - corner
      - delay
    * - fast_1p32V_m40C
-     - 0.786 ns
+     - 0.776 ns
    * - typ_1p20V_25C
-     - 1.247 ns
+     - 1.204 ns
    * - slow_1p08V_125C
-     - 2.074 ns
+     - 1.979 ns
 
 When the chip times B0 flat from ``cwe.v`` and the SPEF, the lines of
 `Crossings and resets at the chip`_ take the B0 period on the paths into
@@ -996,8 +1000,8 @@ What stays
      - The register map and behaviour of A1, with SAT in STATUS bit 6 and the
        clip skip (Culion-CWE interface document).
 
-Run r23 signed off B0 again with its added spare groups, at the limits of B0,
-and `Sign-off results`_ gives its figures beside those of A0 and A1.
+Run r29 signed off B0 at the limits of B0, and `Sign-off results`_ gives its
+figures beside those of A0 and A1.
 
 Revision C0
 ===========
@@ -1046,23 +1050,23 @@ What changes
      - ``build/views/c0``, with C0's own clock arrivals in the comment of each
        SDC
    * - spare-cell map
-     - ``cwe_spares.csv`` of A0, 113 groups (run r23)
+     - ``cwe_spares.csv`` of A0, 113 groups (run r29)
      - ``build/views/c0/cwe_spares.csv``, 123 groups, eight of them with an
-       ``hclk`` flip-flop, 2.38% of the routed cell area (run r21)
+       ``hclk`` flip-flop, 2.38% of the routed cell area (run r29)
 
 C0's timing models give these ``clk`` to ``out_valid`` delays:
 
-.. list-table:: ``clk`` to ``out_valid`` in the C0 timing models (run r21)
+.. list-table:: ``clk`` to ``out_valid`` in the C0 timing models (run r29)
    :header-rows: 1
 
    * - corner
      - delay
    * - fast_1p32V_m40C
-     - 0.659 ns
+     - 1.099 ns
    * - typ_1p20V_25C
-     - 0.990 ns
+     - 1.729 ns
    * - slow_1p08V_125C
-     - 1.593 ns
+     - 2.861 ns
 
 What stays
 ----------
@@ -1071,7 +1075,7 @@ The port budgets, drivers and loads of `Port budgets`_, the lines of
 `Crossings and resets at the chip`_ with A0's periods, the clocks and resets of
 `Clocks and resets`_, the scan sequence of `Scan`_ with eight chains (chains 0
 to 6 of 793 or 794 ``clk`` flip-flops, chain 7 of 272 ``hclk`` flip-flops, run
-r21), the columns of the spare-cell map, the register map and behaviour of A1,
+r29), the columns of the spare-cell map, the register map and behaviour of A1,
 and the budget of 1.5% of static IR drop from the feed points to the cell
 rails. The chip's TopMetal2 over C0 must keep the spacing of `Power`_ (TM2.bR).
 
@@ -1117,11 +1121,11 @@ samples it.
      - ``build/views/c1``
    * - used spares
      - none
-     - ``build/views/c1/cwe_spares_used.csv``, 17 spare gates and no
+     - ``build/views/c1/cwe_spares_used.csv``, 19 spare gates and no
        flip-flop
    * - free spares, share of the routed cell area
-     - 2.38%, 18,300 of 769,480 um\ :sup:`2` (run r21)
-     - 2.35%, 18,119 of 769,480 um\ :sup:`2` (run r24)
+     - 2.38%, 18,300 of 767,518 um\ :sup:`2` (run r29)
+     - 2.36%, 18,104 of 767,518 um\ :sup:`2` (run r29)
 
 What stays
 ----------
@@ -1138,12 +1142,12 @@ behaviour of A1 and the budget of 1.5% of static IR drop stay as for C0.
 Spares used by C1
 -----------------
 
-The change takes 17 spare gates from eight of C0's 123 groups, against the
+The change takes 19 spare gates from eight of C0's 123 groups, against the
 limit of 30, and no spare flip-flop. Each distance is measured from the spare
 to the cell in the last column, a register or another spare of the change
 that the gate connects to. No used spare lies more than 170 um from it.
 
-.. list-table:: Spares used by C1 (run r24)
+.. list-table:: Spares used by C1 (run r29)
    :header-rows: 1
    :widths: 18 16 38 10 18
 
@@ -1155,94 +1159,106 @@ that the gate connects to. No used spare lies more than 170 um from it.
    * - ``spare_32_mux2``
      - sg13g2_mux2_1
      - bypass multiplexer ahead of ``clip_a`` (``fallback_clip_a_next``)
-     - 79
+     - 126
      - ``u_delay_line.clip_a``
-   * - ``spare_33_mux2``
+   * - ``spare_39_mux2``
      - sg13g2_mux2_1
      - bypass multiplexer ahead of ``clip_b`` (``fallback_clip_b_next``)
-     - 111
+     - 139
      - ``u_delay_line.clip_b``
    * - ``spare_40_mux2``
      - sg13g2_mux2_1
      - bypass multiplexer ahead of ``valid_a[0]`` (``fallback_valid_a_next``)
-     - 158
+     - 140
      - ``u_delay_line.valid_a[0]``
-   * - ``spare_39_mux2``
+   * - ``spare_33_mux2``
      - sg13g2_mux2_1
      - bypass multiplexer ahead of ``valid_b[0]`` (``fallback_valid_b_next``)
-     - 131
+     - 133
      - ``u_delay_line.valid_b[0]``
-   * - ``spare_33_nor2``
-     - sg13g2_nor2_1
-     - lane 0, ``delay[1:0]`` zero (``fallback_lane0_low_zero``)
-     - 99
-     - ``u_delay_line.delay[1]``
-   * - ``spare_33_a21oi``
+   * - ``spare_81_a21oi``
      - sg13g2_a21oi_1
-     - lane 0, ``delay[3:2]`` zero, with its AND inputs joined
-       (``fallback_lane0_mid_zero``)
-     - 119
-     - ``u_delay_line.delay[3]``
-   * - ``spare_34_nor2``
+     - lane 0, ``delay[1:0]`` zero, with its AND inputs joined
+       (``fallback_lane0_low_zero``)
+     - 107
+     - ``u_delay_line.delay[0]``
+   * - ``spare_81_nor2``
      - sg13g2_nor2_1
-     - lane 0, ``delay[5:4]`` zero (``fallback_lane0_high_zero``)
-     - 154
-     - ``u_delay_line.delay[5]``
-   * - ``spare_33_and2``
+     - lane 0, ``delay[3:2]`` zero (``fallback_lane0_mid_zero``)
+     - 136
+     - ``u_delay_line.delay[2]``
+   * - ``spare_74_a21oi``
+     - sg13g2_a21oi_1
+     - lane 0, ``delay[5:4]`` zero, with its AND inputs joined
+       (``fallback_lane0_high_zero``)
+     - 59
+     - ``u_delay_line.delay[4]``
+   * - ``spare_81_and2``
      - sg13g2_and2_1
      - lane 0, ``delay[3:0]`` zero (``fallback_lane0_low4_zero``)
-     - 29
-     - ``spare_33_a21oi``
-   * - ``spare_41_and2``
+     - 41
+     - ``spare_81_a21oi``
+   * - ``spare_67_and2``
      - sg13g2_and2_1
      - lane 0, ``delay[5:4]`` zero and ``frame_tick[1]``
        (``fallback_lane0_high_tick``)
-     - 155
-     - ``u_snap_in.frame_tick[1]``
-   * - ``spare_34_and2``
+     - 158
+     - ``spare_74_a21oi``
+   * - ``spare_74_and2``
      - sg13g2_and2_1
      - lane 0, delay-0 term that selects the frame's flags
        (``fallback_take_a``)
-     - 138
-     - ``spare_41_and2``
-   * - ``spare_40_or2``
+     - 140
+     - ``spare_67_and2``
+   * - ``spare_60_inv``
+     - sg13g2_inv_1
+     - inverse of ``frame_tick[1]`` for the history write decode
+       (``fallback_tick1_n``)
+     - 58
+     - ``u_snap_in.frame_tick[1]``
+   * - ``spare_67_inv``
+     - sg13g2_inv_1
+     - second copy of ``frame_tick[1]`` (``fallback_tick1_copy``)
+     - 128
+     - ``spare_60_inv``
+   * - ``spare_81_or2``
      - sg13g2_or2_1
      - lane 8, any of ``delay[49:48]`` (``fallback_lane8_low_any``)
-     - 80
-     - ``u_delay_line.delay[49]``
-   * - ``spare_41_or2``
+     - 52
+     - ``u_delay_line.delay[48]``
+   * - ``spare_74_or2``
      - sg13g2_or2_1
      - lane 8, any of ``delay[51:50]`` (``fallback_lane8_mid_any``)
-     - 88
-     - ``u_delay_line.delay[50]``
-   * - ``spare_48_or2``
+     - 97
+     - ``u_delay_line.delay[51]``
+   * - ``spare_67_or2``
      - sg13g2_or2_1
      - lane 8, any of ``delay[53:52]`` (``fallback_lane8_high_any``)
-     - 126
-     - ``u_delay_line.delay[53]``
-   * - ``spare_40_nor2``
+     - 161
+     - ``u_delay_line.delay[52]``
+   * - ``spare_74_nor2``
      - sg13g2_nor2_1
      - lane 8, ``delay[51:48]`` zero (``fallback_lane8_low4_zero``)
-     - 136
-     - ``spare_41_or2``
-   * - ``spare_40_nand2``
+     - 131
+     - ``spare_81_or2``
+   * - ``spare_74_nand2``
      - sg13g2_nand2_1
      - lane 8, ``delay[51:48]`` zero and ``frame_tick[1]``, inverted
        (``fallback_lane8_low4_tick_n``)
-     - 117
-     - ``u_snap_in.frame_tick[1]``
-   * - ``spare_26_nor2``
-     - sg13g2_nor2_1
-     - lane 8, delay-0 term that selects the frame's flags
-       (``fallback_take_b``)
-     - 130
-     - ``spare_40_nand2``
-   * - ``spare_32_and2``
+     - 138
+     - ``spare_67_inv``
+   * - ``spare_67_a21oi``
+     - sg13g2_a21oi_1
+     - lane 8, delay-0 term that selects the frame's flags, with its AND
+       inputs joined (``fallback_take_b``)
+     - 129
+     - ``spare_74_nand2``
+   * - ``spare_39_and2``
      - sg13g2_and2_1
      - clip flag of the frame, ``frame_valid`` and ``frame_clip``
        (``fallback_clip_new``)
-     - 164
-     - ``u_snap_in.frame_valid``
+     - 125
+     - ``spare_32_mux2``
 
 The four multiplexers pass the lookup of their flip-flop while the lane's
 delay is above 0, and the flag of the current frame at delay 0.
@@ -1250,73 +1266,71 @@ delay is above 0, and the flag of the current frame at delay 0.
 Sign-off of C1
 --------------
 
-Run r24 ran the sign-off of C1 at the limits of C0, and every check passed
-but the record, which only a run with ``--record`` writes. The release run
-r25 rebuilt C1's layout byte for byte and signed it off. Timing is the worst
-over both modes.
+The release run r29 signed off C0 and C1, each at the limits of C0. Timing is
+the worst over both modes.
 
 .. list-table:: Sign-off figures of C1 against C0
    :header-rows: 1
 
    * - figure
-     - C0 (run r21)
-     - C1 (run r24)
+     - C0 (run r29)
+     - C1 (run r29)
    * - setup slack, slow corner
-     - +0.381 ns
-     - +0.363 ns
+     - +0.887 ns
+     - +0.896 ns
    * - worst ``hclk`` setup slack
-     - +1.985 ns
-     - +1.985 ns
+     - +1.903 ns
+     - +1.903 ns
    * - hold slack, slow and fast corners
-     - +0.025 ns
-     - +0.022 ns
+     - +0.047 ns
+     - +0.047 ns
    * - ``clk`` latency and clock skew, slow corner
-     - 1.16 ns, 0.385 ns
-     - 1.16 ns, 0.385 ns
+     - 1.11 ns, 0.240 ns
+     - 1.11 ns, 0.240 ns
    * - clock-pin slew, typical corner
-     - 60 ps
-     - 60 ps
+     - 64 ps
+     - 64 ps
    * - placed cells, cell area
-     - 48,068, 769,480 um\ :sup:`2`
-     - 48,068, 769,480 um\ :sup:`2`
+     - 47,883, 767,518 um\ :sup:`2`
+     - 47,883, 767,518 um\ :sup:`2`
    * - wire, vias
-     - 3.26 m, 375,463
-     - 3.26 m, 375,620
+     - 3.23 m, 373,909
+     - 3.24 m, 374,162
    * - DRC, LVS
      - 0 markers, clean
      - 0 markers, clean
    * - static IR drop from the feed points (estimate)
-     - VDD 0.225%, VSS 0.154%
-     - VDD 0.225%, VSS 0.156%
+     - VDD 0.179%, VSS 0.151%
+     - VDD 0.180%, VSS 0.152%
    * - power on the workload, typical corner (estimate)
-     - 64.70 mW
-     - 64.73 mW
+     - 64.39 mW
+     - 64.42 mW
    * - ports, pins, outline, placement, base layers, clock tree, TopMetal1
      -
      - no change against C0
 
 The sign-off proves C1's layout equal to C0's synthesized netlist with the
-same change, and its check against the C1 RTL leaves 233 of 19,406 compare
+same change, and its check against the C1 RTL leaves 215 of 19,400 compare
 points to 20,000 random cycles. The open timer on C1's views reads the
-``func`` setup slack at the slow corner as 0.323 ns, against the flow's
-0.322 ns (run r24). C1's timing models give the ``clk`` to ``out_valid``
-delays of C0:
+``func`` setup slack at the slow corner as 0.861 ns, against the flow's
+0.861 ns (run r29). C1's timing models give the ``clk`` to ``out_valid``
+delays of C0 within 4 ps:
 
 .. list-table:: ``clk`` to ``out_valid`` in the C0 and C1 timing models
    :header-rows: 1
 
    * - corner
-     - C0 (run r21)
-     - C1 (run r24)
+     - C0 (run r29)
+     - C1 (run r29)
    * - fast_1p32V_m40C
-     - 0.659 ns
-     - 0.659 ns
+     - 1.099 ns
+     - 1.100 ns
    * - typ_1p20V_25C
-     - 0.990 ns
-     - 0.990 ns
+     - 1.729 ns
+     - 1.732 ns
    * - slow_1p08V_125C
-     - 1.593 ns
-     - 1.593 ns
+     - 2.861 ns
+     - 2.865 ns
 
 Revision D0
 ===========
@@ -1360,21 +1374,22 @@ Spare flip-flops, synchronizers and the SRAM clocks stay ungated.
    * - timing models and constraints
      - ``build/views/c0``
      - ``build/views/d0``, with D0's own clock arrivals in the comment of each
-       SDC (``clk`` 1.17 ns at the slow corner, run r27)
+       SDC (``clk`` 1.27 ns early and 1.40 ns late at the slow corner, run
+       r29)
    * - ``clk`` to ``out_valid`` in the timing models, fast, typical, slow
-     - 0.659, 0.990, 1.593 ns (run r21)
-     - 0.849, 1.354, 2.266 ns (run r27)
+     - 1.099, 1.729, 2.861 ns (run r29)
+     - 0.738, 1.141, 1.868 ns (run r29)
    * - spare-cell map
      - ``build/views/c0/cwe_spares.csv``, 123 groups, 2.38% of the routed
        cell area
-     - ``build/views/d0/cwe_spares.csv``, 124 groups, 2.56% of the routed
-       cell area (run r27)
+     - ``build/views/d0/cwe_spares.csv``, 124 groups, 2.52% of the routed
+       cell area (run r29)
    * - power on the workload, typical corner (estimate)
-     - 64.70 mW
-     - 44.22 mW (run r27)
+     - 64.39 mW (run r29)
+     - 44.07 mW (run r29)
    * - static IR drop from the feed points (estimate)
-     - VDD 0.225%, VSS 0.154%
-     - VDD 0.14%, VSS 0.12% (run r27), against the block's 1.5%
+     - VDD 0.179%, VSS 0.151% (run r29)
+     - VDD 0.17%, VSS 0.13% (run r29), against the block's 1.5%
    * - sign-off level
      - ``cwe_c0``
      - ``cwe_d0``, C0's limits and a power goal of 51.7 mW
@@ -1413,10 +1428,14 @@ What stays
      - The register map and behaviour of A1 and C0 (Culion-CWE interface
        document).
 
-In D0's timing models ``out_valid`` leaves 0.67 ns later than in C0's at the
-slow corner. The cause was not traced. The outputs stay within the output
-budget of `Port budgets`_, which sign-off holds.
+In D0's timing models ``out_valid`` leaves 0.99 ns earlier than in C0's at
+the slow corner. C0's placement puts the ``out_valid`` flip-flop about
+1,190 um west of its pin, and it reaches the pin through a repair buffer of
+0.81 ns at that corner, while D0's stands 61 um from its pin (run r29). The
+outputs stay within the output budget of `Port budgets`_, which sign-off
+holds.
 
-Run r27, the release run of release 1.4, built D0 from a fresh clone and
-signed it off at its limits: setup +0.479 ns at the slow corner, hold
-+0.040 ns, DRC and LVS clean. The record of D0 is run r26.
+Run r29, the release run of release 1.5, built D0 from a fresh clone and
+signed it off at its limits: setup +0.701 ns at the slow corner, hold
++0.039 ns, DRC and LVS clean. The record of D0 is run r26, and that of its
+layout of release 1.5 is run r28.

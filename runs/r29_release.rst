@@ -87,8 +87,9 @@ Against release 1.4
      - 44.22, 44.07
      - 3.16, 3.13
 
-A1's worst setup path runs from the SAT flag's spare flip-flop (``spare_24_sdfrbp``) through the OR of the
-SAT bit to the output ``ahb_hrdata[6]``, within its 4.5 ns budget by +0.170 ns. In r27 A1's worst path was
+A1's worst setup path runs from the change's spare flip-flop ``spare_24_sdfrbp`` on ``hclk``, 459 um from
+the point that it joins, through the spare gates of the SAT read to the output ``ahb_hrdata[6]``, within
+its 4.5 ns budget by +0.170 ns. In r27 A1's worst path was
 A0's, and the slack of this path there was not recorded. A0's wire grew by a tenth on the new placement,
 and its setup leaves +0.72 ns. A1 reroutes 138 nets (65 in r27), C1 56 (58).
 

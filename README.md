@@ -114,8 +114,9 @@ Open:
   multipliers, an assumed start of the SRAM read registers and, for the correlator and the power
   iteration, stated lemmas; the power iteration's proof rests on Yices alone. It runs outside `make
   signoff` and CI, and passed on the RTL of release 1.5 (record r28).
-- In D0's timing models `out_valid` leaves 0.67 ns later than in C0's at the slow corner (2.27 against
-  1.59 ns), within the output budget. The cause was not traced.
+- In C0's and C1's timing models `out_valid` leaves 2.86 ns after `clk` at the slow corner, against 1.87
+  ns in D0's, within the output budget. C0's `out_valid` flip-flop is placed about 1,190 um from its pin,
+  behind a buffer of 0.81 ns, where D0's stands 61 um from it (r29). No placement constraint holds it.
 - D0's sizing-recovery stage resized 1,909 cells but saved little (0.19 mW on a trial copy of C0); its
   share of D0's saving was not measured apart.
 - C1's change stops, its clip-timing swap judgement and their bad cases ran in `make signoff` (record r29).
