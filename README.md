@@ -69,7 +69,8 @@ sign-off command is pending.
 
 Every script and patch of a metal change still runs on the release 1.5 layouts. The A1 and C1 change
 scripts ran again on the new A0 and C0 databases, and C0's fallback proofs on C0's new synthesized netlist.
-Their forms of release 1.4, which named the gates of C0's earlier netlist, run at commit d3bb47b.
+Their forms of release 1.4, C1's of which named the gates of C0's earlier netlist, run at commit d3bb47b,
+the tree of release 1.4.
 
 Closed: the specification, the RTL of every unit (frozen at commit b515711, with the APPLY_BUSY mend of
 commit f196230), the reference model and the testbench (nine runs for A0, eleven for A1, B0 and C0, and
