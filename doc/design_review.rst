@@ -421,8 +421,9 @@ and before the layout that C0 signs off with.
      - medium
      - The section states both changes in terms of the RTL (the clear stays on
        ``frame_tick[0]``) and gives the gates and counts as those of the
-       release 1.2 netlist, in which each change was proven equal to the RTL
-       with that change. A new synthesis needs a new count.
+       netlist of the current release, in which each change is proven equal
+       to the RTL with that change. A new synthesis needs a new count, as the
+       one of release 1.5 did.
      - ``make c0-fallback-proofs`` (each change proven on C0's netlist, and
        the second without its bypass found not equivalent)
    * - C8
@@ -511,9 +512,9 @@ change script was written.
        a C0 that is not release 1.2's, while the fallback count, its proofs
        and the reach figures were made on that one.
      - high
-     - C0 sets the fraction that it was built with in its own settings, and
-       its routed DEF stays release 1.2's byte for byte. C1 starts from that
-       database.
+     - C0 sets the fraction that it was built with in its own settings, so
+       a change of the shared fraction leaves its layout alone. C1 starts
+       from C0's routed database of the same release.
      - release run: the hash of C0's routed DEF; ``make c0-spare-reach`` and
        ``make c0-fallback-proofs`` on it
    * - E2
@@ -521,9 +522,9 @@ change script was written.
        and B0 and the placement around them. B0 held only +0.171 ns of setup
        and +0.018 ns of hold.
      - medium
-     - The grid and the dense groups keep release 1.2's share and places, and
-       the groups beyond it go to the emptiest open sites over the dense
-       units. A0, A1 and B0 are closed again, B0 first.
+     - The grid and the dense groups keep release 1.2's share, and the groups
+       beyond it go to the emptiest open sites over the dense units. A0, A1
+       and B0 are closed again, B0 first.
      - run r23; SIGNOFF PASS of ``cwe``, ``cwe_a1`` and ``cwe_b0`` in the
        release run
    * - E3
