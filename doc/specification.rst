@@ -2376,9 +2376,10 @@ script takes the one whose farthest distance is least. The AND2 is measured
 to the flip-flops of ``frame_valid`` and ``frame_clip`` and to the two clip
 multiplexers. The four NOR gates of the detectors, three for lane 0 and the
 first of lane 8, are then taken together in the same way among the eight
-NOR2s and AOI21s nearest their inputs. Only two groups lie within 170 um of
-all six delay bits of lane 0, and their four NOR gates, taken nearest first,
-would leave the last pair of lane 0 none within reach. The other detector
+NOR2s and AOI21s nearest their inputs. Only groups 74 and 81 hold spares
+within 170 um of both bits of a pair of lane 0, and only group 74 for bits 4
+and 5, so their four NOR gates, taken nearest first, would leave that pair
+none within reach (run r28). The other detector
 gates are taken nearest the centre of the cells that drive them. The change
 record (``build/c1/pnr/eco_c1.csv``, also handed over as the list of used
 spares) gives each spare with the cell that its distance is measured to. The
