@@ -1,7 +1,6 @@
 # The run of tests/cases/apply_busy_bench.patch on the RTL of every revision, by the bench-case runner of
-# tests/bench_cases.mk. Each revision's case runs on copies of its sources and model under its own folder,
-# made again at every run from rtl/ and the revision's patches, so that no revision's build folder is
-# written. C1's bench patch goes under the case.
+# tests/bench_cases.mk. Each revision's case takes the sources that its own targets patch, and a copy of the
+# model under its own folder, so that C1's bench patch, which changes the model too, goes under the case.
 
 APPLY_BUSY_DIR := build/bench-cases/apply-busy
 APPLY_BUSY_PATCH := tests/cases/apply_busy_bench.patch
@@ -12,39 +11,36 @@ APPLY_BUSY_REVISIONS := a0 a1 b0 c0 c1 d0
 APPLY_BUSY_REVISION ?= a0
 APPLY_BUSY_NETLISTS ?=
 
-# design description, RTL patches and bench patches of each revision
+# design description, source target and bench patches of each revision
 APPLY_BUSY_JSON_a0 := design.json
 APPLY_BUSY_JSON_a1 := $(A1_JSON)
 APPLY_BUSY_JSON_b0 := $(B0_JSON)
 APPLY_BUSY_JSON_c0 := c0/cwe_c0.json
 APPLY_BUSY_JSON_c1 := c1/cwe_c1.json
 APPLY_BUSY_JSON_d0 := d0/cwe_d0.json
-APPLY_BUSY_RTL_PATCHES_a1 := eco/cwe_a1.patch
-APPLY_BUSY_RTL_PATCHES_b0 := $(B0_PATCHES)
-APPLY_BUSY_RTL_PATCHES_c0 := $(B0_PATCHES)
-APPLY_BUSY_RTL_PATCHES_c1 := eco/cwe_a1.patch eco/cwe_c1.patch
-APPLY_BUSY_RTL_PATCHES_d0 := $(B0_PATCHES) $(D0_PATCHES)
+APPLY_BUSY_SOURCES_a1 := a1-rtl
+APPLY_BUSY_SOURCES_b0 := b0-rtl
+APPLY_BUSY_SOURCES_c0 := b0-rtl
+APPLY_BUSY_SOURCES_c1 := c1-rtl
+APPLY_BUSY_SOURCES_d0 := d0-rtl
 APPLY_BUSY_BENCH_PATCHES_c1 := eco/cwe_c1_bench.patch
 
 .PHONY: apply-busy-case apply-busy-case-netlists apply-busy-case-bad $(addprefix apply-busy-case-,$(APPLY_BUSY_REVISIONS))
 
-# $(call apply_busy_copy,FOLDER,DESIGN_FILE,RTL_PATCHES,BENCH_PATCHES): the sources and the model in FOLDER,
-# the bench patches with the case last, and a design description that names the copies
+# $(call apply_busy_copy,FOLDER,DESIGN_FILE,BENCH_PATCHES): the model in FOLDER, the bench patches with the
+# case last, and a design description whose bench names the copy of the model
 define apply_busy_copy
-rm -rf $(1)/src $(1)/model
-mkdir -p $(1)/src $(1)/model
-cp -r rtl $(1)/src/rtl
-for patch in $(3); do patch -s -p1 -d $(1)/src < $$patch || exit 1; done
+rm -rf $(1)/model
+mkdir -p $(1)/model
 cp model/cwe_model_pkg.sv $(1)/model/
-cat $(4) $(APPLY_BUSY_PATCH) > $(1)/bench.patch
-python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); \
-	d["files"] = [sys.argv[2] + "/src/rtl/" + os.path.basename(name) for name in d["files"]]; \
+cat $(3) $(APPLY_BUSY_PATCH) > $(1)/bench.patch
+python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	d["bench"]["files"] = [sys.argv[2] + "/model/cwe_model_pkg.sv", "tb/cwe_tb.sv"]; \
 	json.dump(d, open(sys.argv[2] + "/design.json", "w"), indent=2)' $(2) $(1)
 endef
 
 # $(call apply_busy_revision_copy,FOLDER,REVISION): the copies of one revision
-apply_busy_revision_copy = $(call apply_busy_copy,$(1),$(APPLY_BUSY_JSON_$(2)),$(APPLY_BUSY_RTL_PATCHES_$(2)),$(APPLY_BUSY_BENCH_PATCHES_$(2)))
+apply_busy_revision_copy = $(call apply_busy_copy,$(1),$(APPLY_BUSY_JSON_$(2)),$(APPLY_BUSY_BENCH_PATCHES_$(2)))
 
 # $(call apply_busy_case,FOLDER,RUNS,NETLISTS): the runs in FOLDER on its copies, then on NETLISTS
 apply_busy_case = $(MAKE) --no-print-directory bench-cases DESIGN_FILE=$(1)/design.json BENCH_CASES_DIR=$(1) \
@@ -52,6 +48,7 @@ apply_busy_case = $(MAKE) --no-print-directory bench-cases DESIGN_FILE=$(1)/desi
 
 # one revision's RTL
 $(addprefix apply-busy-case-,$(APPLY_BUSY_REVISIONS)): apply-busy-case-%: $(APPLY_BUSY_PATCH)
+	$(if $(APPLY_BUSY_SOURCES_$*),$(MAKE) --no-print-directory $(APPLY_BUSY_SOURCES_$*))
 	$(call apply_busy_revision_copy,$(APPLY_BUSY_DIR)/$*,$*)
 	$(call apply_busy_case,$(APPLY_BUSY_DIR)/$*,$(APPLY_BUSY_RUNS),)
 
@@ -76,6 +73,7 @@ apply-busy-case-netlists: $(APPLY_BUSY_PATCH)
 	@for netlist in $(APPLY_BUSY_NETLISTS); do \
 	  test -f $$netlist || { echo "apply-busy-case-netlists: no netlist $$netlist"; exit 1; }; \
 	done
+	$(if $(APPLY_BUSY_SOURCES_$(APPLY_BUSY_REVISION)),$(MAKE) --no-print-directory $(APPLY_BUSY_SOURCES_$(APPLY_BUSY_REVISION)))
 	$(call apply_busy_revision_copy,$(APPLY_BUSY_NETLIST_DIR),$(APPLY_BUSY_REVISION))
 	for netlist in $(APPLY_BUSY_NETLISTS); do cp $$netlist $(APPLY_BUSY_NETLIST_DIR)/$$(echo $$netlist | tr / _) || exit 1; done
 	$(call apply_busy_case,$(APPLY_BUSY_NETLIST_DIR),$(APPLY_BUSY_RUNS),$(APPLY_BUSY_NETLIST_COPIES))
@@ -83,8 +81,15 @@ apply-busy-case-netlists: $(APPLY_BUSY_PATCH)
 # A0's RTL without the mend, on which each part alone must run to its end and fail on APPLY_BUSY
 APPLY_BUSY_UNMENDED_DIR := $(APPLY_BUSY_DIR)/unmended
 apply-busy-case-bad: $(APPLY_BUSY_PATCH) $(APPLY_BUSY_UNMENDED_PATCH)
-	$(call apply_busy_copy,$(APPLY_BUSY_UNMENDED_DIR),design.json,$(APPLY_BUSY_UNMENDED_PATCH),)
+	rm -rf $(APPLY_BUSY_UNMENDED_DIR)/src
+	mkdir -p $(APPLY_BUSY_UNMENDED_DIR)/src
+	cp -r rtl $(APPLY_BUSY_UNMENDED_DIR)/src/rtl
+	patch -s -p1 -d $(APPLY_BUSY_UNMENDED_DIR)/src < $(APPLY_BUSY_UNMENDED_PATCH)
 	! cmp -s rtl/cwe_ahb_regs.sv $(APPLY_BUSY_UNMENDED_DIR)/src/rtl/cwe_ahb_regs.sv
+	python3 -c 'import json, os, sys; d = json.load(open("design.json")); \
+	  d["files"] = [sys.argv[1] + "/src/rtl/" + os.path.basename(name) for name in d["files"]]; \
+	  json.dump(d, open(sys.argv[1] + "/unmended.json", "w"), indent=2)' $(APPLY_BUSY_UNMENDED_DIR)
+	$(call apply_busy_copy,$(APPLY_BUSY_UNMENDED_DIR),$(APPLY_BUSY_UNMENDED_DIR)/unmended.json,)
 	rm -f $(APPLY_BUSY_UNMENDED_DIR)/*.log
 	@if $(call apply_busy_case,$(APPLY_BUSY_UNMENDED_DIR),$(APPLY_BUSY_PART_RUNS),) > $(APPLY_BUSY_UNMENDED_DIR)/cases.txt 2>&1; then \
 	  echo "apply-busy-case-bad: FAIL, the case passes on the unmended RTL"; exit 1; \
