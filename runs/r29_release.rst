@@ -128,5 +128,4 @@ Not run in this record
 ----------------------
 
 ``make d0-unit-proofs`` and ``make c0-fallback-proofs`` run outside ``make signoff``. Both ran in the
-working checkout on the layouts and sources of r28, which these match, and passed (record r28). The clock
-taps' spread of arrivals (runs r11 and r21) was not measured again.
+working checkout on the layouts and sources of r28, which these match, and passed (record r28).

@@ -137,9 +137,8 @@ Open:
   the RTL, the synthesized and the placed netlist of A0 and B0 and shows them failing on a faulty netlist,
   and `make signoff` runs them on B0's routed netlist and C1's bench on C1's netlists. They give no coverage
   figures.
-- The `clk` taps are balanced only as far as whole cells allow: their median arrivals lay within 61 ps
-  of each other in A0 (run r11) and within 94 ps in C0 (run r21), which were not measured again on the
-  layouts of release 1.5.
+- The `clk` taps are balanced only as far as whole cells allow: their median arrivals lie within 62 ps
+  of each other in A0 and within 85 ps in C0 (run r29).
 - Metal5 carries power straps only over the SRAMs, because the grid generator refused Metal5 straps over
   the whole core with the rails stacked to TopMetal1 (run r02).
 - The A1 and C1 sign-offs compare each layout with its ECO netlist rather than with a resynthesis of the
