@@ -28,7 +28,9 @@ RTL, and A1 and C1 are their change scripts on the new A0 and C0. The figures co
 HOME (record r29), unless a row names another run. Its routed DEFs are byte-identical to those of the
 working checkout's runs of record r28. The commits after f38982e add the records r28 and r29, the rows
 that r29 wrote in `runs/signoff.csv`, the documents' figures of the new layouts and C0's track budget made
-again from its new global placement, and none of them changes a layout, view or check. The chip team's
+again from its new global placement, and the APPLY_BUSY case's make fragment, which now takes each
+revision's own patched sources (the case and its bad copy were run again after that change). None of them
+changes a layout or view. The chip team's
 hand-off is described in `doc/integration.rst`.
 
 | target | limit | A0 | A1 | B0 | C0 | C1 | D0 | run |
