@@ -158,7 +158,7 @@ Open:
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean clone. CI passed its 31 steps from a fresh
-clone with an empty HOME in 16 minutes 16 seconds on commit 4c1aaac with nothing beside it, and in 15
+clone with an empty HOME in 16 minutes 14 seconds on commit a89c4d5 with nothing beside it, and in 15
 minutes 13 seconds on commit f38982e beside the layouts and the first sign-off runs of the release run r29
 (the A0 sign-off step 174 and 173 s). The 29 steps of release 1.4 took 21 to
 23 minutes with nothing beside them on the machine of that release (commits 02e0b18, f5746d6 and
